@@ -1,0 +1,406 @@
+Gordonia-BVH specification
+==========================
+
+The builder turns presorted primitive lists into the nodes of a binary bounding volume
+hierarchy (BVH2) with the exact sweep surface area heuristic (SAH). It runs on one clock,
+``clk``, at 1.0 GHz in ASAP7. The top level, ``bvh_builder``, receives tasks on a 384-bit
+stream, holds one task in staging, loads it into one of four engine partitions
+(``bvh_engine``, instances ``u_engine0`` to ``u_engine3``) and merges their records into one
+128-bit node stream. Each engine builds the whole tree of its task.
+
+The port and register tables, the word formats and the ordering rules are in the
+interface description (*Gordonia-BVH interface*). This document gives the behaviour, the
+pipeline, the floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+.. table:: Units
+
+   ================== ======== ==================================================================
+   Unit               Level    Job
+   ================== ======== ==================================================================
+   ``dispatcher``     top      accepts beats, keeps the configuration, checks the task, writes
+                               staging, keeps one busy bit for each engine and starts loads
+   ``staging_buffer`` top      three 256x128 SRAMs, one for each axis list
+   ``load_sequencer`` top      reads staging on a fixed schedule and drives the load bus
+   ``output_merge``   top      allocates node and reference blocks, buffers each engine's link
+                               and forwards whole record groups
+   ``node_fifo``      top      one 256x128 SRAM FIFO in front of the node stream
+   ``engine_control`` engine   task header, node stack, pass sequencing, leaf decision
+   ``sweep_lane``     engine   bounds union, half-area, SAH cost and running minimum of one axis
+   ``tag_bitmap``     engine   256 side tags in flops, one write port and three read ports
+   ``partition_writer`` engine the one-cycle stable-partition loop of one list
+   ``record_out``     engine   builds node, reference and end-of-task words and sends them on the
+                               engine link
+   ================== ======== ==================================================================
+
+A task is a run of entry beats. Each beat holds one entry of each of the three axis-sorted
+lists, so after ``n`` beats the builder holds three lists of ``n`` entries each. The same
+primitive appears once in each list, with the same 8-bit local ID. The dispatcher writes beat
+``k`` into staging address ``k``. When the last beat has arrived and an engine is free, the load
+sequencer sends a header beat and then the entries from ``n-1`` down to 0. The engine writes
+them into list bank 0 at the same addresses and, because they arrive in descending order,
+computes the root's suffix areas on the way. The engine then builds the tree depth first and
+sends each finished record group on its 32-bit link. The merge forwards whole groups into the
+node FIFO, and the FIFO drives the node stream.
+
+Tasks and configuration
+-----------------------
+
+A beat with ``task_config`` set is a configuration packet. It sets the leaf size, the
+traversal cost ``C_t``, the intersection cost ``C_i`` and the two base addresses. Leaf size,
+``C_t`` and ``C_i`` apply to every task whose first entry beat arrives after the packet, so a
+task keeps the values that were current at its first beat. The dispatcher clamps the leaf size
+to at least 1 (``L = max(leaf size, 1)``). The reset values are leaf size 4, ``C_t = 1``,
+``C_i = 1`` and both base addresses 0.
+
+The base addresses set the allocator. The first task whose first entry arrives after a packet
+gets its node block at the packet's node base and its reference block at the packet's
+reference base. Every later task's blocks follow the previous task's blocks directly. When two
+packets arrive before a task, the later one counts. Addresses are 32-bit word addresses and wrap
+at 2\ :sup:`32`.
+
+A configuration packet inside a task (between two entry beats of one task) does not end the
+task and applies to the next task. ``task_last`` is ignored on a configuration packet.
+
+A task is checked while it arrives. It has an error when
+
+* it has more than 256 entry beats (flag ``too_long``). The beats after the 256th are accepted
+  and dropped until ``task_last``.
+* a local ID appears twice in one of the three lists, or a local ID is not below the task's entry
+  count ``n`` (flag ``bad_id``). Entries beyond the 256th are not checked.
+
+A task with an error is not built. It is still sent to an engine, with its flags in the header
+and no entry beats, and the engine sends only its end-of-task word, with node count 0 and the
+flags. No blocks are allocated for it, and its end-of-task word carries the allocator's current
+addresses.
+
+The task stream waits (``task_ready`` low) while staging holds a task that has not yet been read
+out. This includes configuration packets, so a configuration packet that arrives while a task
+waits in staging is taken after that task's load and applies to the next task.
+
+Dispatch and allocation
+-----------------------
+
+Each engine has a busy bit in the dispatcher. Reset sets it, dispatch sets it, and only the
+engine's ``done`` pulse clears it. An engine sends ``done`` once after it leaves reset and once
+after the last beat of each task's end-of-task word has left ``record_out``. The dispatcher
+never reads the engine's state otherwise, so a stale status is never seen. When a complete task
+waits in staging, it goes to the free engine with the lowest number.
+
+At dispatch, a task of ``n`` entries without an error is given a node block of ``2n - 1`` words
+and a reference block of ``n`` words. Node offsets and reference offsets in the records count
+from these bases.
+
+Load bus and load latency
+-------------------------
+
+The load bus is shared by the four engines: ``load_data[383:0]`` and ``load_header`` go to all
+of them, and ``load_valid`` is separate for each engine. A load is one header beat followed
+directly by ``n`` entry beats, with no gap and no handshake. The header carries the entry count,
+the clamped leaf size, the cost constants, the two base addresses and the error flags. The entry
+beats carry entries ``n-1`` down to 0.
+
+The latency from the staging read (the clock edge at which the staging SRAMs sample the
+address) to the write into the engine's list SRAM (the edge at which the list SRAM samples the
+write) is 4 cycles for every engine:
+
+.. table:: Load path
+
+   ===== ========================================================================
+   Edge  Event
+   ===== ========================================================================
+   0     staging samples the read address, read data leaves the macro
+   1     the launch register beside the staging SRAMs takes the data
+   2     the engine's input register beside its pins takes the beat
+   3     the write register beside the list SRAMs takes address and data
+   4     the list SRAM samples the write
+   ===== ========================================================================
+
+The limit is 6 cycles. The two spare cycles are kept for stations in the channel, which would
+be added to all four engines alike.
+
+Tree construction
+-----------------
+
+This section defines the tree exactly. The reference model (``model/bvh_model.py``) follows it,
+and every word on the node stream is compared with the model.
+
+Boxes and areas
+~~~~~~~~~~~~~~~
+
+A box is six unsigned 16-bit bounds. The union of a set of boxes takes the minimum of the
+minima and the maximum of the maxima on each axis. The extent on an axis is ``max - min`` when
+``max >= min`` and 0 otherwise. The half-area of a box is ``ex*ey + ey*ez + ez*ex``, an exact
+34-bit value.
+
+Sweep
+~~~~~
+
+A node holds ``n`` entries, the same set in each of the three lists, each list in its own sorted
+order. For each axis ``a`` and each boundary ``i`` with ``1 <= i <= n-1``, the left side is the
+first ``i`` entries of list ``a`` and the right side the other ``n - i``. Its cost is
+``A_L*i + A_R*(n-i)``, where ``A_L`` and ``A_R`` are the half-areas of the two sides' unions.
+The cost is exact in 42 bits. The sweep picks the boundary with the least cost. Ties are broken,
+in this order, by the smaller distance from the middle ``|2i - n|``, then by the lower axis
+(x, y, z), then by the smaller ``i``. ``S`` is the least cost, ``A`` the half-area of the node's
+box.
+
+Leaf rule
+~~~~~~~~~
+
+A node of at most ``L`` entries is a leaf, and is not swept. A node of two or more entries
+always has a boundary, so the sweep of a swept node always finds one. A swept node becomes a
+leaf when its leaf cost is strictly lower than its split cost::
+
+    C_i * A * n  <  C_t * A + C_i * S
+
+A tie is split. Boxes of zero area therefore split at the boundary nearest the middle, and a
+node of identical boxes of nonzero area with ``C_t > 0`` becomes one leaf.
+
+Split, numbering and order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root has node offset 0. The engine keeps a node counter ``c`` (1 after the root) and a
+reference counter ``r`` (0 at the start). When a node splits at ``(a, i)``, its children get the
+offsets ``c`` (left, the first ``i`` entries of list ``a``) and ``c + 1`` (right), and ``c``
+grows by 2. Each child keeps the entries of its side in every list in their previous relative
+order (a stable partition). When a leaf of ``m`` primitives is emitted, it gets reference offset
+``r``, and ``r`` grows by ``ceil(m/5)``.
+
+The order of work is depth first:
+
+1. The root is the current node.
+2. A leaf is emitted (see below). The next node is then popped from the stack. When the stack
+   is empty, the task ends and the end-of-task word is sent.
+3. A swept node that becomes a leaf is emitted as in step 2.
+4. A node that splits sends its node word. When both children have at most ``L`` entries, the
+   left leaf and then the right leaf are emitted, and the next node is popped. Otherwise the
+   child with fewer entries (the left one when they are equal) becomes the current node, and the
+   other is pushed.
+
+A leaf's primitive IDs are taken in the order of the list it is read from: the split axis's list
+when both leaves of a split are emitted together, and the x list otherwise.
+
+Emission
+~~~~~~~~
+
+Words are sent in record groups. A group is an address word and the words that follow it at
+consecutive addresses. No group has more than 16 link beats, so a group has at most three words
+after its address word.
+
+* An inner node sends one group: its address word (node base + offset) and its node word.
+* A leaf of ``m`` primitives first sends its reference words, five IDs a word in read order, in
+  groups of at most three words each, each group headed by the address of its first word. Then
+  it sends its node group.
+* The end of the task is one group of a single end-of-task word, without an address word.
+
+The node word carries the node's box, its kind and, for an inner node, the split axis and the
+left child's offset, and for a leaf, its reference offset and primitive count. The word formats
+are in the interface description.
+
+The stack
+~~~~~~~~~
+
+Each stack entry holds the bank, the base address, the entry count and the node offset of a
+pushed child. The child that is worked on next never has more entries than half of its parent,
+so a task of at most 256 entries pushes at most 8 entries. The stack has 9.
+
+Engine passes
+-------------
+
+A node of ``n`` entries in bank ``k`` lies at addresses ``base`` to ``base + n - 1`` of the three
+list SRAMs of that bank. The scratch SRAM uses the same addresses. Both children of a split are
+written into bank ``1 - k``, the left child at ``base`` and the right child at ``base + nL``.
+Because the next node always lies inside the current node's range, no pass ever overwrites
+entries that a pushed node still needs.
+
+.. table:: Passes of one swept node (LANES = 3)
+
+   ============ ========================================== ===================================
+   Pass         Reads                                      Cycles
+   ============ ========================================== ===================================
+   suffix       all three lists from ``n-1`` down to 0,    ``n``, none for the root, which
+                writes the suffix half-areas of all axes   runs on the load beats
+                to the scratch
+   prefix       all three lists from 0 up, and the scratch ``n - 1``, then the cost-pipeline
+                one address ahead                          drain and the leaf decision
+   tag          the split axis's list, the smaller side    ``min(nL, nR)``
+                only, after a one-cycle fill of the bitmap
+   partition    all three lists, writes bank ``1 - k``     ``n``
+   leaf         one list, the leaf's entries               ``m`` for a leaf of ``m`` entries
+   ============ ========================================== ===================================
+
+The tag bitmap is filled in one cycle with the value of the larger side, and the tag pass then
+writes the opposite value for the smaller side's entries. When both children are leaves, the tag
+and partition passes are skipped, and one leaf read of the split axis's list emits both leaves.
+
+The cost pipeline cannot be bypassed, because the winning boundary is known only when the last
+boundary has left it. Every other turnaround is kept to a few cycles. The budget for the
+throughput case (256-entry tasks of random boxes at leaf size 4, four engines) is at most
+6,400 cycles a task in the steady state, which gives 160 million primitives per second. The
+measured figure is printed by the testbench's workload run and recorded in the README.
+
+With ``LANES = 2`` the passes run as suffix (x, y), prefix (x, y), suffix (z) and prefix (z),
+because the scratch has no write mask. The minimum is carried across the two prefix halves, and
+the tree is the same.
+
+The partition loop
+~~~~~~~~~~~~~~~~~~
+
+Each list has its own ``partition_writer``. The entry read from bank ``k`` is registered once
+beside the list SRAMs and a second time beside the bitmap. From that second register the loop
+is one cycle: the local ID selects one of 256 tags through a predecoded AND-OR tree, the tag
+selects the left or right write pointer, that pointer drives the address pins of the list SRAM in
+bank ``1 - k`` and is incremented. The list SRAM clock pins are on the register tree.
+
+.. table:: Partition loop budget at SS, 0.63 V, 100 C
+
+   ================================================ ==========
+   Part                                             ps
+   ================================================ ==========
+   clock to output of the entry register               60
+   predecode and 256-way AND-OR tag lookup            260
+   pointer select and address drive                   80
+   wire to the address pins (up to 80 um)              120
+   SRAM address setup                                  60
+   uncertainty                                         30
+   derates (5% of the above)                           30
+   margin                                             360
+   total                                             1000
+   ================================================ ==========
+
+Engine link and output merge
+----------------------------
+
+The link carries 32-bit beats, four beats a word, the low 32 bits first. ``out_last`` marks the
+last beat of a record group. The link is credit based. The merge holds a buffer of 24 beats for
+each engine, which is 16 beats (the largest group) plus the credit round trip. After reset the
+engine holds 24 credits. It sends a group only when the whole group is built and it holds a
+credit for each of its beats, and it sends the group's beats on consecutive cycles. The merge
+returns one ``out_credit`` pulse for each beat that leaves its buffer.
+
+The merge chooses only among engines that have at least one complete group in their buffer,
+round robin from the engine after the last one served, and never interleaves two groups. It
+writes whole 128-bit words into the node FIFO. The FIFO is single ported, so it takes a word at
+most every second cycle and gives one at most every second cycle.
+
+The expected demand at leaf size 4 is about 380 words a task of 256 entries, or about 0.25 words
+a cycle for four engines. At leaf size 1 a task sends about 1,530 words in about 9,000 cycles, so
+four engines would need about 0.68 words a cycle. The FIFO limits them to 0.5, and the engines
+then wait for credits.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is registered at the south edge (``r1``) and passed
+through a second register (``r2``). ``r2`` drives each engine's ``rst_n`` pin, where the engine
+registers it once more, and a third top register (``r3``) resets the top's own logic. Every
+register of both levels therefore sees the reset on the same cycle, three cycles after the port,
+and no beat or credit can be in flight between a unit that is in reset and one that is not.
+
+A reset discards every task in staging and in the engines, every buffered group and every word
+in the node FIFO. The configuration returns to its reset values and the allocator to address 0.
+The engines send ``done`` once they leave reset, which clears their busy bits.
+
+``task_ready`` and ``node_valid`` are low from the second rising edge after the first edge that
+samples ``rst_n`` low, until the top's logic has left reset. A beat taken at the first edge of a
+reset is discarded by it. No port accepts a transfer while the logic behind it is in reset.
+
+The minimum reset length is 4 cycles: ``rst_n`` must be sampled low at 4 consecutive rising
+edges. That covers the three-stage reset pipeline and the port registers. Every clock gate is
+open while its local reset is active, so gated registers are reset too. The SRAMs are not reset,
+and no SRAM word is read before it has been written in the same task.
+
+Modes, scan and clock gating
+----------------------------
+
+.. table:: Modes
+
+   ======== ======== ============ ===============================================
+   Mode     scan_en  Clock        Use
+   ======== ======== ============ ===============================================
+   func     0        1.0 GHz      normal operation
+   shift    1        100 MHz      scan shift through every chain
+   ======== ======== ============ ===============================================
+
+Every register is a scan flop (SDFHx1) in the layout. SDFHx1 has only an inverted output, so
+every chain inverts at each flop. Each engine has four chains and the top has four of its own,
+so the top has 20 chains at its ports: ``scan_in[4e+j]`` and ``scan_out[4e+j]`` are chain ``j``
+of engine ``e``, and bits 16 to 19 are the top's own. Every chain is under about 1,200 flops.
+The scan ports are declared in the RTL of both levels, with the outputs tied low there, and the
+chains are stitched by location after the first global placement.
+
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on
+``scan_en``. They gate the sweep lanes, the tag bitmap, the node stack, the staging write
+registers and the merge buffers. The wrapper ORs the local reset into the enable.
+
+The sign-off modes hold ``scan_en`` by case analysis. The flow's own constraints leave it free,
+because OpenSTA passes no edge through an ICG whose test enable is held at 1, and the shift
+paths behind the gates would otherwise get no hold repair.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is placed four times and uses M1 to M6. The seven list and scratch SRAMs stand in one
+row along the north edge in the order x0, x1, y0, scratch, y1, z0, z1. Each pair faces its pins
+into a shared channel of about 8 um that holds the SRAM registers. The macros are flipped (MX or
+R180) so that the address and control pins are at the south end of the row, next to the logic.
+The lanes, the bitmap, the writers and the control fill the band below the row. The load pins
+are on the west edge and the link pins on the east edge, both within that band. Clock, reset and
+scan pins are on the south edge.
+
+Top
+~~~
+
+The top uses M1 to M7 for signals and M8 and M9 for power only. A west strip holds the staging
+SRAMs, with their pins facing east, the dispatcher and the load sequencer. An east strip holds
+the node FIFO with its pins facing west, the merge and the node output registers. The engines sit
+between them in a 2 x 2 array with 12 um channels. The north row is placed R0 and the south row
+MX, so every engine's logic band and south pins face the horizontal channel. The keep-out for
+the process and thermal monitor is 25 x 25 um, centred one third of the die width from the west
+edge and touching the north edge. It is a placement and routing blockage on M1 to M7, and the
+engine array sits below it.
+
+Outline
+~~~~~~~
+
+Utilization is the placed standard-cell area, taps included and fill excluded, plus the macro
+area, over the core area. The outline is sized for 54% engine utilization. The trial outline of
+the plan is 156 x 176 um for the engine and 400 x 395 um for the top, and is measured against the
+first placed engine in the run records. The outline is fixed at RTL freeze.
+
+Budgets
+-------
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every engine input and output is registered next to its pin, so the top's wires may use most of
+the cycle. One set of budgets holds for all four placements. The figures are in the engine's
+sign-off configuration and are derived in the run records.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% on each rail is shared between the levels: 0.5% inside an engine and
+2.5% in the top, because their drops add. Power enters through bumps at a pitch of 50 um on each
+rail, with pads of 16 um. The drop analysis places a source point on each M9 strap under each
+pad. Sign-off adds 4 mW to each SRAM on top of its Liberty figure, so every drop figure is an
+upper estimate on a typical-only SRAM model.
+
+Sizes
+-----
+
+.. table:: Cell counts (filled from the first synthesis)
+
+   ============= ========== =========== ==================================
+   Level         Planned    Synthesized Note
+   ============= ========== =========== ==================================
+   bvh_engine    26,000     pending     with LANES = 3
+   bvh_builder   14,000     pending     own cells, engines excluded
+   ============= ========== =========== ==================================
