@@ -1,0 +1,64 @@
+# Engine partition constraints
+
+# Mode figures in ps
+# The outside share of each port budget goes to the top's wires, because every engine
+# port is registered next to its pin.
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+set period [dict get {func 1000 shift 10000} $sdc_mode]
+set outside_max [dict get {func 550 shift 5500} $sdc_mode]
+set input_min 20
+set output_min -20
+
+# Clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their Liberty is a typical view at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
+# Scan enable
+# Hold scan_en only in the sign-off modes, which name its value. The flow leaves it free,
+# because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1
+# and the shift paths behind the gates would then get no hold repair.
+if {[info exists scan_en_case]} {
+  # Hold scan_en at the sign-off mode's value
+  set_case_analysis $scan_en_case [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Load bus from the west edge
+set load_inputs [get_ports {load_valid load_header load_data[*]}]
+set_input_delay {*}$outside -max $outside_max $load_inputs
+set_input_delay {*}$outside -min $input_min $load_inputs
+
+# Engine link to the east edge
+set link_outputs [get_ports {done out_valid out_data[*] out_last}]
+set_output_delay {*}$outside -max $outside_max $link_outputs
+set_output_delay {*}$outside -min $output_min $link_outputs
+set_input_delay {*}$outside -max $outside_max [get_ports out_credit]
+set_input_delay {*}$outside -min $input_min [get_ports out_credit]
+
+# Reset and scan from the south edge
+set south_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $outside_max $south_inputs
+set_input_delay {*}$outside -min $input_min $south_inputs
+set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]

@@ -1,0 +1,40 @@
+# Top-level sign-off
+include = "signoff/bvh_builder.limits.toml"
+design = "designs/bvh_builder.json"
+
+# Folder of the engine's views, which -D engine_views=FOLDER changes
+[vars]
+engine_views = "build/bvh_builder/engine"
+
+# Modes hold scan_en by case analysis, which the flow's constraints leave free
+[[mode]]
+name = "func"
+sdc = ["constraints/bvh_builder.sdc"]
+vars = { sdc_mode = "func", scan_en_case = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bvh_builder.sdc"]
+vars = { sdc_mode = "shift", scan_en_case = "1" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Hardened engine, placed four times
+[[macro]]
+name = "bvh_engine"
+lef = "$engine_views/bvh_engine.lef"
+gds = "build/bvh_engine/final.gds"
+lib = { slow = "$engine_views/bvh_engine_slow.lib", typical = "$engine_views/bvh_engine_typical.lib", fast = "$engine_views/bvh_engine_fast.lib" }
+
+# Scan flops are swapped in and stitched by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement"
+
+[files]
+synth = "build/synth/bvh_builder.v"
+def = "build/bvh_builder/final.def"
+gds = "build/bvh_builder/final.gds"
