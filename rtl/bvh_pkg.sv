@@ -3,7 +3,7 @@
 package bvh_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 2;
 
   // entry fields
   localparam int COORD_W = 16;
@@ -22,6 +22,8 @@ package bvh_pkg;
   // task stream and load bus
   localparam int TASK_W = 3 * ENTRY_W;
   localparam int NODE_W = 128;
+  localparam int ADDRESS_W = 32;
+  localparam int HEADER_W = 106;
 
   // engine link
   localparam int LINK_W = 32;
@@ -34,8 +36,8 @@ package bvh_pkg;
   localparam int STACK_DEPTH = 9;
 
   // scan chains
-  localparam int ENGINE_CHAINS = 4;
-  localparam int TOP_CHAINS = 4;
+  localparam int ENGINE_CHAINS = 6;
+  localparam int TOP_CHAINS = 6;
   localparam int ENGINES = 4;
   localparam int SCAN_CHAINS = ENGINES * ENGINE_CHAINS + TOP_CHAINS;
 
