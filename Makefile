@@ -73,3 +73,36 @@ early: $(OUT)/detail_place.def
 
 clean:
 	rm -rf $(OUT) $(SYNTH_DIR)/$(LEVEL)*
+
+# Continuous integration: the function checks, the engine through placement with its
+# equivalence proof, early sign-off of every level and the floorplan targets
+CI_OUT := build/ci
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
+  --chains build/bvh_engine/scan_chains.txt \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+.PHONY: ci ci-function ci-engine ci-top ci-floorplan
+
+ci: ci-function ci-engine ci-top ci-floorplan
+
+ci-function:
+	python3 tests/gen_cases.py --out $(CI_OUT)/cases
+	diff -r $(CI_OUT)/cases tests/cases
+	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bvh_builder_function
+	signoff run signoff/bvh_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bvh_engine_function
+
+ci-engine:
+	$(MAKE) LEVEL=bvh_engine place equiv
+	signoff run signoff/bvh_engine.toml --early build/bvh_engine/detail_place.def -j $(THREADS) --out $(CI_OUT)/bvh_engine_early
+
+ci-top:
+	$(MAKE) LEVEL=bvh_builder synth
+	signoff run signoff/bvh_builder.toml --early build/synth/bvh_builder.v -j $(THREADS) --out $(CI_OUT)/bvh_builder_early
+
+# The check must pass on the placed engine and fail on a copy with one macro turned
+ci-floorplan: ci-engine
+	$(FLOORPLAN_CHECK) --def build/bvh_engine/detail_place.def
+	@mkdir -p $(CI_OUT)
+	python3 scripts/turn_macro.py build/bvh_engine/detail_place.def $(CI_OUT)/turned_macro.def
+	! $(FLOORPLAN_CHECK) --def $(CI_OUT)/turned_macro.def > $(CI_OUT)/turned_macro.log
+	grep -q "FAIL floorplan_bvh_engine_macro_orientation" $(CI_OUT)/turned_macro.log
+	@echo "floorplan check fails on a turned macro, as it must"

@@ -34,6 +34,10 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 if {[info exists scan_en_case]} {
   # Hold scan_en at the sign-off mode's value
   set_case_analysis $scan_en_case [get_ports scan_en]
+} else {
+  # Skip setup from scan_en in the flow only. It never toggles at 1 GHz: both sign-off modes
+  # hold it by case analysis and never see this line. Its hold paths stay timed for repair.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -25,12 +25,13 @@ Top-level ports
    ``node_ready``     in    1       the memory writer takes the word at this edge
    ``node_data``      out   128     node-stream word
    ``scan_en``        in    1       0 in mode func, 1 in mode shift
-   ``scan_in``        in    20      scan chain inputs
-   ``scan_out``       out   20      scan chain outputs
+   ``scan_in``        in    30      scan chain inputs, six for each engine and six of the top
+   ``scan_out``       out   30      scan chain outputs
    ================== ===== ======= ============================================================
 
-A beat moves on an edge where both valid and ready are high. ``task_ready`` does not depend on
-the beat's content. ``node_valid`` stays high and ``node_data`` stays stable until the word is
+A beat moves on an edge where both valid and ready are high. ``task_valid`` may fall before its
+beat is taken. ``task_ready`` is a register output and does not depend on the beat that is
+offered. It falls in the cycle after a beat with ``task_last`` is taken. ``node_valid`` stays high and ``node_data`` stays stable until the word is
 taken. The presort unit and the memory writer are reset with the builder.
 
 Task stream
@@ -176,8 +177,8 @@ Engine ports
    ``out_last``       out   1       last beat of a record group
    ``out_credit``     in    1       one buffer beat has been freed in the merge
    ``scan_en``        in    1       scan enable
-   ``scan_in``        in    4       scan chain inputs
-   ``scan_out``       out   4       scan chain outputs
+   ``scan_in``        in    6       scan chain inputs
+   ``scan_out``       out   6       scan chain outputs
    ================== ===== ======= ============================================================
 
 Every engine input and output is registered next to its pin. Entry beats on the load bus have

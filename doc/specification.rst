@@ -74,7 +74,8 @@ A task is checked while it arrives. It has an error when
 A task with an error is not built. It is still sent to an engine, with its flags in the header
 and no entry beats, and the engine sends only its end-of-task word, with node count 0 and the
 flags. No blocks are allocated for it, and its end-of-task word carries the allocator's current
-addresses.
+addresses. An error task still takes a pending base address, so its end-of-task word then carries
+the packet's addresses and the next task's blocks start there.
 
 The task stream waits (``task_ready`` low) while staging holds a task that has not yet been read
 out. This includes configuration packets, so a configuration packet that arrives while a task
@@ -216,25 +217,32 @@ written into bank ``1 - k``, the left child at ``base`` and the right child at `
 Because the next node always lies inside the current node's range, no pass ever overwrites
 entries that a pushed node still needs.
 
-.. table:: Passes of one swept node (LANES = 3)
+.. table:: Passes of one swept node, with three lanes
 
-   ============ ========================================== ===================================
-   Pass         Reads                                      Cycles
-   ============ ========================================== ===================================
-   suffix       all three lists from ``n-1`` down to 0,    ``n``, none for the root, which
-                writes the suffix half-areas of all axes   runs on the load beats
-                to the scratch
-   prefix       all three lists from 0 up, and the scratch ``n - 1``, then the cost-pipeline
-                one address ahead                          drain and the leaf decision
-   tag          the split axis's list, the smaller side    ``min(nL, nR)``
-                only, after a one-cycle fill of the bitmap
-   partition    all three lists, writes bank ``1 - k``     ``n``
-   leaf         one list, the leaf's entries               ``m`` for a leaf of ``m`` entries
-   ============ ========================================== ===================================
+   ============ ========================================== ============= =========================
+   Pass         Reads                                      Cycles        Gap to the next read
+   ============ ========================================== ============= =========================
+   load         the entry beats, running the root's suffix ``n``         none
+   suffix       entries ``n-1`` down to 1 of all three     ``n - 1``     none
+                lists, writing the scratch
+   prefix       entries 0 to ``n-2`` and the scratch one   ``n - 1``     6, the cost-pipeline
+                address ahead                                            drain
+   tag          the split list's smaller side, after the   ``min(i,      none
+                bitmap is filled in its first cycle        n-i)``
+   partition    all three lists, writing bank ``1 - k``    ``n``         3, until the writes have
+                                                                         reached the other bank
+   leaf         one list, paced by free output words       ``m``, or     none
+                                                           ``n`` for two
+                                                           leaves
+   ============ ========================================== ============= =========================
 
-The tag bitmap is filled in one cycle with the value of the larger side, and the tag pass then
-writes the opposite value for the smaller side's entries. When both children are leaves, the tag
-and partition passes are skipped, and one leaf read of the split axis's list emits both leaves.
+The suffix pass skips entry 0. The node's box is the union of entry ``n-1`` and the prefix
+pass's last union, and the suffix area of entry 1 is held in the lane, because its scratch write
+would meet the first prefix read. The next pass starts before the leaf decision is known. When
+the decision makes the node a leaf, the three cycles of reads already issued are dropped. When
+the smaller child of a split is a leaf of at most 15 entries, the x list's partition writer
+captures its IDs and box on the way, so it needs no leaf read. The leaf test is evaluated as
+``A*(C_i*n - C_t) < C_i*S`` in signed arithmetic, which is the rule above rearranged.
 
 The cost pipeline cannot be bypassed, because the winning boundary is known only when the last
 boundary has left it. Every other turnaround is kept to a few cycles. The budget for the
@@ -244,7 +252,13 @@ measured figure is printed by the testbench's workload run and recorded in the R
 
 With ``LANES = 2`` the passes run as suffix (x, y), prefix (x, y), suffix (z) and prefix (z),
 because the scratch has no write mask. The minimum is carried across the two prefix halves, and
-the tree is the same.
+the tree is the same. A level then costs about ``6n`` cycles.
+
+Measured on the engine RTL against the model, a 256-entry task of random boxes at leaf size 4
+takes about 6,180 cycles from its header beat to ``done`` with three lanes (four engines behind a
+merge that takes one word every second cycle, about 166 million primitives per second), and
+about 9,300 cycles with two lanes (about 110 million). At leaf size 1 it takes about 10,200
+cycles with three lanes.
 
 The partition loop
 ~~~~~~~~~~~~~~~~~~
@@ -304,9 +318,11 @@ A reset discards every task in staging and in the engines, every buffered group 
 in the node FIFO. The configuration returns to its reset values and the allocator to address 0.
 The engines send ``done`` once they leave reset, which clears their busy bits.
 
-``task_ready`` and ``node_valid`` are low from the second rising edge after the first edge that
-samples ``rst_n`` low, until the top's logic has left reset. A beat taken at the first edge of a
-reset is discarded by it. No port accepts a transfer while the logic behind it is in reset.
+``task_ready`` and ``node_valid`` are low from the first rising edge after the one that samples
+``rst_n`` low. ``task_ready`` rises again in the last cycle of the top's reset, so that a beat
+offered in the first cycle after reset is taken at the first edge at which the top's logic runs.
+Beats taken at the first two edges of a reset are discarded by it. No port accepts a transfer
+while the logic behind it is in reset.
 
 The minimum reset length is 4 cycles: ``rst_n`` must be sampled low at 4 consecutive rising
 edges. That covers the three-stage reset pipeline and the port registers. Every clock gate is
@@ -326,9 +342,10 @@ Modes, scan and clock gating
    ======== ======== ============ ===============================================
 
 Every register is a scan flop (SDFHx1) in the layout. SDFHx1 has only an inverted output, so
-every chain inverts at each flop. Each engine has four chains and the top has four of its own,
-so the top has 20 chains at its ports: ``scan_in[4e+j]`` and ``scan_out[4e+j]`` are chain ``j``
-of engine ``e``, and bits 16 to 19 are the top's own. Every chain is under about 1,200 flops.
+every chain inverts at each flop. Each engine has about 6,000 flops and the top about 5,900 of
+its own, so each has six chains, and the top has 30 chains at its ports: ``scan_in[6e+j]`` and
+``scan_out[6e+j]`` are chain ``j`` of engine ``e``, and bits 24 to 29 are the top's own. Every
+chain is under about 1,200 flops. The plan's four chains a level would have given about 1,500.
 The scan ports are declared in the RTL of both levels, with the outputs tied low there, and the
 chains are stitched by location after the first global placement.
 
@@ -339,6 +356,12 @@ registers and the merge buffers. The wrapper ORs the local reset into the enable
 The sign-off modes hold ``scan_en`` by case analysis. The flow's own constraints leave it free,
 because OpenSTA passes no edge through an ICG whose test enable is held at 1, and the shift
 paths behind the gates would otherwise get no hold repair.
+
+Since the shift mode holds ``scan_en`` at 1, sign-off passes no clock through the gates there,
+and the scan paths between gated registers are checked in neither mode. A post-route shift check
+therefore times each routed level, and the flat design, at SS and FF with extracted parasitics,
+5% OCV and ``scan_en`` free, and fails on any scan flop without a clock and on any unchecked scan
+path. It is part of the first routed layout.
 
 Floorplan
 ---------
@@ -393,14 +416,66 @@ rail, with pads of 16 um. The drop analysis places a source point on each M9 str
 pad. Sign-off adds 4 mW to each SRAM on top of its Liberty figure, so every drop figure is an
 upper estimate on a typical-only SRAM model.
 
+Verification
+------------
+
+The top-level testbench is written from this specification and the reference model, and runs in
+Verilator as sign-off runs it. Its runs are listed in ``tests/README.rst``. Its workload run
+measures the throughput and gives the activity for power. Mutants run on every landing once the
+bench passes. Besides the sign-off command, the project's own checks are:
+
+.. table:: Own checks
+
+   ============================================ ===============================================
+   Check                                        When
+   ============================================ ===============================================
+   floorplan and scan targets of the placed     every landing, on the engine's placed design
+   design and the flow settings
+   equivalence of the flow's last netlist       every landing
+   scan shift simulation through every chain    from the first routed layout
+   four-state reset simulation                  from the first routed layout
+   flat timing across both levels with          from the first routed layout
+   extracted parasitics, at every engine port
+   post-route shift check with scan_en free     from the first routed layout
+   figures that sign-off does not measure       from the first routed layout
+   (utilization, SLVT share, skew, channel
+   usage, load latency, loop slack)
+   ============================================ ===============================================
+
+Throughput estimate
+~~~~~~~~~~~~~~~~~~~
+
+The model counts the passes of every node of a task, so it estimates the cycles a task takes for
+a given gap after each pass and drain after each prefix pass. On 256-entry tasks of random boxes
+at leaf size 4 (``C_t = C_i = 1``) the tree has about 84 swept nodes whose sizes add up to about
+1,660, and about 85 leaves. With a 3-cycle gap after every pass and a 12-cycle drain, and every
+pass reading all its entries, a task takes about 7,300 cycles (140 million primitives per second
+on four engines). With 1-cycle gaps and a 9-cycle drain it takes about 6,580 (156 million). The
+engine reaches about 6,180 with three lanes only because its passes have no gaps, the suffix pass
+skips entry 0, the next pass starts before the leaf decision and single leaf children are
+captured during the partition. The estimate is printed by ``python3 model/bvh_model.py``.
+
 Sizes
 -----
 
-.. table:: Cell counts (filled from the first synthesis)
+The number of lanes was chosen at the first synthesis, as the count nearest the planned 26,000
+cells an engine. Both counts are from the synthesis of the engine RTL at the slow corner with
+every register kept.
 
-   ============= ========== =========== ==================================
-   Level         Planned    Synthesized Note
-   ============= ========== =========== ==================================
-   bvh_engine    26,000     pending     with LANES = 3
-   bvh_builder   14,000     pending     own cells, engines excluded
-   ============= ========== =========== ==================================
+.. table:: Cell counts of the first synthesis
+
+   ============= ========== ========== ========== ======================================
+   Level         Planned    Cells      Registers  Note
+   ============= ========== ========== ========== ======================================
+   bvh_engine    26,000     28,722     5,976      LANES = 2, chosen
+   bvh_engine    26,000     32,863     6,427      LANES = 3
+   bvh_builder   14,000     12,938     5,929      own cells, engines excluded
+   ============= ========== ========== ========== ======================================
+
+With two lanes the engine is 10% over its planned count, and the whole builder has about 128,000
+cells against the requirements' 118,000. Two lanes cost throughput: about 110 million primitives
+per second against about 166 million with three, and below the goal of 160 million, which was set
+for three lanes. The top's registers exceed the plan's 2,500, because the four merge buffers of 24
+beats hold about 3,200 of them. The engine's registers exceed the plan's 4,400, because
+``record_out`` holds an eight-word output queue (1,024 flops) that keeps the engine from waiting
+for the merge.

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it. Each finding
+below has its failing case, its severity, the change that answers it and the test or run that
+covers it. Test runs are those of the top-level testbench (see ``tests/README.rst``), named by
+their ``+test`` argument. A run that is planned but does not exist yet says so.
+
+First review
+------------
+
+.. table:: Serious findings
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   R1   A 256-entry task with a separate load,      Staging is read from entry n-1 down, so the  ``+test=workload`` prints
+        undeferred drains and leaf reads takes      root's suffix pass runs on the load. Both-   ``FIGURE mprims_per_s``; the goal
+        7,100 to 7,500 cycles (137 to 143 M/s).     leaves splits skip tag and partition. The    ``bench_mprims_per_s >= 160`` judges it.
+                                                    tag pass reads only the smaller side.
+   R2   A registered valid/ready link between       Credit-based link with a 24-beat buffer for  ``+test=backpressure``, word for word
+        engine and merge loses or repeats beats     each engine in the merge; a group is sent    against the model.
+        when ready changes.                         only when whole and credited.
+   R3   The dispatcher read a stale idle status     A busy bit per engine, set by reset and      ``+test=small``: every task gets
+        and sent two tasks to one engine.           dispatch, cleared only by ``done``.          exactly one end-of-task word.
+   R4   A reset with a closed clock gate leaves     The ``clock_gate`` wrapper ORs the local     ``+test=reset``; the four-state reset
+        the merge locked in mid-group.              reset into the enable.                       simulation (planned with the first layout).
+   R5   With scan_en held at 1, OpenSTA times no    The flow's constraints leave scan_en free;   ``signoff run`` in mode shift at FF after
+        register behind a gate in shift mode.       only sign-off holds it.                      routing (planned), the scan shift
+                                                                                                 simulation (planned).
+   R6   Leaf size 0 sends a one-entry node into a   Nodes of at most max(leaf size, 1) entries   ``+test=sizes``: leaf sizes 0, 1 and 4,
+        sweep without a boundary, without end.      are leaves; reset values are legal; a tie    tasks of 1 and 2 entries.
+                                                    of leaf and split cost splits.
+   R7   The horizontal channel cut is at about      Load pins west, link pins east; the worst    Global-route congestion report of the top
+        107% of its tracks.                         cut is budgeted per layer at global route.   (planned with the top's first route).
+   ==== =========================================== ============================================ ==========================================
+
+.. table:: Minor findings
+
+   ==== =========================================== ====================================================================
+   ID   Failing case                                Fix or reason for none
+   ==== =========================================== ====================================================================
+   M1   With two lanes the z suffix pass overwrites Passes run as suffix (x, y), prefix (x, y), suffix (z), prefix (z).
+        the x and y areas.
+   M2   A group cut off by a reset misframes the    Every word carries its kind in bits 127:126.
+        stream.
+   M3   Zero-area boxes split 1 and n-1 under a     Ties go to the boundary nearest the middle, then the lower axis.
+        lower-boundary tie rule.                    Covered by ``+test=sizes``.
+   M4   The single-ported node FIFO passes at most  The specification gives the demand at leaf sizes 4 and 1.
+        0.5 words a cycle.
+   M5   Large scenes need more than 24 address      32-bit word addresses that wrap; the bases are configuration fields.
+        bits.                                       Covered by ``+test=config``.
+   M6   The partition loop's wire was about         Second entry register beside the bitmap, predecoded lookup,
+        177 um long.                                address pins facing the logic, a loop budget.
+   M7   Hold buffers and repair add 15 to 25%       Utilization is defined on the placed basis.
+        area.
+   M8   IR shares of 1% and 2% left the top short.  Shares are 0.5% and 2.5%, with the bump pitch and source model.
+   M9   Engine pins under the macros had no room    The macros stand in one row and every pin lies along the logic band.
+        for their registers.
+   ==== =========================================== ====================================================================
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more cases.
+
+.. table:: Second review
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   S1   256 identical boxes with C_t > 0 make one   Every group is at most 16 link beats: an     ``+test=bigleaf``
+        leaf of 256 IDs. If a group were one leaf,  address word and up to three words. A long
+        it would need more credits than the merge   leaf is sent as several reference groups,
+        holds, and the engine would hang.           each with its own address word.
+   S2   Shift sign-off holds scan_en at 1, so       A post-route shift check at both levels and  Planned with the first routed layout.
+        scan paths behind clock gates are untimed   flat, at SS and FF with extracted
+        in both modes.                              parasitics, OCV and scan_en free, that fails
+                                                    on a scan flop without a clock or an
+                                                    unchecked scan path.
+   S3   Four full passes a node miss 6,400 cycles   One-cycle bitmap fill, a tag pass over the   ``+test=workload``. Three lanes take about
+        a task on random boxes.                     smaller side only, no gaps between passes,   6,180 cycles; the two lanes chosen by cell
+                                                    the next pass started before the leaf        count take about 9,300, so the goal of
+                                                    decision, and single leaf children captured  160 million a second stays open.
+                                                    during the partition.
+   S4   The end-of-task word does not name its      The end-of-task word carries the task's node ``+test=order``
+        task, and tasks finish out of order.        and reference base addresses; tasks may
+                                                    complete in any order.
+   ==== =========================================== ============================================ ==========================================
