@@ -17,23 +17,24 @@ Data flow
 
 .. table:: Units
 
-   ================== ======== ==================================================================
-   Unit               Level    Job
-   ================== ======== ==================================================================
-   ``dispatcher``     top      accepts beats, keeps the configuration, checks the task, writes
-                               staging, keeps one busy bit for each engine and starts loads
-   ``staging_buffer`` top      three 256x128 SRAMs, one for each axis list
-   ``load_sequencer`` top      reads staging on a fixed schedule and drives the load bus
-   ``output_merge``   top      allocates node and reference blocks, buffers each engine's link
-                               and forwards whole record groups
-   ``node_fifo``      top      one 256x128 SRAM FIFO in front of the node stream
-   ``engine_control`` engine   task header, node stack, pass sequencing, leaf decision
-   ``sweep_lane``     engine   bounds union, half-area, SAH cost and running minimum of one axis
-   ``tag_bitmap``     engine   256 side tags in flops, one write port and three read ports
-   ``partition_writer`` engine the one-cycle stable-partition loop of one list
-   ``record_out``     engine   builds node, reference and end-of-task words and sends them on the
-                               engine link
-   ================== ======== ==================================================================
+   ====================== ======== ================================================================
+   Unit                   Level    Job
+   ====================== ======== ================================================================
+   ``dispatcher``         top      accepts beats, keeps the configuration, checks the task, writes
+                                   staging, keeps one busy bit for each engine and starts loads
+   ``staging_buffer``     top      three 256x128 SRAMs, one for each axis list
+   ``load_sequencer``     top      reads staging on a fixed schedule and drives the load bus
+   ``output_merge``       top      allocates node and reference blocks, buffers each engine's link
+                                   and forwards whole record groups
+   ``node_fifo``          top      one 256x128 SRAM FIFO in front of the node stream
+   ``engine_control``     engine   task header, node stack, pass sequencing, leaf decision
+   ``sweep_lane``         engine   bounds union, half-area, SAH cost and running minimum of one
+                                   axis
+   ``tag_bitmap``         engine   256 side tags in flops, one write port and three read ports
+   ``partition_writer``   engine   the one-cycle stable-partition loop of one list
+   ``record_out``         engine   builds node, reference and end-of-task words and sends them on
+                                   the engine link
+   ====================== ======== ================================================================
 
 A task is a run of entry beats. Each beat holds one entry of each of the three axis-sorted
 lists, so after ``n`` beats the builder holds three lists of ``n`` entries each. The same
@@ -393,9 +394,27 @@ Outline
 ~~~~~~~
 
 Utilization is the placed standard-cell area, taps included and fill excluded, plus the macro
-area, over the core area. The outline is sized for 54% engine utilization. The trial outline of
-the plan is 156 x 176 um for the engine and 400 x 395 um for the top, and is measured against the
-first placed engine in the run records. The outline is fixed at RTL freeze.
+area, over the core area. The outline is sized for 54% engine utilization after the clock tree
+and hold repair, which add 15 to 25% to the placed cell area.
+
+.. table:: Engine outline from 54% utilization
+
+   ============================================ =============
+   Item                                         Area
+   ============================================ =============
+   seven SRAMs, 16.72 x 84 um each              9,831 um2
+   cells and taps after placement, two lanes    5,060 um2
+   cells after the tree and hold repair (+20%)  6,070 um2
+   core at 54%                                  29,450 um2
+   ============================================ =============
+
+The trial outline of the plan, 156 x 176 um, gives a core of 26,575 um2, where the placed engine
+reads 56.0% before the tree (run record *Engine placement on the planned outline*). The core
+therefore needs to grow by about 11%. The macro row needs 141 um of width, so the growth goes
+into the height of the logic band: a core of 154 x 191 um, or an engine of about 156 x 193 um.
+The top then becomes about 400 x 429 um (aspect 1.07), with the keep-out band and the channels
+unchanged. The trial keeps the plan's outline, and the outline is fixed at RTL freeze from the
+engine measured after its tree.
 
 Budgets
 -------
@@ -404,8 +423,24 @@ Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
 Every engine input and output is registered next to its pin, so the top's wires may use most of
-the cycle. One set of budgets holds for all four placements. The figures are in the engine's
-sign-off configuration and are derived in the run records.
+the cycle. One set of budgets holds for all four placements. The outside share is the delay that
+the top may spend before an engine input or after an engine output, counted from the mean clock
+arrival at the registers.
+
+.. table:: Engine port budgets, mode func
+
+   ================================ ======== ========
+   Item                             Inputs   Outputs
+   ================================ ======== ========
+   period                           1000 ps  1000 ps
+   setup uncertainty                30 ps    30 ps
+   outside share (maximum)          550 ps   550 ps
+   inside share                     420 ps   420 ps
+   minimum outside delay (hold)     20 ps    -20 ps
+   ================================ ======== ========
+
+In mode shift the outside share is 5.5 ns of the 10 ns period. At placement the engine's inside
+paths use about 175 ps of an input's share and 270 ps of an output's.
 
 IR drop
 ~~~~~~~

@@ -2,7 +2,7 @@
 
 source flow/common/load.tcl
 source $::env(PLAN)
-load_stage global_place
+load_stage detail_place
 set block [ord::get_db_block]
 set reports [file join $out_dir reports]
 

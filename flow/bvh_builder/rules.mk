@@ -30,12 +30,12 @@ $(BLOCK_LEFS): $(BLOCK_SLOW_LIBS) ;
 
 # Timing of the engine ports, worst paths and utilization of the placed top
 report: $(OUT)/reports/place_engine_ports.txt
-$(OUT)/reports/place_engine_ports.txt: $(OUT)/global_place.odb flow/bvh_builder/place_report.tcl
+$(OUT)/reports/place_engine_ports.txt: $(OUT)/detail_place.odb flow/bvh_builder/place_report.tcl
 	$(call run_stage,place_report,flow/bvh_builder/place_report.tcl)
 
 # Global route and the usage of the channel cuts
 route: $(OUT)/global_route.odb
-$(OUT)/global_route.odb: $(OUT)/global_place.odb
+$(OUT)/global_route.odb: $(OUT)/detail_place.odb
 
 # The early sign-off reads every corner's view
 early: views

@@ -5,5 +5,6 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env
 }
 read_def $::env(DEF)
 
-# Leave out the supply grid, which would cover the cells
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# Leave out the supply grid, which would cover the cells. A fixed width in pixels drops the
+# standard cells from the picture, so the scale is given in microns a pixel.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
