@@ -50,7 +50,8 @@ $(OUT)/pins.odb: $(OUT)/macros.odb
 $(OUT)/pdn.odb: $(OUT)/pins.odb
 $(OUT)/taps.odb: $(OUT)/pdn.odb
 $(OUT)/scan_swap.odb: $(OUT)/taps.odb
-$(OUT)/global_place.odb: $(OUT)/scan_swap.odb $(SDC)
+$(OUT)/port_registers.odb: $(OUT)/scan_swap.odb
+$(OUT)/global_place.odb: $(OUT)/port_registers.odb $(SDC)
 $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb
 $(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb
 $(OUT)/%.odb: flow/common/load.tcl $$(call stage_script,$$*)
@@ -83,6 +84,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settin
 .PHONY: ci ci-function ci-engine ci-top ci-floorplan
 
 ci: ci-function ci-engine ci-top ci-floorplan
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
