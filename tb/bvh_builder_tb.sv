@@ -122,6 +122,7 @@ module bvh_builder_tb;
   int ready_low_run;
   int reset_left;
   int staging_left;
+  bit ready_due;
 
   // node_ready pattern
   int ready_percent;
@@ -521,6 +522,10 @@ module bvh_builder_tb;
     if (rst_n && task_ready !== 1'b0 && task_ready !== 1'b1) begin
       fail($sformatf("task_ready is %b", task_ready));
     end
+    if (rst_n && ready_due && task_ready !== 1'b1) begin
+      fail("task_ready fell inside a task, after a beat without task_last or a configuration packet");
+    end
+    ready_due = 0;
     if (took && staging_left > 0) begin
       fail($sformatf("beat taken %0d edges too early, while staging still holds the previous task", staging_left));
     end
@@ -536,6 +541,7 @@ module bvh_builder_tb;
           beats_in_task = 0;
         end
       end
+      ready_due = beats_in_task > 0;
       line++;
     end
     if (rst_n && task_ready === 1'b0 && command_at(line) == COMMAND_BEAT && stimulus[line][385]) begin
@@ -773,6 +779,7 @@ module bvh_builder_tb;
     config_wait_max = 0;
     ready_low_run = 0;
     staging_left = 0;
+    ready_due = 0;
 
     // Hold the first reset for three more edges, the first edge already samples rst_n low
     reset_left = 3;

@@ -128,6 +128,85 @@ def long_task(rng, beats, fault_inside=False, fault_beyond=False):
     return task_from_lists(lists)
 
 
+# ties
+
+def sweep_by(lists, rule):
+    """Least-cost boundary as in the model, with ties broken by another rule."""
+    count = len(lists[0])
+    best = None
+    for axis, entries in enumerate(lists):
+        prefix = []
+        box = None
+        for entry in entries:
+            box = entry.box if box is None else model.union([box, entry.box])
+            prefix.append(model.half_area(box))
+        suffix = [0] * count
+        box = None
+        for index in range(count - 1, -1, -1):
+            box = entries[index].box if box is None else model.union([box, entries[index].box])
+            suffix[index] = model.half_area(box)
+        for boundary in range(1, count):
+            cost = prefix[boundary - 1] * boundary + suffix[boundary] * (count - boundary)
+            key = rule(cost, abs(2 * boundary - count), axis, boundary)
+            if best is None or key < best[0]:
+                best = (key, cost, axis, boundary)
+    return best[1], best[2], best[3]
+
+
+def groups_by(lists, config, rule):
+    standard = model.sweep
+    model.sweep = lambda node: sweep_by(node, rule)
+    try:
+        return model.build_task(lists, config, 0, 0)[0]
+    finally:
+        model.sweep = standard
+
+
+# Ties that each rule of the specification decides, and the order the other rules would give
+TIE_RULES = {
+    "distance": lambda cost, distance, axis, boundary: (cost, axis, distance, boundary),
+    "axis": lambda cost, distance, axis, boundary: (cost, distance, -axis, boundary),
+    "boundary": lambda cost, distance, axis, boundary: (cost, distance, axis, -boundary),
+}
+
+# Cluster tasks (box, copies) with equal least cost on y and z, z nearer the middle by 16
+TIE_CLUSTERS = [
+    [([2, 5, 5, 5, 7, 5], 7), ([2, 0, 5, 2, 0, 7], 18), ([5, 4, 4, 6, 6, 7], 4), ([4, 2, 2, 6, 2, 2], 19)],
+]
+
+
+def tie_tasks(rng, rule, count, config):
+    """Small tasks whose tree changes when one tie rule is replaced."""
+    found = []
+    while len(found) < count:
+        primitives = []
+        for local in range(rng.randrange(4, 12)):
+            low = [rng.randrange(0, 4) for _ in range(3)]
+            high = [bound + rng.randrange(0, 3) for bound in low]
+            primitives.append(model.Entry(rng.randrange(0, 1 << 24), local, low + high))
+        lists = model.sorted_lists(primitives)
+        if groups_by(lists, config, TIE_RULES[rule]) != model.build_task(lists, config, 0, 0)[0]:
+            found.append(primitives)
+    return found
+
+
+def cluster_task(rng, clusters):
+    primitives = []
+    for box, copies in clusters:
+        for _ in range(copies):
+            primitives.append(model.Entry(rng.randrange(0, 1 << 24), len(primitives), box))
+    return primitives
+
+
+def on_every_engine(rng, primitives):
+    """Four copies of a task with new primitive IDs, one for each engine when all are free."""
+    items = [wait()]
+    for _ in range(4):
+        copy = [model.Entry(rng.randrange(0, 1 << 24), entry.local, entry.box) for entry in primitives]
+        items += [beat(item) for item in model.entry_beats(model.sorted_lists(copy))]
+    return items
+
+
 def with_config_inside(beats, position, packet):
     """Insert a configuration packet between two entry beats of a task."""
     return beats[:position] + [packet] + beats[position:]
@@ -188,6 +267,16 @@ def run_sizes(rng):
     items += task(rng, 64, "line")
     items += task(rng, 48, "extreme")
     items += task(rng, 64, "inverted")
+
+    # ties decided by each rule, on every engine
+    tie_config = {"leaf_size": 1, "traversal_cost": 0, "intersection_cost": 1}
+    items.append(config(leaf_size=1, traversal_cost=0))
+    for rule in TIE_RULES:
+        for primitives in tie_tasks(rng, rule, 3, tie_config):
+            items += on_every_engine(rng, primitives)
+    items.append(config(leaf_size=4, traversal_cost=0))
+    for clusters in TIE_CLUSTERS:
+        items += on_every_engine(rng, cluster_task(rng, clusters))
     return [items]
 
 
