@@ -7,6 +7,14 @@ EQUIV := eqcheck
 VIEWER := openroad
 SIGNOFF := signoff
 
+# Simulator and timer of the own checks, behind wrappers that hold their options
+SIMULATOR := tools/simulate.sh
+TIMER := tools/timer.sh
+
+# The tree builder's own bound on clock skew, in ps, since it spends skew on timing otherwise
+TREE_OPTIONS := -max_skew 25
+export TREE_OPTIONS
+
 # Synthesize $(TOP) into $@, with reports and inner stages beside it
 define synthesize
 	@mkdir -p $(dir $@)

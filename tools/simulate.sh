@@ -1,0 +1,10 @@
+#!/usr/bin/env bash
+# Simulator wrapper for the own checks
+set -euo pipefail
+
+top=$1
+file_list=$2
+threads=${3:-4}
+
+# Run from x in four states, with the cells' delays and checks off
+exec poppy sim -f "$file_list" --top "$top" -nospecify --threads "$threads"
