@@ -20,14 +20,25 @@ PLAN_SCRIPT ?= flow/common/plan.py
 EQUIV_DIR := $(OUT)/equivalence
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
 export LEVEL TOP THREADS NETLIST SDC PLAN SIGNAL_LAYERS PLACE_DENSITY
-export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
+export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS MACROS
+
+# Share of the instances that hold repair may add as buffers, in percent
+HOLD_BUFFER_PERCENT ?= 20
+export HOLD_BUFFER_PERCENT
 export OUT_DIR := $(OUT)
 
 .PHONY: synth floorplan place image equiv early clean
+.PHONY: clock_tree timing_repair global_route detail_route route gds signoff
 
 synth: $(NETLIST)
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/detail_place.def
+clock_tree: $(OUT)/clock_tree.odb
+timing_repair: $(OUT)/timing_repair.odb
+global_route: $(OUT)/global_route.odb
+detail_route: $(OUT)/detail_route.odb
+route: $(OUT)/final.def
+gds: $(OUT)/final.gds
 
 # Synthesis
 $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
@@ -54,9 +65,27 @@ $(OUT)/port_registers.odb: $(OUT)/scan_swap.odb
 $(OUT)/global_place.odb: $(OUT)/port_registers.odb $(SDC)
 $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb
 $(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb
+$(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl
+$(OUT)/timing_repair.odb: $(OUT)/clock_tree.odb flow/common/corners.tcl
+$(OUT)/global_route.odb: $(OUT)/timing_repair.odb flow/common/corners.tcl
+$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/common/corners.tcl
+$(OUT)/final.odb: $(OUT)/detail_route.odb
 $(OUT)/%.odb: flow/common/load.tcl $$(call stage_script,$$*)
 	$(call run_stage,$*,$(call stage_script,$*))
 $(OUT)/detail_place.def $(OUT)/detail_place.v: $(OUT)/detail_place.odb ;
+$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb ;
+
+# GDS of the final layout, with the cells' own layout from the kit's GDS. The platform ships
+# the SRAMs as abstracts only, so they stay empty cells, as in the platform's own flow.
+$(OUT)/final.gds: $(OUT)/final.def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd tech=$(LAYER_MAP_TECH) -rd def_file=$< -rd top=$(TOP) \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS))" \
+	  -rd gds_files="$(abspath $(CELL_GDS) $(BLOCK_GDS))" \
+	  -rd empty="$(subst $(space),|,$(strip $(MACROS)))" -rd output=$@ 2>&1 | tee $(OUT)/logs/stream.log
+
+# Whole sign-off of the level, from its GDS
+signoff: $(OUT)/final.gds
+	$(SIGNOFF) run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)_full -j $(THREADS)
 
 # Checks on the placed level
 image: $(OUT)/placed.png
@@ -81,10 +110,10 @@ CI_OUT := build/ci
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
   --chains build/bvh_engine/scan_chains.txt \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
-.PHONY: ci ci-function ci-engine ci-top ci-floorplan
+.PHONY: ci ci-function ci-engine ci-top ci-floorplan ci-checks
 
-ci: ci-function ci-engine ci-top ci-floorplan
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-engine ci-top ci-floorplan ci-checks
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
@@ -108,3 +137,106 @@ ci-floorplan: ci-engine
 	! $(FLOORPLAN_CHECK) --def $(CI_OUT)/turned_macro.def > $(CI_OUT)/turned_macro.log
 	grep -q "FAIL floorplan_bvh_engine_macro_orientation" $(CI_OUT)/turned_macro.log
 	@echo "floorplan check fails on a turned macro, as it must"
+
+# Own checks that sign-off does not make: scan shift, reset, flat timing and figures. Each
+# takes the level's newest layout, and the make variables below name other inputs.
+CHECKS_OUT := build/checks
+CHECK_THREADS ?= 4
+MODEL_LIBS = $(SLOW_LIB_FILES)
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))),$(lastword $(1)))
+latest_netlist = $(call newest,build/$(1)/final.v build/$(1)/detail_place.v)
+latest_layout = $(call newest,$(foreach stage,final.def detail_route.odb global_route.odb timing_repair.odb \
+  clock_tree.odb detail_place.def,build/$(1)/$(stage)))
+SCAN_NETLIST ?= $(call latest_netlist,$(LEVEL))
+SCAN_CHAINS ?= build/$(LEVEL)/scan_chains.txt
+ENGINE_NETLIST ?= $(call latest_netlist,bvh_engine)
+ENGINE_CHAIN_FILE ?= build/bvh_engine/scan_chains.txt
+FLAT_ENGINE_RUN ?= build/signoff/bvh_engine_full
+FLAT_TOP_RUN ?= build/signoff/bvh_builder_full
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_RUN)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_ENGINE_SPEF ?= $(FLAT_ENGINE_RUN)/parasitics/CORNER.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
+FIGURES_ENGINE_LAYOUT ?= $(call latest_layout,bvh_engine)
+FIGURES_TOP_LAYOUT ?= $(call latest_layout,bvh_builder)
+FIGURES_ENGINE_VIEWS ?= build/bvh_builder/engine
+FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
+FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
+MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
+SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) $(MODEL_ARGS) \
+  $(if $(filter bvh_builder,$(LEVEL)),--block-netlist $(ENGINE_NETLIST) --block-chains $(ENGINE_CHAIN_FILE))
+RESET_SIM = python3 scripts/reset_sim.py $(MODEL_ARGS)
+FLAT_TIMING = python3 scripts/flat_timing.py --timer $(TIMER) --threads $(CHECK_THREADS) \
+  $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) --threads $(CHECK_THREADS) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+  $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach lib,$(MODEL_LIBS),--model-lib $(lib)) \
+  --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-lib $(FIGURES_ENGINE_VIEWS)/bvh_engine_slow.lib \
+  --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules --sram-paths $(FIGURES_SRAM_PATHS) \
+  --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT)
+.PHONY: scan-shift reset-sim flat-timing figures checks-bad-inputs
+
+# Shift through every chain of the level; the top's run covers the engines' chains too
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_OUT)/scan_shift_$(LEVEL)
+
+# Reset the builder's RTL and the engine's layout netlist from x
+reset-sim:
+	$(RESET_SIM) --design designs/bvh_builder.json --stimulus tests/cases/small_stimulus.hex \
+	  --out $(CHECKS_OUT)/reset_sim_rtl
+	$(RESET_SIM) --level bvh_engine --netlist $(ENGINE_NETLIST) --out $(CHECKS_OUT)/reset_sim_engine
+
+# Time both levels flat with the parasitics that sign-off extracted at each corner, against the
+# engine's budgets. CORNER in a SPEF path stands for SS and FF.
+flat-timing:
+	$(FLAT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/flat_timing
+
+# Measure the targets that sign-off leaves out
+figures:
+	$(FIGURES) --channels $(FIGURES_CHANNELS) --out $(CHECKS_OUT)/figures
+
+# Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
+# chain link tied low, an RTL copy with one control register left out of the reset, missing
+# parasitics and a channel report with an unknown line
+BAD := $(CHECKS_OUT)/bad_inputs
+checks-bad-inputs: LEVEL := bvh_engine
+checks-bad-inputs:
+	@mkdir -p $(BAD)
+	python3 scripts/bad_inputs.py swap-flops --chains $(ENGINE_CHAIN_FILE) --chain 0 --out $(BAD)/swapped_chains.txt
+	! $(SCAN_SHIFT) --netlist $(ENGINE_NETLIST) --chains $(BAD)/swapped_chains.txt --out $(BAD)/swapped > $(BAD)/swapped.log
+	grep -q "FAIL scan_shift_bvh_engine_chain_0" $(BAD)/swapped.log
+	python3 scripts/bad_inputs.py cut-link --netlist $(ENGINE_NETLIST) --chains $(ENGINE_CHAIN_FILE) --chain 1 \
+	  --out $(BAD)/cut_link.v
+	! $(SCAN_SHIFT) --netlist $(BAD)/cut_link.v --chains $(ENGINE_CHAIN_FILE) --out $(BAD)/cut_link > $(BAD)/cut_link.log
+	grep -q "FAIL scan_shift_bvh_engine_chain_1" $(BAD)/cut_link.log
+	python3 scripts/bad_inputs.py drop-reset --rtl rtl/record_out.sv --register out_valid_q --out $(BAD)/rtl
+	! $(RESET_SIM) --design designs/bvh_builder.json --rtl-replacement $(BAD)/rtl \
+	  --stimulus tests/cases/small_stimulus.hex --out $(BAD)/reset > $(BAD)/reset.log
+	grep -q "FAIL reset_sim_bvh_builder_rtl:" $(BAD)/reset.log
+	! $(FLAT_TIMING) --top-netlist $(call latest_netlist,bvh_builder) --engine-netlist $(ENGINE_NETLIST) \
+	  --top-spef $(BAD)/missing_CORNER.spef --engine-spef $(BAD)/missing_CORNER.spef --out $(BAD)/flat \
+	  > $(BAD)/flat.log
+	grep -q "FAIL: .* is missing" $(BAD)/flat.log
+	python3 scripts/bad_inputs.py bad-channels --out $(BAD)/route_channels.txt
+	! $(FIGURES) --channels $(BAD)/route_channels.txt --out $(BAD)/figures > $(BAD)/figures.log
+	grep -q "FAIL: $(BAD)/route_channels.txt line .* can't be read" $(BAD)/figures.log
+	@echo "every own check fails on its bad input, as it must"
+
+# Own checks in CI: the scan shift through the placed engine's chains and the four-state reset
+# of the RTL, each also shown to fail on its bad input
+ci-checks: ci-engine
+	$(MAKE) LEVEL=bvh_engine scan-shift SCAN_NETLIST=build/bvh_engine/detail_place.v
+	$(RESET_SIM) --design designs/bvh_builder.json --stimulus tests/cases/small_stimulus.hex \
+	  --out $(CHECKS_OUT)/reset_sim_rtl
+	@mkdir -p $(BAD)
+	python3 scripts/bad_inputs.py swap-flops --chains $(ENGINE_CHAIN_FILE) --chain 0 --out $(BAD)/swapped_chains.txt
+	! $(MAKE) -s LEVEL=bvh_engine scan-shift SCAN_NETLIST=build/bvh_engine/detail_place.v \
+	  SCAN_CHAINS=$(BAD)/swapped_chains.txt CHECKS_OUT=$(BAD) > $(BAD)/swapped.log
+	grep -q "FAIL scan_shift_bvh_engine_chain_0" $(BAD)/swapped.log
+	python3 scripts/bad_inputs.py drop-reset --rtl rtl/record_out.sv --register out_valid_q --out $(BAD)/rtl
+	! $(RESET_SIM) --design designs/bvh_builder.json --rtl-replacement $(BAD)/rtl \
+	  --stimulus tests/cases/small_stimulus.hex --out $(BAD)/reset > $(BAD)/reset.log
+	grep -q "FAIL reset_sim_bvh_builder_rtl:" $(BAD)/reset.log
+	@echo "the scan shift and reset checks fail on their bad inputs, as they must"

@@ -207,7 +207,9 @@ The stack
 
 Each stack entry holds the bank, the base address, the entry count and the node offset of a
 pushed child. The child that is worked on next never has more entries than half of its parent,
-so a task of at most 256 entries pushes at most 8 entries. The stack has 9.
+so the node worked on with ``d`` entries on the stack has at most ``256 / 2^d`` entries. A push
+needs a node of at least three entries, so it happens only at ``d <= 6``, and at most 7 entries
+are ever on the stack. The stack has the plan's 9 entries, so its last two are never written.
 
 Engine passes
 -------------
@@ -375,8 +377,14 @@ row along the north edge in the order x0, x1, y0, scratch, y1, z0, z1. Each pair
 into a shared channel of about 8 um that holds the SRAM registers. The macros are flipped (MX or
 R180) so that the address and control pins are at the south end of the row, next to the logic.
 The lanes, the bitmap, the writers and the control fill the band below the row. The load pins
-are on the west edge and the link pins on the east edge, both within that band. Clock, reset and
-scan pins are on the south edge.
+are on the south edge, which faces the top's horizontal channel in every placement, and the link
+pins are on the east edge within the band. Clock, reset and scan pins are on the south edge too.
+
+The plan had the load pins on the west edge. The top's first global route showed that the load
+bus then reaches the east engines through the vertical channel, where the worst cut used 97% of
+M3 and the crossing of the two channels reached 130% of what detailed routing can fill. With the
+load pins on the band edge, every engine takes the bus straight from the horizontal channel, and
+the vertical channel carries only the west engines' links.
 
 Top
 ~~~

@@ -22,7 +22,7 @@ KEEP_OUT = 25.0
 CHANNEL_LIMIT = 12.0
 ASPECT_LIMIT = 1.2
 PIN_SIDES = {
-    "bvh_engine": {"west": ["load_*"], "east": ["out_*", "done"], "south": ["clk", "rst_n", "scan_*"]},
+    "bvh_engine": {"east": ["out_*", "done"], "south": ["load_*", "clk", "rst_n", "scan_*"]},
     "bvh_builder": {"west": ["task_*"], "east": ["node_*"], "south": ["clk", "rst_n", "scan_*"]},
 }
 EDGE_TOLERANCE = 0.5
@@ -191,7 +191,7 @@ def engine_macros(checker, design, sizes):
     band = min(bottoms)
     pins = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["y"] is not None
             and side_of(pin, design.die) in ("west", "east") and pin["y"] > band]
-    checker.item("pins_in_band", not pins, f"west and east pins below the macro row at {band:.2f} um"
+    checker.item("pins_in_band", not pins, f"east and west pins below the macro row at {band:.2f} um"
                  + (f"; above it: {pins[:3]}" if pins else ""))
 
 

@@ -2,7 +2,7 @@
 
 source flow/common/load.tcl
 source $::env(PLAN)
-load_stage scan_swap
+load_stage port_registers
 read_constraints
 check_constraints
 

@@ -105,9 +105,15 @@ def place_macro_row(settings, core, site, macro, tracks):
         if entry["pins"] == "east":
             channels.append(("after", index))
 
+    # Keep a gap between macros that stand back to back, since their obstructions reach
+    # their edges
+    gap = settings.get("gap", 0.0)
+    back_to_back = [index for index in range(len(row) - 1)
+                    if ("after", index) not in channels and ("before", index + 1) not in channels]
+
     # Share the free width out between the channels, less a site for each macro that
     # starts on the next site column
-    free = (core[2] - core[0]) - (width + site_width) * len(row)
+    free = (core[2] - core[0]) - (width + site_width) * len(row) - gap * len(back_to_back)
     channel = snap_down(free / len(channels), site_width)
     if channel < settings["channel"]:
         sys.exit(f"plan: channels of {channel:.2f} um are under {settings['channel']} um")
@@ -129,6 +135,8 @@ def place_macro_row(settings, core, site, macro, tracks):
         x += width
         if ("after", index) in channels:
             x += channel
+        if index in back_to_back:
+            x += gap
     if x > core[2] + 1e-6:
         sys.exit("plan: the macro row is wider than the core")
     return slots, channel, low_y, low_y + height
@@ -149,9 +157,19 @@ def strap_ranges(grid, core):
 def expand(names, ports):
     bits = []
     for name in names:
-        if name not in ports:
-            sys.exit(f"plan: port {name} is not a port of the design")
-        bits.extend(ports[name])
+        found = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        base = found.group(1) if found else name
+        if base not in ports:
+            sys.exit(f"plan: port {base} is not a port of the design")
+        if not found:
+            bits.extend(ports[name])
+            continue
+        high, low = int(found.group(2)), int(found.group(3))
+        part = [f"{base}[{bit}]" for bit in range(low, high + 1)]
+        missing = [bit for bit in part if bit not in ports[base]]
+        if missing:
+            sys.exit(f"plan: {missing[0]} is not a bit of port {base}")
+        bits.extend(part)
     return bits
 
 
@@ -161,22 +179,32 @@ def place_side(side, spec, bits, die, core, band, tracks, straps):
     offset, pitch = tracks[layer]["y" if horizontal else "x"]
     if spec["span"] == "band":
         low, high = band
+    elif spec["span"] == "edge":
+        low, high = core[0] + 1.0, core[2] - 1.0
     else:
         quarter = (core[2] - core[0]) / 4
         low, high = core[0] + quarter, core[2] - quarter
-    step = snap_down((high - low) / len(bits), pitch)
-    if step < 2 * pitch:
+
+    # List the free tracks of the span. Pins that cross the straps' edge of the core keep
+    # clear of them, since the straps start there.
+    clearance = spec.get("strap_clearance")
+    free = []
+    track = snap_up(low, pitch, offset)
+    while track <= high + 1e-6:
+        if clearance is None or all(track < start - clearance or track > end + clearance for start, end in straps):
+            free.append(round(track, 3))
+        track += pitch
+
+    # Spread the pins evenly over the free tracks, at least two tracks apart
+    step = len(free) // len(bits)
+    if "max_pitch" in spec:
+        step = min(step, int(spec["max_pitch"] / pitch + 1e-6))
+    if step < 2:
         sys.exit(f"plan: {len(bits)} pins do not fit on the {side} edge")
-    step = min(step, snap_down(spec.get("max_pitch", step), pitch))
-    start = snap_down((low + high) / 2 - step * (len(bits) - 1) / 2, pitch, offset)
+    first = (len(free) - step * (len(bits) - 1) - 1) // 2
     places = []
-    clearance = spec.get("strap_clearance", 0.0)
-    taken = set()
     for index, bit in enumerate(bits):
-        position = start + index * step
-        if not horizontal:
-            position = clear_of_straps(position, pitch, offset, straps, clearance, taken)
-        taken.add(round(position, 3))
+        position = free[first + index * step]
         if side == "west":
             places.append((bit, layer, die[0], position))
         elif side == "east":
@@ -184,17 +212,6 @@ def place_side(side, spec, bits, die, core, band, tracks, straps):
         else:
             places.append((bit, layer, position, die[1]))
     return places
-
-
-def clear_of_straps(position, pitch, offset, straps, clearance, taken):
-    for shift in range(0, 400):
-        for sign in (1, -1):
-            candidate = position + sign * shift * pitch
-            if round(candidate, 3) in taken:
-                continue
-            if all(candidate < low - clearance or candidate > high + clearance for low, high in straps):
-                return candidate
-    sys.exit(f"plan: no track clear of the straps near {position:.3f}")
 
 
 def write_tcl(path, level, die, core, slots, settings, halo, pins, grid):

@@ -23,6 +23,8 @@ FAST_LIB_FILES := $(call corner_libs,FF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Cells that synthesis and repair must not pick
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -32,9 +34,11 @@ SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_L
 SCAN_FLOP := SDFHx1_ASAP7_75t_L
 TREE_BUFFER := BUFx4_ASAP7_75t_L
+PORT_BUFFER := BUFx2_ASAP7_75t_L
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 export PLATFORM_DIR SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
-export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SITE TAP_CELL SCAN_FLOP TREE_BUFFER
+export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SITE TAP_CELL SCAN_FLOP TREE_BUFFER PORT_BUFFER FILL_CELLS
 
 # Taps 25 um apart in each row, as the platform places them
 TAP_DISTANCE := 25

@@ -256,9 +256,8 @@ proc drive_loads {loads parent_net level} {
     incr sum_x $x
     incr sum_y $y
   }
-  set name scan_en_tree_${buffers}
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${buffers}]
+  set net [odb::dbNet_create $block scan_en_tree_${buffers}]
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent_net

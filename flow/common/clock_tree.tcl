@@ -1,0 +1,129 @@
+# Clock tree stage
+
+source flow/common/load.tcl
+source flow/common/corners.tcl
+load_stage_corners detail_place
+set block [ord::get_db_block]
+read_constraints
+set_clock_wires
+
+# Take the SRAM clock pins off the clock before the tree is built. The tree builder would
+# put them on a macro tree of their own, clocked well before the registers that face them.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] in $clock_nets} {
+      lappend srams [list $inst $iterm]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $srams] SRAM clock pins taken off the clock"
+
+# Build the tree of LVT buffers, with a bound on its skew
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {*}$::env(TREE_OPTIONS)
+
+# Trace a clock net up through the tree's buffers and inverters. It is on the free tree when
+# it reaches the clock port without a clock gate.
+proc on_free_tree {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+# Hang each SRAM clock pin on the register tree, from a leaf buffer of its own beside the
+# pin. The buffer takes the input of the nearest leaf of the free tree, so that the SRAM is
+# clocked with the registers around it, and its 25 fF pin loads no register's leaf.
+proc leaf_drivers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers && $driver ne "" && ![[[$driver getInst] getMaster] isSequential] && [on_free_tree $net]} {
+      lappend found [$driver getInst]
+    }
+  }
+  return $found
+}
+
+set leaves [leaf_drivers]
+foreach entry $srams {
+  lassign $entry inst clock_pin
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+  lassign $nearest distance leaf
+  set parent ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  set name [string map {/ _ . _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set width [[$leaf getMaster] getWidth]
+  $buffer setLocation [expr {$pin_x - $width}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [$inst getName] clocked by ${name}_buffer from [$parent getName], beside leaf [$leaf getName]"
+}
+connect_supplies
+
+# Legalize the tree's buffers
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners clock_tree
+
+save_stage clock_tree

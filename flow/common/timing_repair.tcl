@@ -1,0 +1,31 @@
+# Repair stage after the clock tree
+
+source flow/common/load.tcl
+source flow/common/corners.tcl
+load_stage_corners clock_tree
+
+# Read the constraints again with the tree built, so that the port budgets count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+set_clock_wires
+estimate_parasitics -placement
+report_corners timing_repair_before
+
+# Repair slew and load on the new clock and scan nets, then setup at the slow corner
+repair_design
+repair_timing -setup
+
+# Repair hold at both corners with a margin, because flat timing of the top reads hold 4 to
+# 6 ps worse inside a block than the block's own timing does
+repair_timing -hold -hold_margin 8 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Legalize, and stop on any cell out of place
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners timing_repair
+
+save_stage timing_repair
