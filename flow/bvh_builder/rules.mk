@@ -1,41 +1,43 @@
 # Top-level rules
 
-.PHONY: views report route
+.PHONY: views report trial-route
 
-# Engine views from the engine's placed and repaired database, one session per corner,
-# because with several corners loaded every view would get the slow clock-to-output
-ENGINE_DB := $(ENGINE_OUT)/detail_place.odb
-ENGINE_LIBS := $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS)
-views: $(BLOCK_LEFS) $(ENGINE_LIBS)
+# The engine's views and GDS come from its own level. Its make runs only when a file is
+# missing, and gets its folder and constraints by name, because the top exports its own.
+ENGINE_FILES := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYPICAL_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_GDS)
+views: $(ENGINE_FILES)
+$(ENGINE_FILES) &:
+	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc views gds
 
-# The engine is built by its own level, whose settings the top's make would override
-$(ENGINE_DB):
-	@echo "$@ is missing: run make LEVEL=bvh_engine place first" && false
+# The GDS takes the engine's layout in
+$(OUT)/final.gds: $(BLOCK_GDS)
 
-$(BLOCK_SLOW_LIBS): export VIEW_CORNER := slow
-$(BLOCK_SLOW_LIBS): export VIEW_LIB_FILES := $(call corner_libs,SS)
-$(BLOCK_TYPICAL_LIBS): export VIEW_CORNER := typical
-$(BLOCK_TYPICAL_LIBS): export VIEW_LIB_FILES := $(call corner_libs,TT)
-$(BLOCK_FAST_LIBS): export VIEW_CORNER := fast
-$(BLOCK_FAST_LIBS): export VIEW_LIB_FILES := $(call corner_libs,FF)
-$(ENGINE_LIBS): export VIEW_DIR := $(ENGINE_VIEWS)
-$(ENGINE_LIBS): export ENGINE_DB := $(ENGINE_DB)
-$(ENGINE_LIBS): export ENGINE_SDC := constraints/bvh_engine.sdc
-$(ENGINE_LIBS): export ENGINE_MACRO_LEFS := $(MACRO_LEFS)
-$(ENGINE_LIBS): $(ENGINE_DB) constraints/bvh_engine.sdc flow/bvh_builder/engine_views.tcl
-	$(call run_stage,views_$(VIEW_CORNER),flow/bvh_builder/engine_views.tcl)
-
-# The slow session writes the abstract too
-$(BLOCK_LEFS): $(BLOCK_SLOW_LIBS) ;
+# The top's levels check reads the engine's whole sign-off run, which runs first when it is
+# missing
+ENGINE_SIGNOFF := build/signoff/bvh_engine_full/report.json
+signoff: $(ENGINE_SIGNOFF)
+$(ENGINE_SIGNOFF):
+	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc signoff
 
 # Timing of the engine ports, worst paths and utilization of the placed top
 report: $(OUT)/reports/place_engine_ports.txt
 $(OUT)/reports/place_engine_ports.txt: $(OUT)/detail_place.odb flow/bvh_builder/place_report.tcl
 	$(call run_stage,place_report,flow/bvh_builder/place_report.tcl)
 
-# Global route and the usage of the channel cuts
-route: $(OUT)/global_route.odb
-$(OUT)/global_route.odb: $(OUT)/detail_place.odb
+# Trial global route of the placed top and the usage of its channel cuts
+trial-route: $(OUT)/reports/trial_route_channels.txt
+$(OUT)/reports/trial_route_channels.txt: $(OUT)/detail_place.odb flow/bvh_builder/trial_route.tcl flow/bvh_builder/channels.tcl
+	$(call run_stage,trial_route,flow/bvh_builder/trial_route.tcl)
+
+# The channel report joins the global route
+$(OUT)/global_route.odb: flow/bvh_builder/channels.tcl
 
 # The early sign-off reads every corner's view
 early: views
+
+# Clock arrival at the top's registers against the engines' registers, at a given stage
+CLOCK_STAGE ?= final
+.PHONY: clock-report
+clock-report: export CLOCK_STAGE := $(CLOCK_STAGE)
+clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl
+	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)

@@ -3,13 +3,15 @@
 MACROS := fakeram_256x128
 BLACKBOXES := bvh_engine
 
-# Engine views, written from the placed engine, one session per corner
-ENGINE_OUT := build/bvh_engine
-ENGINE_VIEWS := build/bvh_builder/engine
+# Hand-off views and GDS of the routed engine, written by its own level. The path is absolute,
+# because the GDS writer looks for relative LEF paths in the DEF's folder.
+ENGINE_OUT := $(abspath build/bvh_engine)
+ENGINE_VIEWS := $(ENGINE_OUT)/views
 BLOCK_LEFS := $(ENGINE_VIEWS)/bvh_engine.lef
 BLOCK_SLOW_LIBS := $(ENGINE_VIEWS)/bvh_engine_slow.lib
 BLOCK_TYPICAL_LIBS := $(ENGINE_VIEWS)/bvh_engine_typical.lib
 BLOCK_FAST_LIBS := $(ENGINE_VIEWS)/bvh_engine_fast.lib
+BLOCK_GDS := $(ENGINE_OUT)/final.gds
 
 # Floorplan of the top, sized by the engine's abstract
 PLAN_SCRIPT := flow/bvh_builder/plan.py
@@ -19,3 +21,7 @@ PLAN_DEPS = $(BLOCK_LEFS)
 # Layout
 SIGNAL_LAYERS := M2-M7
 PLACE_DENSITY := 0.5
+
+# Hold buffers may reach half the instance count, because most of the top's scan pairs cross
+# clock gate branches
+HOLD_BUFFER_PERCENT := 50
