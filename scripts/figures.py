@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Figures that sign-off does not measure"""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_models import build_models  # noqa: E402
+from checklib import (Checker, CheckFailed, design_files, main_wrapper, need_file, progress, run_tool,  # noqa: E402
+                      stimulus_beats)
+
+# Targets of the requirements and the specification
+SLVT_LIMIT = 0.25
+LOAD_LATENCY_LIMIT = 6
+LOAD_LATENCY_PLANNED = 4
+ENGINE_COPIES = 4
+CHANNEL_LIMIT = 1.0
+LEVEL_SCRIPT = Path(__file__).resolve().parent / "level_figures.tcl"
+
+
+def level_figures(args, level, layout, lefs, libraries, sdc, spef, out):
+    """Area, cells and clock figures of one level from the timer."""
+    table = out / f"{level}_figures.txt"
+    table.unlink(missing_ok=True)
+    os.environ.update({
+        "FIGURES_LEFS": " ".join(lefs),
+        "FIGURES_LIBS": " ".join(libraries),
+        "FIGURES_LAYOUT": str(Path(layout).resolve()),
+        "FIGURES_OUT": str(table.resolve()),
+        "FIGURES_CLOCK": "clk",
+        "FIGURES_SDC": str(Path(sdc).resolve()),
+        "FIGURES_SPEF": str(Path(spef).resolve()) if spef else "",
+        "FIGURES_RC": args.rc,
+        "FIGURES_RCX": args.rcx,
+    })
+    progress(f"reading the layout of {level} from {layout}")
+    code, _ = run_tool([args.timer, str(LEVEL_SCRIPT), str((out / f"{level}_figures.timer.log").resolve()),
+                        str(args.threads)], out / f"{level}_figures.log", args.timeout)
+    if code != 0:
+        raise CheckFailed(f"the timer exited with {code} on {layout}; see {out / f'{level}_figures.log'}")
+    text = need_file(table, "figure table").read_text()
+    figures = {}
+    for line in text.split("BEGIN")[0].splitlines():
+        key, _, value = line.partition(" ")
+        figures[key] = value
+    for name in ("skew", "latency"):
+        section = re.search(rf"^BEGIN {name}\n(.*?)^END {name}", text, re.M | re.S)
+        figures[name] = section[1] if section else None
+    for key in ("core_area_um2", "cell_area_um2", "macro_area_um2", "cells", "cells_SL", "clock_port_sinks"):
+        if not re.fullmatch(r"-?\d+(\.\d+)?", figures.get(key, "")):
+            raise CheckFailed(f"{table}: no figure {key}")
+    return figures
+
+
+def clock_figures(checker, level, figures):
+    """Insertion delay and skew from the timer's reports, or no tree yet."""
+    if figures["latency"] is None:
+        print(f"FIGURE {level}_clock no tree yet ({figures['clock_port_sinks']} sinks on the clock port net)")
+        return
+    rise = re.search(r"rise -> rise\n.*?^\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s*(-?[\d.]+) skew", figures["latency"],
+                     re.M | re.S)
+    setup = re.search(r"^\s*(-?[\d.]+) setup skew", figures["skew"] or "", re.M)
+    if not rise or not setup:
+        raise CheckFailed(f"the clock reports of {level} can't be read")
+    parasitics = figures.get("parasitics", "unknown").replace("_", " ")
+    print(f"FIGURE {level}_insertion_delay_ps {rise[1]} to {rise[2]} (parasitics {parasitics}, slow corner)")
+    print(f"FIGURE {level}_clock_skew_ps {rise[3]} between sinks, {setup[1]} setup skew with uncertainty and CRPR")
+
+
+def channel_figures(checker, path):
+    """Per-layer usage at the worst cut of each channel of the top's global route."""
+    text = need_file(path, "channel report").read_text()
+    worst = None
+    section = None
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip():
+            continue
+        header = re.fullmatch(r"(.+?): worst cut at ([xy]) = ([\d.]+) um, (\d+) nets", line.strip())
+        if header:
+            section = header[1]
+            print(f"FIGURE channel {section}: cut at {header[2]} = {header[3]} um, {header[4]} nets")
+            continue
+        if re.fullmatch(r"layer\s+nets\s+tracks\s+usage", line.strip()):
+            continue
+        row = re.fullmatch(r"(M\d+)\s+(\d+)\s+(\d+)\s+(\d+)%", line.strip())
+        if not row or section is None:
+            raise CheckFailed(f"{path} line {number} can't be read: {line.strip()[:60]}")
+        usage = int(row[4]) / 100
+        print(f"FIGURE channel {section}: {row[1]} {row[2]} nets on {row[3]} tracks, {row[4]}%")
+        if worst is None or usage > worst[0]:
+            worst = (usage, section, row[1])
+    if worst is None:
+        raise CheckFailed(f"{path} holds no channel")
+    checker.item("channel_usage", worst[0] <= CHANNEL_LIMIT,
+                 f"worst layer usage {worst[0]:.0%} on {worst[2]} in the {worst[1]}, at most {CHANNEL_LIMIT:.0%}")
+
+
+def loop_figures(checker, path):
+    """Worst slack of the partition loop, from a partition writer register to a list SRAM."""
+    text = need_file(path, "SRAM address path report").read_text()
+    paths = re.findall(r"^Startpoint: (\S+).*?^Endpoint: (\S+).*?^\s*(-?[\d.]+)\s+slack", text, re.M | re.S)
+    if not paths:
+        raise CheckFailed(f"{path} holds no path")
+    loop = [(float(slack), start, end) for start, end, slack in paths
+            if start.startswith("u_writer_") and end.startswith("u_list_")]
+    if not loop:
+        raise CheckFailed(f"{path} holds no path from a partition writer to a list SRAM")
+    slack, start, end = min(loop)
+    for value, begin, finish in sorted(loop):
+        print(f"FIGURE loop_slack_ps {value:.1f} from {begin} to {finish}")
+    checker.item("partition_loop_slack", slack >= 0, f"worst {slack:.1f} ps from {start} to {end}, "
+                 f"{len(loop)} list SRAMs")
+
+
+def latency_bench(beats, engines, cycles):
+    """Testbench that times each entry from its staging read to its list SRAM write."""
+    lines = [
+        "// Load latency testbench",
+        "`timescale 1ns/1ps",
+        "module load_latency_tb;",
+        "  import bvh_pkg::*;",
+        f"  localparam int BEATS = {len(beats)};",
+        f"  localparam int CYCLES = {cycles};",
+        "  logic clk;",
+        "  logic rst_n;",
+        "  logic task_valid;",
+        "  logic task_ready;",
+        "  logic [TASK_W-1:0] task_data;",
+        "  logic task_config;",
+        "  logic task_last;",
+        "  logic node_valid;",
+        "  logic [NODE_W-1:0] node_data;",
+        "  logic [SCAN_CHAINS-1:0] scan_out;",
+        "  logic [TASK_W+1:0] beat [BEATS];",
+        "  int next_beat;",
+        "  int edges;",
+        "  bit read_pending [3];",
+        "  int read_edge [3];",
+        "  int read_at [3][logic [127:0]];",
+        f"  int count [{len(engines)}];",
+        f"  int shortest [{len(engines)}];",
+        f"  int longest [{len(engines)}];",
+        "",
+        "  bvh_builder dut (",
+        "    .clk         (clk),",
+        "    .rst_n       (rst_n),",
+        "    .task_valid  (task_valid),",
+        "    .task_ready  (task_ready),",
+        "    .task_data   (task_data),",
+        "    .task_config (task_config),",
+        "    .task_last   (task_last),",
+        "    .node_valid  (node_valid),",
+        "    .node_ready  (1'b1),",
+        "    .node_data   (node_data),",
+        "    .scan_en     (1'b0),",
+        "    .scan_in     ('0),",
+        "    .scan_out    (scan_out)",
+        "  );",
+        "",
+        "  // Note each entry read from staging, by the edge at which staging took the address",
+        "  task automatic staging(input int axis, input logic enable, input logic write, input logic [127:0] data);",
+        "    if (read_pending[axis])",
+        "      read_at[axis][data] = read_edge[axis];",
+        "    read_pending[axis] = enable === 1'b1 && write === 1'b0;",
+        "    read_edge[axis] = edges;",
+        "  endtask",
+        "",
+        "  // Time each list SRAM write of an entry that staging read. The same entry stands in",
+        "  // every axis list, so the reads and writes of each axis are paired apart.",
+        "  task automatic list_write(input int engine, input int axis, input logic enable, input logic write,",
+        "                            input logic [127:0] data);",
+        "    int latency;",
+        "    if (enable === 1'b1 && write === 1'b1 && read_at[axis].exists(data)) begin",
+        "      latency = edges - read_at[axis][data];",
+        "      read_at[axis].delete(data);",
+        "      count[engine]++;",
+        "      if (latency < shortest[engine])",
+        "        shortest[engine] = latency;",
+        "      if (latency > longest[engine])",
+        "        longest[engine] = latency;",
+        "    end",
+        "  endtask",
+        "",
+        "  always @(posedge clk) begin",
+        "    edges++;",
+    ]
+    for axis, name in enumerate("xyz"):
+        macro = f"dut.u_staging.u_sram_{name}.u_macro"
+        lines.append(f"    staging({axis}, {macro}.ce_in, {macro}.we_in, {macro}.rd_out);")
+    for index, engine in enumerate(engines):
+        for axis, name in enumerate("xyz"):
+            for bank in "01":
+                macro = f"dut.{engine}.u_list_{name}{bank}.u_macro"
+                lines.append(f"    list_write({index}, {axis}, {macro}.ce_in, {macro}.we_in, {macro}.wd_in);")
+    lines += [
+        "    if (task_valid === 1'b1 && task_ready === 1'b1 && rst_n === 1'b1)",
+        "      next_beat <= next_beat + 1;",
+        "  end",
+        "",
+        "  always @(negedge clk) begin",
+        "    task_valid = rst_n === 1'b1 && next_beat < BEATS;",
+        "    {task_config, task_last, task_data} = beat[next_beat < BEATS ? next_beat : BEATS - 1];",
+        "  end",
+        "",
+        "  initial begin",
+    ]
+    for index, (config, last, data) in enumerate(beats):
+        lines.append(f"    beat[{index}] = {{1'b{config}, 1'b{last}, 384'h{data}}};")
+    lines += [
+        "    next_beat = 0;",
+        "    edges = 0;",
+        "    for (int axis = 0; axis < 3; axis++)",
+        "      read_pending[axis] = 1'b0;",
+        f"    for (int engine = 0; engine < {len(engines)}; engine++) begin",
+        "      count[engine] = 0;",
+        "      shortest[engine] = 1000000;",
+        "      longest[engine] = -1;",
+        "    end",
+        "    clk = 1'b0;",
+        "    rst_n = 1'b0;",
+        "    task_valid = 1'b0;",
+        "    repeat (8) begin",
+        "      #5 clk = 1'b1;",
+        "      #5 clk = 1'b0;",
+        "    end",
+        "    rst_n = 1'b1;",
+        "    for (int cycle = 1; cycle <= CYCLES; cycle++) begin",
+        "      #5 clk = 1'b1;",
+        "      #5 clk = 1'b0;",
+        "      if (cycle % 2000 == 0)",
+        "        $display(\"ran %0d of %0d cycles, %0d beats taken\", cycle, CYCLES, next_beat);",
+        "    end",
+    ]
+    for index, engine in enumerate(engines):
+        lines.append(f"    $display(\"LATENCY {engine} entries %0d shortest %0d longest %0d\", "
+                     f"count[{index}], shortest[{index}], longest[{index}]);")
+    lines += [
+        "    $display(\"LATENCY DONE\");",
+        "    $finish;",
+        "  end",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def load_latency(args, checker, out):
+    """Load latency in cycles on every engine, from an RTL simulation of whole tasks."""
+    top, files = design_files(args.design)
+    engines = re.findall(r"^\s*bvh_engine\s+(\w+)\s*\(", files[-1].read_text(), re.M)
+    if not engines:
+        raise CheckFailed(f"{files[-1]} holds no bvh_engine instance")
+    instantiated = set()
+    for path in files:
+        instantiated |= set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_\w+|fakeram\w+)\s+\w+\s*\(", path.read_text(), re.M))
+    models = build_models(args.model_lib, out / "models", instantiated)
+    beats = stimulus_beats(args.stimulus, args.beats)
+    bench = out / "load_latency_tb.sv"
+    bench.write_text(latency_bench(beats, engines, args.cycles))
+    file_list = out / "files.f"
+    file_list.write_text("\n".join(str(Path(path).resolve()) for path in [models, *files, bench]) + "\n")
+    progress(f"simulating the load of {len(beats)} beats from {args.stimulus} on {len(engines)} engines")
+    code, log = run_tool([args.simulator, "load_latency_tb", str(file_list.resolve()), str(args.threads)],
+                         out / "load_latency.log", args.timeout)
+    if code != 0 or "LATENCY DONE" not in log:
+        raise CheckFailed(f"the load latency simulation failed (exit {code}); see {out / 'load_latency.log'}")
+    results = {match[1]: (int(match[2]), int(match[3]), int(match[4])) for match in
+               re.finditer(r"^LATENCY (\w+) entries (\d+) shortest (-?\d+) longest (-?\d+)", log, re.M)}
+    latencies = set()
+    for engine in engines:
+        if engine not in results or results[engine][0] == 0:
+            raise CheckFailed(f"no entry reached a list SRAM of {engine} in the simulation")
+        count, shortest, longest = results[engine]
+        print(f"FIGURE load_latency_cycles {engine} {shortest} to {longest} over {count} entries")
+        latencies |= {shortest, longest}
+    checker.item("load_latency", max(latencies) <= LOAD_LATENCY_LIMIT and len(latencies) == 1,
+                 f"{'/'.join(str(value) for value in sorted(latencies))} cycles from the staging read to the list "
+                 f"SRAM write on every engine (planned {LOAD_LATENCY_PLANNED}, at most {LOAD_LATENCY_LIMIT}, "
+                 f"the same for every engine)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--engine-layout", required=True, help="DEF or database of the engine's latest stage")
+    parser.add_argument("--top-layout", required=True, help="DEF or database of the top's latest stage")
+    parser.add_argument("--engine-spef", help="extracted parasitics of the engine, once routed")
+    parser.add_argument("--top-spef", help="extracted parasitics of the top, once routed")
+    parser.add_argument("--engine-sdc", default="constraints/bvh_engine.sdc")
+    parser.add_argument("--top-sdc", default="constraints/bvh_builder.sdc")
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell and SRAM LEF")
+    parser.add_argument("--engine-lef", required=True, help="abstract of the engine for the top")
+    parser.add_argument("--lib", action="append", default=[], help="slow Liberty of the cells and SRAMs")
+    parser.add_argument("--engine-lib", required=True, help="slow timing view of the engine for the top")
+    parser.add_argument("--model-lib", action="append", default=[], help="Liberty files for the simulation models")
+    parser.add_argument("--rc", required=True, help="layer resistance and capacitance script of the platform")
+    parser.add_argument("--rcx", required=True, help="extraction rules of the platform")
+    parser.add_argument("--channels", required=True, help="channel report of the top's global route")
+    parser.add_argument("--sram-paths", required=True, help="path report of the placed engine to the SRAM addresses")
+    parser.add_argument("--design", default="designs/bvh_builder.json")
+    parser.add_argument("--stimulus", default="tests/cases/workload_stimulus.hex")
+    parser.add_argument("--beats", type=int, default=1100)
+    parser.add_argument("--cycles", type=int, default=6000)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--timer", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    checker = Checker("figures", args.pending)
+
+    # Channel cut and partition loop from the flow's reports
+    channel_figures(checker, args.channels)
+    loop_figures(checker, args.sram_paths)
+
+    # Find the layouts and their views before any timing
+    for path in (*args.lef, *args.lib, args.engine_lef, args.engine_lib, args.rc, args.rcx, args.engine_layout,
+                 args.top_layout):
+        need_file(path, "input")
+    for path in (args.engine_spef, args.top_spef):
+        if path:
+            need_file(path, "parasitics")
+
+    # Utilization, threshold flavours and clock of each level
+    engine = level_figures(args, "bvh_engine", args.engine_layout, args.lef, args.lib, args.engine_sdc,
+                           args.engine_spef, out)
+    top = level_figures(args, "bvh_builder", args.top_layout, [*args.lef, args.engine_lef],
+                        [*args.lib, args.engine_lib], args.top_sdc, args.top_spef, out)
+    for level, figures in (("bvh_engine", engine), ("bvh_builder", top)):
+        cells = float(figures["cell_area_um2"])
+        macros = float(figures["macro_area_um2"])
+        core = float(figures["core_area_um2"])
+        print(f"FIGURE {level}_utilization {(cells + macros) / core:.1%} (cells and taps {cells:.0f} um2, "
+              f"macros {macros:.0f} um2, core {core:.0f} um2, from {figures['layout']})")
+        if level == "bvh_builder":
+            print(f"FIGURE {level}_own_utilization {cells / (core - macros):.1%} of the core outside engines and SRAMs")
+        print(f"FIGURE {level}_slvt_share {int(figures['cells_SL']) / int(figures['cells']):.1%} "
+              f"({figures['cells_SL']} of {figures['cells']} cells; LVT {figures['cells_L']}, RVT {figures['cells_R']})")
+        clock_figures(checker, level, figures)
+    slvt = int(top["cells_SL"]) + ENGINE_COPIES * int(engine["cells_SL"])
+    cells = int(top["cells"]) + ENGINE_COPIES * int(engine["cells"])
+    checker.item("slvt_share", slvt / cells <= SLVT_LIMIT,
+                 f"{slvt / cells:.1%} of {cells} cells in the top and four engines, at most {SLVT_LIMIT:.0%}")
+
+    # Load latency from the RTL
+    load_latency(args, checker, out)
+    return checker.verdict("FIGURES")
+
+
+if __name__ == "__main__":
+    main_wrapper(main)
