@@ -99,12 +99,11 @@ worked through as for the plan.
    ==== =========================================== ============================================ ==========================================
    ID   Failing case                                Fix                                          Covered by
    ==== =========================================== ============================================ ==========================================
-   C1   With load pins on the west edge, the bus    Load pins on the engine's south edge, which  Global route of the top after the change,
-        reaches the east engines through the        faces the horizontal channel in both rows    with the per-layer usage of both channel
-        vertical channel. At the first global       (R0 and MX). The bus runs once along the     cuts in the run records.
-        route of the top its worst cut used 97% of  horizontal channel (about 70% of M2, M4 and
-        M3 and the channel crossing reached 130%.   M6 at its west half) and taps each engine
-                                                    from there.
+   C1   With load pins on the west edge, the bus    Load pins on the engine's south edge, which  Global route of the top after the change:
+        reaches the east engines through the        faces the horizontal channel in both rows    the vertical channel uses at most 19% of a
+        vertical channel. At the first global       (R0 and MX). The bus runs once along the     layer, the worst cut is the horizontal
+        route of the top its worst cut used 97% of  horizontal channel and taps each engine      channel's east half at 82% of M6 (record
+        M3 and the channel crossing reached 130%.   from there.                                  *Top to GDS and sign-off*).
    C2   Pins on the south edge share it with the    The south edge is 156 um long, about 1,000   Pin placement stage, floorplan check.
         clock, reset and 12 scan pins.              tracks on M3 or M5; 386 load pins and 15
                                                     others fit at under half of them.

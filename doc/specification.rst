@@ -416,13 +416,14 @@ and hold repair, which add 15 to 25% to the placed cell area.
    core at 54%                                  29,450 um2
    ============================================ =============
 
-The trial outline of the plan, 156 x 176 um, gives a core of 26,575 um2, where the placed engine
-reads 56.0% before the tree (run record *Engine placement on the planned outline*). The core
-therefore needs to grow by about 11%. The macro row needs 141 um of width, so the growth goes
-into the height of the logic band: a core of 154 x 191 um, or an engine of about 156 x 193 um.
-The top then becomes about 400 x 429 um (aspect 1.07), with the keep-out band and the channels
-unchanged. The trial keeps the plan's outline, and the outline is fixed at RTL freeze from the
-engine measured after its tree.
+The plan's outline of 156 x 176 um gives a core of 26,575 um2, where the placed engine read
+56.0% before the tree (run record *Engine placement on the planned outline*). The macro row
+needs 141 um of width, so the growth goes into the height of the logic band. The engine is now
+156 x 185 um (core 153.8 x 181.4 um), and after its tree, hold repair and routing it reads 54.7%
+in the sign-off run (run record *Engine to GDS and sign-off*). The estimate of 20% growth was
+high, because the port registers and the tree took less. The top grows with it to 400 x 413 um
+(aspect 1.03), with the keep-out band and the channels unchanged. The outline is fixed at RTL
+freeze.
 
 Budgets
 -------

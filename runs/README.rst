@@ -2,26 +2,33 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Figures come from the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. Before the clock tree the clocks
-are ideal and the wires are estimated from placement, so hold is not judged yet. Nothing has been
-routed, so no DRC count exists.
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold from the fast corner (FF).
+Before the clock tree the clocks are ideal and the wires are estimated from placement, so hold is
+not judged there. Figures that involve the SRAMs rest on their typical-only model and are
+estimates.
 
 .. table:: Runs
 
-   ===================== ========= ================ ========= ======== ======= ================= ===== ================ =========================================
-   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold    Overflow          DRC   Area             Record
-   ===================== ========= ================ ========= ======== ======= ================= ===== ================ =========================================
-   engine, LANES = 3     before    placed, repaired +45.5     0        not run not routed        none  15,483 um2, 58%  ``engine_placement.rst``
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
+   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold ps   Overflow          DRC     Area             Record
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
+   engine, LANES = 3     before    placed, repaired +45.5     0        not run   not routed        none    15,483 um2, 58%  ``engine_placement.rst``
                          8433cfa
-   engine, LANES = 2     03652e4   global placement +4.7      0        not run not routed        none                   ``engine_placement.rst``
-   engine, LANES = 2     03652e4   placed, repaired +44.9     0        not run not routed        none  14,899 um2, 56%  ``engine_placement.rst``
-   top                   03652e4   global placement -23.9     -77      not run not routed        none                   ``top_placement.rst``
-   top                   03652e4   placed, repaired +61.8     0        not run 4,878 at global   none  3,533 um2 own    ``top_placement.rst``
-                                                                               route
-   ===================== ========= ================ ========= ======== ======= ================= ===== ================ =========================================
+   engine, LANES = 2     03652e4   global placement +4.7      0        not run   not routed        none                     ``engine_placement.rst``
+   engine, LANES = 2     03652e4   placed, repaired +44.9     0        not run   not routed        none    14,899 um2, 56%  ``engine_placement.rst``
+   top                   03652e4   global placement -23.9     -77      not run   not routed        none                     ``top_placement.rst``
+   top                   03652e4   placed, repaired +61.8     0        not run   4,878 at global   none    3,533 um2 own    ``top_placement.rst``
+                                                                                 route
+   engine, 156 x 185 um  40fd11e   routed, signed   +29.6     0        +8.0      0                 0       5,306 um2 cells, ``engine_signoff.rst``
+                                   off                                                                     54.7%
+   top, 400 x 413 um     abb9f4b   routed, signed   +103.8    0        +3.7      3 edges over      0       4,230 um2 own,   ``top_signoff.rst``
+                                   off                                           reserve                   76.1%
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
-utilization of the core. The top's own area excludes the engines and SRAMs.
+utilization of the core, or for the signed-off runs the sign-off's cell area and utilization.
+The top's own area excludes the engines and SRAMs. The DRC count is that of the sign-off deck on
+the windows it ran.
 
 Records
 -------
@@ -29,6 +36,9 @@ Records
 * ``first_synthesis.rst``: the cell counts with two and three lanes, and the choice of two.
 * ``engine_placement.rst``: the engine on the planned outline, with three and then two lanes.
 * ``top_placement.rst``: the top on the planned outline with the placed engine's views.
+* ``engine_signoff.rst``: the engine from placement to GDS and its whole sign-off run.
+* ``top_signoff.rst``: the top from placement to GDS and its whole sign-off run.
 
-Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed and repaired, supply
-grid hidden).
+Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
+move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed), all with the supply grid
+hidden. ``excerpts/`` holds short excerpts of the sign-off reports.

@@ -1,0 +1,73 @@
+Top to GDS and sign-off
+=======================
+
+The top was taken from placement to a flat GDS at commit abb9f4b on the routed engine's views
+and signed off whole in both modes (run folder ``build/signoff/bvh_builder_full``, 78 minutes on
+four threads, 65 of them in DRC).
+
+The taller engine made the top 400 x 413 um (aspect 1.03). With the load pins on the engines'
+band edges the vertical channel is nearly empty, and the top's global route used lower capacity
+reserves than the engine's, because its rows are only 8% full. An attempt with the engine's
+reserves (0.45, 0.25 and 0.15) put about 1,300 gcell edges over.
+
+.. table:: Worst channel cuts at global route, commit abb9f4b
+
+   ============================================ ======= =====================================
+   Cut                                          Nets    Usage of free tracks
+   ============================================ ======= =====================================
+   horizontal channel, west half                486     M2 71%, M4 76%, M6 67%
+   horizontal channel, east half (x = 211 um)   534     M2 76%, M4 80%, M6 82%
+   vertical channel                                     at most 19% on M3, 10% on M5, 14% on M7
+   ============================================ ======= =====================================
+
+.. table:: Top, figures by stage (SS setup, FF and SS hold)
+
+   ======================= ============== ================ =========================================
+   Stage                   Setup ps       Hold ps FF / SS  Note
+   ======================= ============== ================ =========================================
+   detailed placement      +59.3          not timed        top's own cells 8.2% of free core
+   clock tree                                              insertion 426 ps SS, 269 ps FF
+   timing repair           +22.6          +7.9 / +19.7     6,436 hold buffers, mostly on scan paths
+   global route            +98.4          +8.1 / +25.5     1,983 more hold buffers
+   final, extracted        +104.4         +2.0 / +10.0     0 routing violations
+   ======================= ============== ================ =========================================
+
+.. table:: Sign-off figures of the top, commit abb9f4b
+
+   ================================= ===================================================
+   Figure                            Value
+   ================================= ===================================================
+   verdict                           SIGNOFF FAIL on ``levels`` and ``record``, now both
+                                     listed; goals open (throughput)
+   setup slack, func, SS             +103.8 ps
+   hold slack, func, FF and SS       +3.7 ps and +12.1 ps
+   clock latency and skew, SS        387 ps, 30.0 ps; port registers within 11.7 ps
+   load bus slack                    +129 ps to the east engines, +326 ps to the west
+   utilization                       76.1% with the engines and SRAMs
+   routing                           0 violations, 361 mm of top wire
+   DRC                               0 violations on the 336 of 1,680 windows that the deck
+                                     ran; 240,584 markers of 13 rules that stock blocks also
+                                     break are not judged
+   LVS                               pass
+   static IR drop                    0.95% VDD, 1.70% VSS (limit 2.5%), estimate
+   power, workload at TT             33.8 mW of the top's own, of which 27.4 mW are its
+                                     SRAMs, estimate
+   coverage                          99.84% of lines, 99.27% of branches
+   mutants                           27 of 30 and 20 of 20 caught
+   ================================= ===================================================
+
+``levels`` failed because the top's configuration did not name the engine's own run. It now
+names it, and a run of that check alone reads it as OPEN, because the engine's run is open on its
+record row. Both ``record`` rows need a run with ``--record`` whose file is committed.
+
+Findings
+--------
+
+* Hold at FF is thin (+3.7 ps), and the top carries about 8,400 hold buffers, nearly all on scan
+  paths that cross clock-gate branches. Stitching the chains again after the clock tree would
+  shorten them.
+* The top's final layout has about 1.1 million filler cells, which make DRC most of the run.
+* The power grid's M9 straps stop 9 nm inside the die edge.
+
+Not run: flat timing across both levels on the sign-off extraction (``make flat-timing`` reads
+it), and the post-route shift check with ``scan_en`` free.

@@ -7,56 +7,59 @@ references as a 128-bit node stream to the memory writer. The top level `bvh_bui
 dispatcher, a staging buffer, the load bus, the output merge and a node FIFO, and places the
 hardened partition `bvh_engine` four times. The design has 32 SRAM macros.
 
-![Top level after placement](runs/bvh_builder_small.png)
+![Top level after routing](runs/bvh_builder_small.png)
 
-The design is not signed off. It is placed at both levels; clock trees, routing and the whole
-sign-off run come next.
+The design is not signed off. Both levels are routed and streamed to GDS, and both have had one
+whole sign-off run in both modes at every corner: the engine ended OPEN, and the top FAIL on two
+items that are now listed (see below).
 
 ## Targets and results
 
-Figures are from the runs named, at commit 03652e4 unless the run says otherwise. Placement
-figures use ideal clocks and wires estimated from placement, so they are estimates until the
-design is routed and extracted.
+Each figure names its run record under `runs/` and the commit it was made at. Power, IR drop and
+paths through an SRAM rest on the typical-only SRAM model and are estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock, engine | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +44.9 ps after placement and repair | `runs/engine_placement.rst` |
-| Clock, top | as above | +61.8 ps after placement and repair | `runs/top_placement.rst` |
-| Partition loop | one cycle | one cycle, +166.2 ps at placement | `runs/engine_placement.rst` |
-| Load latency | at most 6 cycles | 4 cycles on every engine | testbench and RTL simulation |
-| Throughput | at least 160 M primitives/s | **110.1 with two lanes (open)**; 160.9 with three | workload run, `runs/first_synthesis.rst` |
-| Engine cells | about 26,000 | 28,722 with two lanes | `runs/first_synthesis.rst` |
-| Top's own cells | about 14,000 | 12,938 | `runs/first_synthesis.rst` |
+| Clock, engine | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +29.6 ps setup, routed and extracted | `engine_signoff.rst`, 40fd11e |
+| Clock, top | as above | +103.8 ps setup, routed and extracted | `top_signoff.rst`, abb9f4b |
+| Hold at SS and FF | met | engine +21.0 / +8.0 ps, top +12.1 / +3.7 ps | both sign-off records |
+| Scan shift at 100 MHz | met | +4.26 ns engine, +5.54 ns top; every chain shifts in simulation | both sign-off records |
+| Partition loop | one cycle | one cycle, +125 ps at placement (own figures script) | `engine_signoff.rst`, 40fd11e |
+| Load latency | at most 6 cycles | 4 cycles on every engine; load bus +129 ps to the far engines | `top_signoff.rst`, abb9f4b |
+| Throughput | at least 160 M primitives/s | **110.1 with two lanes (open)**; 160.9 with three | `first_synthesis.rst`, 03652e4 |
+| Engine cells | about 26,000 | 28,503 with two lanes | `engine_signoff.rst`, 40fd11e |
+| Top's own cells | about 14,000 | 13,144 | `top_signoff.rst`, abb9f4b |
 | SRAM macros | 32 | 32 | netlists |
-| Engine utilization | 54% placed | 56.0% before the clock tree | `runs/engine_placement.rst` |
-| Top outline | near-square, at most 1.2:1 | 400 x 395 um (1.01) | `runs/top_placement.rst` |
-| Channels | at most 12 um | 11.6 and 11.9 um | `runs/top_placement.rst` |
-| Keep-out | no cells, macros or M1 to M7 | clear, blocked | `runs/top_placement.rst` |
+| Engine utilization | 54% | 54.7% on 156 x 185 um | `engine_signoff.rst`, 40fd11e |
+| Top outline | near-square, at most 1.2:1 | 400 x 413 um (1.03) | `top_signoff.rst`, abb9f4b |
+| Channels | at most 12 um | 11.6 and 11.9 um; worst cut 82% of M6 | `top_signoff.rst`, abb9f4b |
+| Keep-out | no cells, macros or M1 to M7 | clear, blocked for cells and M1 to M7 | `top_placement.rst`, 03652e4 |
 | Scan chains | under about 1,200 flops | six of 996 in each engine, six of 1,000 in the top | layout chain files |
-| SLVT share | at most 25% | about 21% in the engine after repair | `runs/engine_placement.rst` |
-| Hold at SS and FF, shift at 100 MHz | met | not run | |
-| Static IR drop | 3% per rail, 0.5% engine and 2.5% top | not run | |
-| Flat timing at the engine ports | no worse than budget | not run | |
-| DRC and LVS | clean | not run | |
+| SLVT share | at most 25% | 16.8% engine, 3.0% top, 14.5% over all | own figures script, 40fd11e |
+| Static IR drop | 0.5% engine, 2.5% top | engine 0.29%, top 1.70% (estimates) | both sign-off records |
+| DRC and LVS | clean | 0 violations on the windows the deck ran; LVS passes | both sign-off records |
+| Flat timing at the engine ports | no worse than budget | not run on the sign-off extraction yet | |
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model; the full RTL
-at full size with two lanes; the testbench (eleven runs, every word checked against the model)
-with mutants above the bars; constraints by mode for both levels; the engine flow through
-placement with its equivalence proof; the top's floorplan through placement; early sign-off of
-both levels.
+Closed: the specification, interface and design review; the reference model; the full RTL at
+full size with two lanes; the testbench (eleven runs, every word checked against the model,
+coverage above 99% of lines) with mutants above the bars; constraints by mode for both levels;
+both levels through placement, clock tree, routing and GDS; one whole sign-off run of each level;
+the scan shift and four-state reset simulations.
 
 Open, as listed in `signoff/pending` and the run records:
 
 - The throughput goal of 160 M primitives/s is missed with two lanes (110.1). Two lanes were
   chosen because their cell count is nearest the plan; three lanes measure 160.9.
-- The top's vertical channel overflows at global route (97% of M3 at the worst cut, 130% at the
-  channel crossing), and the plan's fallback band under the south row does not exist in this
-  outline.
-- Mutant survivors still need better tests.
-- Clock trees, routing, GDS, the hand-off views, the whole sign-off in both modes, the scan shift
-  and four-state reset simulations, flat timing and the post-route shift check.
+- The sign-off's `record` rows (`runs/signoff.csv`) and, with the engine's, the top's `levels`
+  check.
+- Flat timing across both levels on the sign-off extraction, and the post-route shift check with
+  `scan_en` free. A first flat run on the flow's own extraction found the load bus worse flat than
+  its 550 ps budget at 464 pins.
+- Hold at FF is thin at the top (+3.7 ps), with about 8,400 hold buffers on scan paths.
+- Surviving mutants that no test can kill are listed with their proofs in `tests/README.rst`.
+- The RTL is not frozen yet.
 
 ## Building and testing
 
@@ -70,11 +73,14 @@ The test command is:
 
 It checks that the committed test cases equal the generator's output, runs the sign-off
 function checks (lock, design, testbench, mutants) on both levels, takes the engine through
-placement, proves its netlist equal to the RTL, runs early sign-off on both levels and holds the
-placed engine to the floorplan and scan targets. Other targets:
+placement, proves its netlist equal to the RTL, runs early sign-off on both levels, holds the
+placed engine to the floorplan and scan targets, and runs the scan shift and reset simulations,
+each also on a bad input. Other targets:
 
     make LEVEL=bvh_engine place image equiv     # engine through placement
-    make LEVEL=bvh_builder views place image    # top, from the placed engine's views
+    make LEVEL=bvh_engine gds views signoff     # engine to GDS, its views and sign-off
+    make LEVEL=bvh_builder gds signoff          # top to GDS and sign-off, engine first
+    make scan-shift reset-sim figures           # own checks (LEVEL=bvh_builder for the top)
     python3 tests/gen_cases.py                  # regenerate the testbench's cases
     python3 model/bvh_model.py                  # throughput estimate of the model
 
