@@ -1,8 +1,13 @@
 Engine to GDS and sign-off
 ==========================
 
-The engine was taken from placement to GDS at commit 40fd11e and signed off whole in both modes
-at SS, TT and FF (``make LEVEL=bvh_engine signoff``; run folder ``build/signoff/bvh_engine_full``).
+The engine was taken from placement to GDS and signed off whole in both modes at SS, TT and FF
+(``make LEVEL=bvh_engine signoff``; run folder ``build/signoff/bvh_engine_full``). The first whole
+run ended OPEN, with only its ``record`` row missing. A second whole run with ``--record`` wrote
+that row into ``runs/signoff.csv`` and ended **SIGNOFF PASS** on the same GDS. The layout was
+built with the flow as in commit 40fd11e except for one later change to the global-route stage,
+an antenna repair that runs only when antennas are found. None were found, so a rebuild at
+40fd11e is expected to give the same layout, but it was not rebuilt.
 Before the tree two changes went in. The load pins moved to the south edge, the band edge that
 faces the top's horizontal channel (design review case C1), and every port register is placed
 next to its pin. The outline grew from 156 x 176 um to 156 x 185 um for 54% after the tree.
@@ -18,7 +23,7 @@ M6; fill; and the GDS with the SRAMs as their LEF abstracts.
    ================================= ===================================================
    Figure                            Value
    ================================= ===================================================
-   verdict                           SIGNOFF OPEN, only ``record`` open (no row yet)
+   verdict                           SIGNOFF PASS (second run, with ``--record``)
    setup slack, func, SS             +29.6 ps
    hold slack, func, FF and SS       +8.0 ps and +21.0 ps
    setup slack, shift, SS            +4.26 ns

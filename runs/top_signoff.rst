@@ -57,8 +57,12 @@ reserves (0.45, 0.25 and 0.15) put about 1,300 gcell edges over.
    ================================= ===================================================
 
 ``levels`` failed because the top's configuration did not name the engine's own run. It now
-names it, and a run of that check alone reads it as OPEN, because the engine's run is open on its
-record row. Both ``record`` rows need a run with ``--record`` whose file is committed.
+names it, and after the engine's run with ``--record`` ended PASS, a run of ``levels`` alone
+passes (``build/signoff/bvh_builder_levels``). The top's ``record`` row was then written by a run
+of the groups that give the recorded figures (bench, size, placement, routing, power, slack,
+constrained and exceptions) with ``--record``, all of which passed. A whole run of the top has
+not been repeated since, so its verdict after these changes is expected to be OPEN on the
+throughput goal alone, but that was not seen.
 
 Findings
 --------

@@ -9,9 +9,10 @@ hardened partition `bvh_engine` four times. The design has 32 SRAM macros.
 
 ![Top level after routing](runs/bvh_builder_small.png)
 
-The design is not signed off. Both levels are routed and streamed to GDS, and both have had one
-whole sign-off run in both modes at every corner: the engine ended OPEN, and the top FAIL on two
-items that are now listed (see below).
+The design is not signed off. Both levels are routed and streamed to GDS, and both have had a
+whole sign-off run in both modes at every corner. The engine partition signs off: its second
+whole run ended SIGNOFF PASS. The top's whole run failed on `levels` and `record`, which have
+since passed in runs of those checks alone, and its throughput goal is open (see below).
 
 ## Targets and results
 
@@ -52,8 +53,7 @@ Open, as listed in `signoff/pending` and the run records:
 
 - The throughput goal of 160 M primitives/s is missed with two lanes (110.1). Two lanes were
   chosen because their cell count is nearest the plan; three lanes measure 160.9.
-- The sign-off's `record` rows (`runs/signoff.csv`) and, with the engine's, the top's `levels`
-  check.
+- A whole sign-off run of the top after its `levels` and `record` fixes has not been repeated.
 - Flat timing across both levels on the sign-off extraction, and the post-route shift check with
   `scan_en` free. A first flat run on the flow's own extraction found the load bus worse flat than
   its 550 ps budget at 464 pins.
