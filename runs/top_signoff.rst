@@ -73,5 +73,18 @@ Findings
 * The top's final layout has about 1.1 million filler cells, which make DRC most of the run.
 * The power grid's M9 straps stop 9 nm inside the die edge.
 
-Not run: flat timing across both levels on the sign-off extraction (``make flat-timing`` reads
-it), and the post-route shift check with ``scan_en`` free.
+Flat timing
+-----------
+
+``make flat-timing`` then timed both levels flat on the sign-off extractions (the engine's whole
+run, and the top's second whole run), with each engine's SPEF read for all four instances, in
+both modes at SS and FF. Every flat slack is positive: setup +29.1 ps and hold +12.1 ps at SS,
+hold +3.8 ps at FF. The port check fails in mode func at SS: 585 of 1,740 engine pins have less
+slack flat than the engine has alone with its budgets. They are the ``load_data`` pins of the two
+east engines (538 pins, worst +157.7 ps flat against about +290 ps alone), because the bus to
+them uses more than the 550 ps outside share, and every engine's ``scan_in`` and ``scan_out``,
+whose wires run from the south edge to all four engines. The engines' inside paths use about
+175 ps of their 420 ps share, so a budget split that gives the load inputs more outside time, or
+a station for the far engines, would answer it. The item is listed in ``signoff/pending``.
+
+Not run: the post-route shift check with ``scan_en`` free.

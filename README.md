@@ -39,7 +39,7 @@ paths through an SRAM rest on the typical-only SRAM model and are estimates.
 | SLVT share | at most 25% | 16.8% engine, 3.0% top, 14.5% over all | own figures script, 40fd11e |
 | Static IR drop | 0.5% engine, 2.5% top | engine 0.29%, top 1.70% (estimates) | both sign-off records |
 | DRC and LVS | clean | 0 violations on the windows the deck ran; LVS passes | both sign-off records |
-| Flat timing at the engine ports | no worse than budget | not run on the sign-off extraction yet | |
+| Flat timing at the engine ports | no worse than budget | **585 of 1,740 pins worse than budget (open)**, every flat slack positive | `top_signoff.rst`, abb9f4b |
 
 ## Closed and open
 
@@ -54,9 +54,9 @@ Open, as listed in `signoff/pending` and the run records:
 - The throughput goal of 160 M primitives/s is missed with two lanes (110.1). Two lanes were
   chosen because their cell count is nearest the plan; three lanes measure 160.9.
 - A whole sign-off run of the top after its `levels` and `record` fixes has not been repeated.
-- Flat timing across both levels on the sign-off extraction, and the post-route shift check with
-  `scan_en` free. A first flat run on the flow's own extraction found the load bus worse flat than
-  its 550 ps budget at 464 pins.
+- Flat timing: 585 engine pins are worse flat than their budgets (the load bus to the east
+  engines and the scan ports), though every flat slack is positive.
+- The post-route shift check with `scan_en` free.
 - Hold at FF is thin at the top (+3.7 ps), with about 8,400 hold buffers on scan paths.
 - Surviving mutants that no test can kill are listed with their proofs in `tests/README.rst`.
 - The RTL is not frozen yet.
