@@ -58,11 +58,30 @@ reserves (0.45, 0.25 and 0.15) put about 1,300 gcell edges over.
 
 ``levels`` failed because the top's configuration did not name the engine's own run. It now
 names it, and after the engine's run with ``--record`` ended PASS, a run of ``levels`` alone
-passes (``build/signoff/bvh_builder_levels``). The top's ``record`` row was then written by a run
-of the groups that give the recorded figures (bench, size, placement, routing, power, slack,
-constrained and exceptions) with ``--record``, all of which passed. A whole run of the top has
-not been repeated since, so its verdict after these changes is expected to be OPEN on the
-throughput goal alone, but that was not seen.
+passed. The top's ``record`` row was then written by a run of the groups that give the recorded
+figures (bench, size, placement, routing, power, slack, constrained and exceptions) with
+``--record``, all of which passed.
+
+A second whole run (configuration of commit c40a54d, same GDS, 38 minutes on ten threads) passed
+``levels`` and ``record`` and every other check but ``ir``, with the throughput goal open:
+
+.. table:: Second whole run of the top
+
+   ================================= ===================================================
+   Figure                            Value
+   ================================= ===================================================
+   verdict                           SIGNOFF FAIL on ``ir``; ``goals`` open
+   static IR drop                    2.84% VDD at u_engine3, 3.65% VSS at u_engine2
+                                     (limit 2.5%), estimate
+   power, workload at TT             275.5 mW, each engine counted with its own run's
+                                     60.4 mW, estimate
+   setup and hold                    as in the first run
+   ================================= ===================================================
+
+The first run had not found the engine's own run, so it counted only the top's own 33.8 mW and
+read 0.95% and 1.70%. With the four engines' power the drop exceeds the top's share. The worst
+points lie in the south engines. The top's grid above the engines has not been analysed yet,
+and both items are listed in ``signoff/pending``.
 
 Findings
 --------

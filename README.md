@@ -9,10 +9,10 @@ hardened partition `bvh_engine` four times. The design has 32 SRAM macros.
 
 ![Top level after routing](runs/bvh_builder_small.png)
 
-The design is not signed off. Both levels are routed and streamed to GDS, and both have had a
-whole sign-off run in both modes at every corner. The engine partition signs off: its second
-whole run ended SIGNOFF PASS. The top's whole run failed on `levels` and `record`, which have
-since passed in runs of those checks alone, and its throughput goal is open (see below).
+The design is not signed off. Both levels are routed and streamed to GDS, and both have had
+whole sign-off runs in both modes at every corner. The engine partition signs off: its second
+whole run ended SIGNOFF PASS. The top's second whole run failed only on static IR drop once the
+engines' power was counted, and its throughput goal is open (see below).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ paths through an SRAM rest on the typical-only SRAM model and are estimates.
 | Keep-out | no cells, macros or M1 to M7 | clear, blocked for cells and M1 to M7 | `top_placement.rst`, 03652e4 |
 | Scan chains | under about 1,200 flops | six of 996 in each engine, six of 1,000 in the top | layout chain files |
 | SLVT share | at most 25% | 16.8% engine, 3.0% top, 14.5% over all | own figures script, 40fd11e |
-| Static IR drop | 0.5% engine, 2.5% top | engine 0.29%, top 1.70% (estimates) | both sign-off records |
+| Static IR drop | 0.5% engine, 2.5% top | engine 0.29%; **top 2.84% VDD, 3.65% VSS (open)**, estimates | both sign-off records |
 | DRC and LVS | clean | 0 violations on the windows the deck ran; LVS passes | both sign-off records |
 | Flat timing at the engine ports | no worse than budget | **585 of 1,740 pins worse than budget (open)**, every flat slack positive | `top_signoff.rst`, abb9f4b |
 
@@ -46,14 +46,14 @@ paths through an SRAM rest on the typical-only SRAM model and are estimates.
 Closed: the specification, interface and design review; the reference model; the full RTL at
 full size with two lanes; the testbench (eleven runs, every word checked against the model,
 coverage above 99% of lines) with mutants above the bars; constraints by mode for both levels;
-both levels through placement, clock tree, routing and GDS; one whole sign-off run of each level;
+both levels through placement, clock tree, routing and GDS; whole sign-off runs of each level;
 the scan shift and four-state reset simulations.
 
 Open, as listed in `signoff/pending` and the run records:
 
 - The throughput goal of 160 M primitives/s is missed with two lanes (110.1). Two lanes were
   chosen because their cell count is nearest the plan; three lanes measure 160.9.
-- A whole sign-off run of the top after its `levels` and `record` fixes has not been repeated.
+- Static IR drop at the top (2.84% VDD, 3.65% VSS against 2.5%) with the four engines' power.
 - Flat timing: 585 engine pins are worse flat than their budgets (the load bus to the east
   engines and the scan ports), though every flat slack is positive.
 - The post-route shift check with `scan_en` free.
