@@ -23,6 +23,8 @@ estimates.
                                    off                                                                     54.7%
    top, 400 x 413 um     abb9f4b   routed, signed   +103.8    0        +3.7      3 edges over      0       4,230 um2 own,   ``top_signoff.rst``
                                    off                                           reserve                   76.1%
+   top, second run       c40a54d   signed off, IR   +103.8    0        +3.7      3 edges over      0       4,230 um2 own,   ``top_signoff.rst``
+                                   fails                                         reserve                   76.1%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
