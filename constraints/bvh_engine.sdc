@@ -2,12 +2,16 @@
 
 # Mode figures in ps
 # The outside share of each port budget goes to the top's wires, because every engine
-# port is registered next to its pin.
+# port is registered next to its pin. The load bus and the scan ports get a larger share,
+# because their top-level wires run to the far engines or from the die's south edge.
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
 set period [dict get {func 1000 shift 10000} $sdc_mode]
 set outside_max [dict get {func 550 shift 5500} $sdc_mode]
+set load_max [dict get {func 720 shift 5500} $sdc_mode]
+set scan_in_max [dict get {func 720 shift 5500} $sdc_mode]
+set scan_out_max [dict get {func 650 shift 5500} $sdc_mode]
 set input_min 20
 set output_min -20
 
@@ -50,7 +54,7 @@ set outside [at_mean_arrival clk]
 
 # Load bus from the west edge
 set load_inputs [get_ports {load_valid load_header load_data[*]}]
-set_input_delay {*}$outside -max $outside_max $load_inputs
+set_input_delay {*}$outside -max $load_max $load_inputs
 set_input_delay {*}$outside -min $input_min $load_inputs
 
 # Engine link to the east edge
@@ -61,8 +65,10 @@ set_input_delay {*}$outside -max $outside_max [get_ports out_credit]
 set_input_delay {*}$outside -min $input_min [get_ports out_credit]
 
 # Reset and scan from the south edge
-set south_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set south_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max $outside_max $south_inputs
 set_input_delay {*}$outside -min $input_min $south_inputs
-set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]

@@ -21,6 +21,17 @@ modes = ["func"]
 input_ns = [0.02, 0.55]
 output_ns = [-0.02, 0.55]
 
+# The load bus and the scan ports leave more of the cycle to the top's wires
+[[timing.port]]
+name = ["load_valid", "load_header", "load_data*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.72]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.02, 0.65]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
