@@ -34,12 +34,12 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(TREE_OPTIONS)
 
-# Trace a clock net up through the tree's buffers and inverters. It is on the free tree when
-# it reaches the clock port without a clock gate.
-proc on_free_tree {net} {
+# Trace a clock net up through the tree's buffers and inverters, and count them. The net is
+# on the free tree when it reaches the clock port without a clock gate, else the count is -1.
+proc free_tree_depth {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]]} {
-      return 1
+      return $depth
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -48,7 +48,7 @@ proc on_free_tree {net} {
       }
     }
     if {$driver eq ""} {
-      return 0
+      return -1
     }
     set inputs {}
     foreach iterm [$driver getITerms] {
@@ -57,11 +57,11 @@ proc on_free_tree {net} {
       }
     }
     if {[llength $inputs] != 1} {
-      return 0
+      return -1
     }
     set net [lindex $inputs 0]
   }
-  return 0
+  return -1
 }
 
 # Hang each SRAM clock pin on the register tree, from a leaf buffer of its own beside the
@@ -79,14 +79,32 @@ proc leaf_drivers {} {
         incr registers
       }
     }
-    if {$registers && $driver ne "" && ![[[$driver getInst] getMaster] isSequential] && [on_free_tree $net]} {
-      lappend found [$driver getInst]
+    if {$registers && $driver ne "" && ![[[$driver getInst] getMaster] isSequential]} {
+      set depth [free_tree_depth $net]
+      if {$depth >= 0} {
+        lappend found [list [$driver getInst] $depth]
+      }
     }
   }
   return $found
 }
 
-set leaves [leaf_drivers]
+# Take only the leaves at the tree's most common depth. A leaf that the builder hung high up
+# the tree makes its delay up in a long wire, and a short branch from its input would clock
+# the SRAM early (130 ps before its registers, seen once).
+set counts {}
+foreach entry [leaf_drivers] {
+  dict lappend counts [lindex $entry 1] [lindex $entry 0]
+}
+set leaves {}
+dict for {depth found} $counts {
+  if {[llength $found] > [llength $leaves]} {
+    set leaves $found
+    set leaf_depth $depth
+  }
+}
+puts "clock tree: [llength $leaves] leaves at depth $leaf_depth serve the SRAMs"
+
 foreach entry $srams {
   lassign $entry inst clock_pin
   lassign [$clock_pin getAvgXY] found pin_x pin_y
