@@ -28,7 +28,7 @@ export HOLD_BUFFER_PERCENT
 export OUT_DIR := $(OUT)
 
 .PHONY: synth floorplan place image equiv early clean
-.PHONY: clock_tree timing_repair global_route detail_route route gds signoff
+.PHONY: clock_tree timing_repair global_route detail_route route gds level-signoff signoff
 
 synth: $(NETLIST)
 floorplan: $(OUT)/floorplan.odb
@@ -83,9 +83,9 @@ $(OUT)/final.gds: $(OUT)/final.def flow/common/stream.py
 	  -rd gds_files="$(abspath $(CELL_GDS) $(BLOCK_GDS))" \
 	  -rd empty="$(subst $(space),|,$(strip $(MACROS)))" -rd output=$@ 2>&1 | tee $(OUT)/logs/stream.log
 
-# Whole sign-off of the level, from its GDS
-signoff: $(OUT)/final.gds
-	$(SIGNOFF) run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)_full -j $(THREADS)
+# Whole sign-off of one level, from its GDS
+level-signoff: $(OUT)/final.gds
+	$(SIGNOFF) run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)_full -j $(THREADS) --record
 
 # Checks on the placed level
 image: $(OUT)/placed.png
@@ -103,6 +103,31 @@ early: $(OUT)/detail_place.def
 
 clean:
 	rm -rf $(OUT) $(SYNTH_DIR)/$(LEVEL)*
+
+# Every level from its RTL to GDS and sign-off, the engine first, then the own checks on those
+# layouts. Each step runs even when an earlier one fails, and the target fails at the end if
+# any step did.
+SIGNOFF_STEPS := \
+  "engine to GDS and views|$(MAKE) LEVEL=bvh_engine gds views" \
+  "engine sign-off|$(MAKE) LEVEL=bvh_engine level-signoff" \
+  "top to GDS|$(MAKE) LEVEL=bvh_builder gds" \
+  "top sign-off|$(MAKE) LEVEL=bvh_builder level-signoff" \
+  "engine scan shift|$(MAKE) LEVEL=bvh_engine scan-shift" \
+  "top scan shift|$(MAKE) LEVEL=bvh_builder scan-shift" \
+  "reset simulation|$(MAKE) reset-sim" \
+  "flat timing|$(MAKE) flat-timing" \
+  "shift timing|$(MAKE) shift-timing" \
+  "figures|$(MAKE) LEVEL=bvh_builder figures" \
+  "bad inputs|$(MAKE) checks-bad-inputs"
+signoff:
+	@failed=0; total=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; total=$$((total + 1)); \
+	  echo "signoff: $$name"; \
+	  if $$command; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$failed of $$total steps failed"; \
+	test $$failed -eq 0
 
 # Continuous integration: the function checks, the engine through placement with its
 # equivalence proof, early sign-off of every level and the floorplan targets
@@ -159,7 +184,7 @@ FLAT_ENGINE_SPEF ?= $(FLAT_ENGINE_RUN)/parasitics/CORNER.spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
 FIGURES_ENGINE_LAYOUT ?= $(call latest_layout,bvh_engine)
 FIGURES_TOP_LAYOUT ?= $(call latest_layout,bvh_builder)
-FIGURES_ENGINE_VIEWS ?= build/bvh_builder/engine
+FIGURES_ENGINE_VIEWS ?= build/bvh_engine/views
 FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
 MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)

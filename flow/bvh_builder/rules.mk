@@ -15,9 +15,9 @@ $(OUT)/final.gds: $(BLOCK_GDS)
 # The top's levels check reads the engine's whole sign-off run, which runs first when it is
 # missing
 ENGINE_SIGNOFF := build/signoff/bvh_engine_full/report.json
-signoff: $(ENGINE_SIGNOFF)
+level-signoff: $(ENGINE_SIGNOFF)
 $(ENGINE_SIGNOFF):
-	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc signoff
+	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc level-signoff
 
 # Timing of the engine ports, worst paths and utilization of the placed top
 report: $(OUT)/reports/place_engine_ports.txt
