@@ -129,8 +129,9 @@ signoff:
 	echo "signoff: $$failed of $$total steps failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the function checks, the engine through placement with its
-# equivalence proof, early sign-off of every level and the floorplan targets
+# Continuous integration: the function checks with coverage, the bump feed points, the engine
+# through placement with its equivalence proof, early sign-off of every level and the floorplan
+# targets
 CI_OUT := build/ci
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
   --chains build/bvh_engine/scan_chains.txt \
@@ -143,8 +144,10 @@ ci: ci-function ci-engine ci-top ci-floorplan ci-checks
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
 	diff -r $(CI_OUT)/cases tests/cases
-	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bvh_builder_function
-	signoff run signoff/bvh_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bvh_engine_function
+	python3 scripts/bump_sources.py --output $(CI_OUT)/bumps.toml
+	diff $(CI_OUT)/bumps.toml signoff/bvh_builder.bumps.toml
+	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_builder_function
+	signoff run signoff/bvh_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_engine_function
 
 ci-engine:
 	$(MAKE) LEVEL=bvh_engine place equiv
