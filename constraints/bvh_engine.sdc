@@ -11,9 +11,11 @@ set period [dict get {func 1000 shift 10000} $sdc_mode]
 set outside_max [dict get {func 550 shift 5500} $sdc_mode]
 set load_max [dict get {func 720 shift 5500} $sdc_mode]
 set scan_in_max [dict get {func 720 shift 5500} $sdc_mode]
-set scan_out_max [dict get {func 650 shift 5500} $sdc_mode]
+set scan_out_max [dict get {func 750 shift 5500} $sdc_mode]
 set input_min 20
-set output_min -20
+# An output's hold budget covers the top's capture registers, which are clocked up to 46 ps
+# after the mean arrival
+set output_min -50
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]

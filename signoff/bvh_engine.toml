@@ -19,7 +19,7 @@ vars = { sdc_mode = "shift", scan_en_case = "1" }
 name = ["*"]
 modes = ["func"]
 input_ns = [0.02, 0.55]
-output_ns = [-0.02, 0.55]
+output_ns = [-0.05, 0.55]
 
 # The load bus and the scan ports leave more of the cycle to the top's wires
 [[timing.port]]
@@ -30,13 +30,13 @@ input_ns = [0.02, 0.72]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.02, 0.65]
+output_ns = [-0.05, 0.75]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.02, 5.5]
-output_ns = [-0.02, 5.5]
+output_ns = [-0.05, 5.5]
 
 [[timing.port]]
 name = ["*"]
