@@ -108,3 +108,33 @@ worked through as for the plan.
         clock, reset and 12 scan pins.              tracks on M3 or M5; 386 load pins and 15
                                                     others fit at under half of them.
    ==== =========================================== ============================================ ==========================================
+
+Changes after the first routed layout
+-------------------------------------
+
+Flat timing and the top's whole sign-off run of the first routed layout found three faults, and
+their fixes change the budgets and the top's power grid. They were worked through as for the
+plan.
+
+.. table:: Review of the budget and grid changes
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   C3   The top's wires used up to 682 ps before    The load bus and scan_in get 720 ps of       Flat timing on the sign-off extraction
+        the east engines' load_data and the         outside share (250 ps inside), scan_out      of both levels at every engine port
+        scan_in pins and up to 692 ps after         750 ps (220 ps inside). The engine's own     (``make flat-timing``).
+        scan_out, against a 550 ps share, so 585    paths at those pins need at most 175 ps,
+        engine pins were worse flat than their      since every port is registered next to its
+        budget.                                     pin.
+   C4   With the engines' 60.4 mW each counted,     M8 and M9, which carry no signals, get       The top's whole sign-off run (``ir``).
+        the top's drop read 2.84% VDD and 3.65%     straps of 1.44 um on a 5 um pitch in place
+        VSS against its 2.5% share. Most of it was  of 1.6 um on 10 um. The drop analysis feeds
+        in the M9 straps beside each single feed    each strap along the whole 16 um pad, which
+        point at a pad's centre.                    lies on it, every 2 um.
+   C5   After the top was rebuilt, its registers    Every output's minimum outside delay is      Flat timing at every engine port, hold at
+        that capture the engine link were clocked   -50 ps in place of -20 ps, so the engine     SS and FF.
+        up to 46 ps after the mean arrival, and 20  holds its outputs long enough for them.
+        out_data pins had less hold slack flat than
+        alone (80.3 against 105.9 ps at SS).
+   ==== =========================================== ============================================ ==========================================

@@ -422,8 +422,21 @@ needs 141 um of width, so the growth goes into the height of the logic band. The
 156 x 185 um (core 153.8 x 181.4 um), and after its tree, hold repair and routing it reads 54.7%
 in the sign-off run (run record *Engine to GDS and sign-off*). The estimate of 20% growth was
 high, because the port registers and the tree took less. The top grows with it to 400 x 413 um
-(aspect 1.03), with the keep-out band and the channels unchanged. The outline is fixed at RTL
-freeze.
+(aspect 1.03), with the keep-out band and the channels unchanged.
+
+The RTL is frozen at commit e61d4af, and with it the outline. From then on an RTL change needs
+a reason from a report, a review or a failing test.
+
+.. table:: Fixed outline
+
+   ============ ================= ============= ================== ===========================
+   Level        Die               Die area      Core               Utilization (run)
+   ============ ================= ============= ================== ===========================
+   bvh_engine   156 x 185 um      28,860 um2    153.8 x 181.4 um   54.7% (*Engine to GDS and
+                                                                   sign-off*)
+   bvh_builder  400 x 413 um      165,200 um2   400 x 413 um       aspect 1.03 (*Top to GDS
+                                                                   and sign-off*)
+   ============ ================= ============= ================== ===========================
 
 Budgets
 -------
@@ -434,31 +447,40 @@ Engine port budgets
 Every engine input and output is registered next to its pin, so the top's wires may use most of
 the cycle. One set of budgets holds for all four placements. The outside share is the delay that
 the top may spend before an engine input or after an engine output, counted from the mean clock
-arrival at the registers.
+arrival at the registers. Of the 970 ps left after the setup uncertainty, the inside share is
+what remains after the outside share.
 
 .. table:: Engine port budgets, mode func
 
-   ================================ ======== ========
-   Item                             Inputs   Outputs
-   ================================ ======== ========
-   period                           1000 ps  1000 ps
-   setup uncertainty                30 ps    30 ps
-   outside share (maximum)          550 ps   550 ps
-   inside share                     420 ps   420 ps
-   minimum outside delay (hold)     20 ps    -20 ps
-   ================================ ======== ========
+   ====================================== ============= ============= =================
+   Ports                                  Outside share Inside share  Minimum outside
+   ====================================== ============= ============= =================
+   load_valid, load_header, load_data     720 ps        250 ps        20 ps
+   scan_in                                720 ps        250 ps        20 ps
+   scan_out                               750 ps        220 ps        -50 ps
+   rst_n, scan_en, out_credit             550 ps        420 ps        20 ps
+   done, out_valid, out_data, out_last    550 ps        420 ps        -50 ps
+   ====================================== ============= ============= =================
 
-In mode shift the outside share is 5.5 ns of the 10 ns period. At placement the engine's inside
-paths use about 175 ps of an input's share and 270 ps of an output's.
+The load bus and the scan ports have the larger outside shares because their top-level wires are
+the longest. Flat timing of the first routed levels measured up to 682 ps from the staging launch
+registers to the east engines' load_data pins and from the south-edge scan_in ports (which
+carry the top's 400 ps input delay) to the engines, and up to 692 ps from scan_out to the top's
+ports, while the engine's own paths at those ports use at most 175 ps. The minimum outside delay
+of an output is -50 ps, because the top's registers that capture the engine link are clocked up
+to 46 ps after the mean arrival. In mode shift every outside share is 5.5 ns of the 10 ns period.
 
 IR drop
 ~~~~~~~
 
 The static drop limit of 3% on each rail is shared between the levels: 0.5% inside an engine and
 2.5% in the top, because their drops add. Power enters through bumps at a pitch of 50 um on each
-rail, with pads of 16 um. The drop analysis places a source point on each M9 strap under each
-pad. Sign-off adds 4 mW to each SRAM on top of its Liberty figure, so every drop figure is an
-upper estimate on a typical-only SRAM model.
+rail, with pads of 16 um, the VSS bumps 25 um east of the VDD bumps. A pad lies on every M9
+strap of its net whose centre is beneath it, so the drop analysis feeds each such strap every
+2 um along the pad's length. The top's M8 and M9 straps, which carry no signals, are 1.44 um wide
+on a 5 um pitch, so that each net covers 29% of both layers. Sign-off adds 4 mW to each SRAM on
+top of its Liberty figure, so every drop figure is an upper estimate on a typical-only SRAM
+model.
 
 Verification
 ------------
