@@ -27,7 +27,7 @@ HOLD_BUFFER_PERCENT ?= 20
 export HOLD_BUFFER_PERCENT
 export OUT_DIR := $(OUT)
 
-.PHONY: synth floorplan place image equiv early clean
+.PHONY: synth floorplan place image routed-image equiv early clean
 .PHONY: clock_tree timing_repair global_route detail_route route gds level-signoff signoff
 
 synth: $(NETLIST)
@@ -87,10 +87,18 @@ $(OUT)/final.gds: $(OUT)/final.def flow/common/stream.py
 level-signoff: $(OUT)/final.gds
 	$(SIGNOFF) run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)_full -j $(THREADS) --record
 
-# Checks on the placed level
+# Pictures of the layout, in microns a pixel
+ROUTED_RESOLUTION ?= 0.28
 image: $(OUT)/placed.png
 $(OUT)/placed.png: $(OUT)/detail_place.def flow/common/image.tcl
 	$(draw_layout)
+
+# Routed pictures for the run records, and a small one of the top for the README
+routed-image: $(OUT)/routed.png
+$(OUT)/routed.png: $(OUT)/final.def flow/common/image.tcl
+	IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) $(draw_layout)
+$(OUT)/small.png: $(OUT)/final.def flow/common/image.tcl
+	IMAGE_RESOLUTION=0.95 $(draw_layout)
 
 equiv: $(OUT)/detail_place.v
 	$(prove_equal)

@@ -25,3 +25,6 @@ PLACE_DENSITY := 0.5
 # Hold buffers may reach half the instance count, because most of the top's scan pairs cross
 # clock gate branches
 HOLD_BUFFER_PERCENT := 50
+
+# Pictures
+ROUTED_RESOLUTION := 0.45

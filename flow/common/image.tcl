@@ -7,4 +7,8 @@ read_def $::env(DEF)
 
 # Leave out the supply grid, which would cover the cells. A fixed width in pixels drops the
 # standard cells from the picture, so the scale is given in microns a pixel.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
