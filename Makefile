@@ -211,7 +211,11 @@ FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) -
   --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-lib $(FIGURES_ENGINE_VIEWS)/bvh_engine_slow.lib \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules --sram-paths $(FIGURES_SRAM_PATHS) \
   --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT)
-.PHONY: scan-shift reset-sim flat-timing figures checks-bad-inputs
+.PHONY: scan-shift reset-sim flat-timing figures checks-bad-inputs formal
+
+# Formal proofs that the surviving mutants change no output
+formal:
+	python3 tests/formal/run.py --out build/formal
 
 # Shift through every chain of the level; the top's run covers the engines' chains too
 scan-shift:
