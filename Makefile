@@ -211,7 +211,10 @@ FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) -
   --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-lib $(FIGURES_ENGINE_VIEWS)/bvh_engine_slow.lib \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules --sram-paths $(FIGURES_SRAM_PATHS) \
   --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT)
-.PHONY: scan-shift reset-sim flat-timing figures checks-bad-inputs formal
+SHIFT_TIMING = python3 scripts/shift_timing.py --timer $(TIMER) --threads $(CHECK_THREADS) --scan-cell $(SCAN_FLOP) \
+  $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+.PHONY: scan-shift reset-sim flat-timing shift-timing figures checks-bad-inputs formal
 
 # Formal proofs that the surviving mutants change no output
 formal:
@@ -233,13 +236,19 @@ flat-timing:
 	$(FLAT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/flat_timing
 
+# Time every scan path of the engine alone and of the flat design in mode shift with scan_en
+# free, on the parasitics that sign-off extracted. CORNER in a SPEF path stands for SS and FF.
+shift-timing:
+	$(SHIFT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/shift_timing
+
 # Measure the targets that sign-off leaves out
 figures:
 	$(FIGURES) --channels $(FIGURES_CHANNELS) --out $(CHECKS_OUT)/figures
 
 # Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
-# parasitics and a channel report with an unknown line
+# parasitics, a channel report with an unknown line and a scan flop whose clock is tied low
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -262,6 +271,10 @@ checks-bad-inputs:
 	python3 scripts/bad_inputs.py bad-channels --out $(BAD)/route_channels.txt
 	! $(FIGURES) --channels $(BAD)/route_channels.txt --out $(BAD)/figures > $(BAD)/figures.log
 	grep -q "FAIL: $(BAD)/route_channels.txt line .* can't be read" $(BAD)/figures.log
+	python3 scripts/bad_inputs.py stop-clock --netlist $(FLAT_ENGINE_NETLIST) --cell $(SCAN_FLOP) --out $(BAD)/stopped_clock.v
+	! $(SHIFT_TIMING) --levels engine --engine-netlist $(BAD)/stopped_clock.v --engine-spef $(FLAT_ENGINE_SPEF) \
+	  --out $(BAD)/shift > $(BAD)/shift.log
+	grep -q "FAIL shift_timing_engine_SS_clocks: .* without a clock" $(BAD)/shift.log
 	@echo "every own check fails on its bad input, as it must"
 
 # Own checks in CI: the scan shift through the placed engine's chains and the four-state reset

@@ -43,6 +43,25 @@ def cut_link(args):
     print(f"wrote {args.out}: scan input of {flop}, flop {count // 2 + 1} of chain {args.chain}, tied low")
 
 
+def stop_clock(args):
+    # Tie the clock pin of one scan flop low, in a copy of the netlist
+    text = Path(args.netlist).read_text()
+    pattern = rf"^\s*{re.escape(args.cell)}\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);"
+    flops = list(re.finditer(pattern, text, re.M | re.S))
+    if not flops:
+        sys.exit(f"{args.netlist} has no {args.cell} instance")
+    names = [match[1].lstrip("\\") for match in flops]
+    flop = args.flop or names[len(names) // 2]
+    if flop not in names:
+        sys.exit(f"{args.netlist} has no {args.cell} instance {flop}")
+    instance = flops[names.index(flop)]
+    body, count = re.subn(r"\.CLK\(([^()]*)\)", ".CLK(1'b0)", instance[0], count=1)
+    if count != 1:
+        sys.exit(f"instance {flop} has no CLK connection")
+    Path(args.out).write_text(text[:instance.start()] + body + text[instance.end():])
+    print(f"wrote {args.out}: clock pin of {flop}, one of {len(flops)} scan flops, tied low")
+
+
 def drop_reset(args):
     # Copy one RTL file and take one register out of its reset branch
     source = Path(args.rtl)
@@ -85,6 +104,13 @@ def main():
     cut.add_argument("--chain", type=int, default=1)
     cut.add_argument("--out", required=True)
     cut.set_defaults(run=cut_link)
+
+    stop = commands.add_parser("stop-clock", help="netlist with the clock pin of one scan flop tied low")
+    stop.add_argument("--netlist", required=True)
+    stop.add_argument("--cell", default="SDFHx1_ASAP7_75t_L", help="scan flop cell")
+    stop.add_argument("--flop", help="instance to stop; the middle scan flop of the netlist by default")
+    stop.add_argument("--out", required=True)
+    stop.set_defaults(run=stop_clock)
 
     reset = commands.add_parser("drop-reset", help="RTL file with one register left out of its reset")
     reset.add_argument("--rtl", required=True)
