@@ -498,14 +498,17 @@ bench passes. Besides the sign-off command, the project's own checks are:
    floorplan and scan targets of the placed     every landing, on the engine's placed design
    design and the flow settings
    equivalence of the flow's last netlist       every landing
-   scan shift simulation through every chain    from the first routed layout
-   four-state reset simulation                  from the first routed layout
-   flat timing across both levels with          from the first routed layout
+   scan shift simulation through every chain    every landing on the placed engine, and
+                                                ``make signoff`` on both routed levels
+   four-state reset simulation                  every landing on the RTL, and ``make signoff``
+                                                on the engine's routed netlist too
+   flat timing across both levels with          ``make signoff``, on sign-off's extraction
    extracted parasitics, at every engine port
-   post-route shift check with scan_en free     from the first routed layout
-   figures that sign-off does not measure       from the first routed layout
+   post-route shift check with scan_en free     ``make signoff``, on sign-off's extraction
+   figures that sign-off does not measure       ``make signoff``, on the routed levels
    (utilization, SLVT share, skew, channel
    usage, load latency, loop slack)
+   formal proofs behind the surviving mutants   ``make formal``
    ============================================ ===============================================
 
 Throughput estimate
