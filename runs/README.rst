@@ -25,6 +25,14 @@ estimates.
                                    off                                           reserve                   76.1%
    top, second run       c40a54d   signed off, IR   +103.8    0        +3.7      3 edges over      0       4,230 um2 own,   ``top_signoff.rst``
                                    fails                                         reserve                   76.1%
+   engine, rebuild 1     e96a4d7   routed, signed   +38.7     0        +8.1      not recorded      0       5,309 um2 cells, ``second_pass.rst``
+                                   off                                                                     54.7%
+   top, rebuild 1        e96a4d7   routed, not      +108.9    0        +4.9      not recorded      not run 76%              ``second_pass.rst``
+                                   signed off       (flow)             (flow)
+   engine, rebuild 2     d453116   routed, signed   +16.2     0        +8.1      10 edges over     0       5,361 um2 cells, ``second_pass.rst``
+                                   off                                           reserve                   54.9%
+   top, rebuild 2        d453116   routed, signed   +112.8    0        +0.9      4 edges over      0       4,303 um2 own,   ``second_pass.rst``
+                                   off, OPEN                                     reserve                   76.1%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -40,7 +48,9 @@ Records
 * ``top_placement.rst``: the top on the planned outline with the placed engine's views.
 * ``engine_signoff.rst``: the engine from placement to GDS and its whole sign-off run.
 * ``top_signoff.rst``: the top from placement to GDS and its whole sign-off run.
+* ``second_pass.rst``: the re-split port budgets, the top's M8 and M9 grid and feed points, and
+  both levels rebuilt and signed off again.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
-move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed), all with the supply grid
-hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
+move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, second rebuild, commit
+d453116), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
