@@ -126,7 +126,7 @@ Top sign-off
 
 The top of the second rebuild was signed off whole in both modes at every corner (34 minutes
 on ten threads, 18 of them in DRC). A first whole run of it failed ``ir`` only on the two pending
-rows of the old drop figures failing, as nothing failed under them any more; it was stopped in
+rows of the old drop figures, because nothing failed under them any more. It was stopped in
 DRC, the rows were removed (commit 771fe59) and the run was made again.
 
 .. table:: Sign-off figures of the top, commit d453116
