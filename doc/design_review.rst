@@ -73,10 +73,10 @@ A second reading of the plan against the requirements found four more cases.
         leaf of 256 IDs. If a group were one leaf,  address word and up to three words. A long
         it would need more credits than the merge   leaf is sent as several reference groups,
         holds, and the engine would hang.           each with its own address word.
-   S2   Shift sign-off holds scan_en at 1, so       A post-route shift check at both levels and  Planned with the first routed layout.
-        scan paths behind clock gates are untimed   flat, at SS and FF with extracted
-        in both modes.                              parasitics, OCV and scan_en free, that fails
-                                                    on a scan flop without a clock or an
+   S2   Shift sign-off holds scan_en at 1, so       A post-route shift check at both levels and  ``make shift-timing`` on sign-off's
+        scan paths behind clock gates are untimed   flat, at SS and FF with extracted            extraction (record *Budgets, top grid and
+        in both modes.                              parasitics, OCV and scan_en free, that fails the second routed pass*): every scan flop
+                                                    on a scan flop without a clock or an         clocked and every scan path checked.
                                                     unchecked scan path.
    S3   Four full passes a node miss 6,400 cycles   One-cycle bitmap fill, a tag pass over the   ``+test=workload``. Three lanes take about
         a task on random boxes.                     smaller side only, no gaps between passes,   6,180 cycles; the two lanes chosen by cell
