@@ -62,14 +62,16 @@ Open, as listed in `signoff/pending` and the run records:
   about 94 ps after the mean arrival there. FF passes at every pin.
 - The shift check reads -2.8 ps of hold at the engine's `scan_out[0]` at FF, alone, where
   sign-off reads +8.1 ps on the same extraction.
-- Hold at FF is thin at the top, with about 7,400 hold buffers, mostly on scan paths.
+- Hold at FF is thin at the top (+0.9 ps, a scan path in the output merge), whose tree spreads
+  its registers over 77 ps at SS; the flow adds about 7,400 hold buffers, mostly on scan paths.
 - Surviving mutants that no test can kill are listed with their proofs in the testbench guide
   in `tests/`.
 
 ## Building and testing
 
-The project needs the `signoff` command for sign-off, OpenROAD, Python 3 and the ASAP7
-platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The tools for synthesis, layout, simulation
+The project needs the `signoff` command for sign-off, OpenROAD, KLayout, Python 3 and the
+ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and SymbiYosys with Yosys for
+`make formal`. The tools for synthesis, layout, simulation
 and equivalence, with their versions and the step each runs, are listed in `tools/README.rst`.
 
 The test command is:
