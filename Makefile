@@ -13,7 +13,9 @@ TOP := $(LEVEL)
 SYNTH_DIR := build/synth
 OUT ?= build/$(LEVEL)
 NETLIST := $(SYNTH_DIR)/$(LEVEL).v
-SDC ?= constraints/$(LEVEL).sdc
+# Set here rather than taken from the environment, because a level's make exports its own
+# constraints to any make that it starts for another level
+SDC := constraints/$(LEVEL).sdc
 PLAN := $(OUT)/plan.tcl
 FLOORPLAN_SETTINGS ?= flow/$(LEVEL)/floorplan.toml
 PLAN_SCRIPT ?= flow/common/plan.py
