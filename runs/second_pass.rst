@@ -160,4 +160,10 @@ Excerpts: ``excerpts/signoff_bvh_engine_d453116.txt``, ``excerpts/signoff_bvh_bu
 ``excerpts/flat_timing_d453116.txt``, ``excerpts/shift_timing_d453116.txt`` and
 ``excerpts/own_checks_d453116.txt``.
 
+``make signoff`` from a clean checkout of commit 60c3b22 (46 minutes on ten threads) rebuilt both
+levels to the same synthesized netlists, flow figures and sign-off figures as above, and passed
+all eleven steps: engine PASS, top OPEN on ``goals``, and every own check passing with the listed
+items open. A first attempt stopped at the top's floorplan, because the top's make took the
+engine's exported constraints; commit 60c3b22 fixed that.
+
 Not run here: DRC on the windows that the deck's sample left out (``--seed`` draws others).

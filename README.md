@@ -94,8 +94,12 @@ and reset simulations, each also on a bad input. Other targets:
     python3 scripts/bump_sources.py --output signoff/bvh_builder.bumps.toml   # regenerate the feed points
     python3 model/bvh_model.py                  # throughput estimate of the model
 
-`make signoff` runs outside CI, for about an hour and a half on ten threads, most of it in the
-two sign-off runs. It keeps going past a failing step and fails at the end if any step did.
+`make signoff` runs outside CI. From a clean checkout of commit 60c3b22 it took 46 minutes on
+ten threads and passed all eleven steps: it rebuilt both levels to the same netlists and the same
+sign-off figures as the runs in the table, the engine signed off PASS, the top ended OPEN on the
+throughput goal, and the own checks passed with the items of `signoff/pending` open. It keeps
+going past a failing step and fails at the end if any step did. CI took 13 minutes on four
+threads from a clean checkout of the same commit.
 
 Documents, in `doc/`: the specification with its floorplan, clocking and budgets, the interface
 of both levels, and the design review. The testbench guide is in `tests/`, the run table and
