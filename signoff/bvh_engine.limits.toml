@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# outline fixed at RTL freeze: 156 x 185 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28860
