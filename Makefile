@@ -250,7 +250,8 @@ figures:
 
 # Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
-# parasitics, a channel report with an unknown line and a scan flop whose clock is tied low
+# parasitics, a channel report with an unknown line, a scan flop whose clock is tied low and
+# scan output delays counted from a data pin
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -277,6 +278,15 @@ checks-bad-inputs:
 	! $(SHIFT_TIMING) --levels engine --engine-netlist $(BAD)/stopped_clock.v --engine-spef $(FLAT_ENGINE_SPEF) \
 	  --out $(BAD)/shift > $(BAD)/shift.log
 	grep -q "FAIL shift_timing_engine_SS_clocks: .* without a clock" $(BAD)/shift.log
+	python3 scripts/bad_inputs.py unclocked-reference --sdc constraints/bvh_engine.sdc --netlist $(FLAT_ENGINE_NETLIST) \
+	  --cell $(SCAN_FLOP) --out $(BAD)/unclocked_reference.sdc
+	! $(SHIFT_TIMING) --levels engine --engine-netlist $(FLAT_ENGINE_NETLIST) --engine-spef $(FLAT_ENGINE_SPEF) \
+	  --engine-sdc $(BAD)/unclocked_reference.sdc --out $(BAD)/shift_reference > $(BAD)/shift_reference.log
+	grep -q "FAIL: .* reference pin .* has no arrival of clock clk" $(BAD)/shift_reference.log
+	! $(FLAT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --engine-spef $(FLAT_ENGINE_SPEF) --engine-sdc $(BAD)/unclocked_reference.sdc --out $(BAD)/flat_reference \
+	  > $(BAD)/flat_reference.log
+	grep -q "FAIL: .* reference pin .* has no arrival of clock clk" $(BAD)/flat_reference.log
 	@echo "every own check fails on its bad input, as it must"
 
 # Own checks in CI: the scan shift through the placed engine's chains and the four-state reset

@@ -88,6 +88,37 @@ def bad_channels(args):
     print(f"wrote {out}: a channel report with one row in an unknown form")
 
 
+def move_pin(args):
+    # Move one pin of a placed DEF along x, in a copy
+    text = Path(args.def_file).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        sys.exit(f"{args.def_file} has no UNITS")
+    name = re.escape(args.pin)
+    pattern = re.compile(rf"^\s*-\s+{name}\s+\+\s+NET\b[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s", re.M | re.S)
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"{args.def_file} has no placed pin {args.pin}")
+    x = int(found[1]) + round(args.dx * int(units[1]))
+    Path(args.out).write_text(text[:found.start(1)] + str(x) + text[found.end(1):])
+    print(f"wrote {args.out}: pin {args.pin} moved by {args.dx} um along x, from x = {int(found[1]) / int(units[1]):.3f} um")
+
+
+def unclocked_reference(args):
+    # Append scan output delays that name a scan flop's data pin as their reference, in a copy of the constraints
+    text = Path(args.netlist).read_text()
+    flops = re.findall(rf"^\s*{re.escape(args.cell)}\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)
+    if not flops:
+        sys.exit(f"{args.netlist} has no {args.cell} instance")
+    flop = flops[len(flops) // 2].lstrip("\\")
+    pin = f"{flop}/D"
+    lines = Path(args.sdc).read_text().rstrip("\n").splitlines()
+    lines += ["", "# Time the scan outputs against a data pin",
+              f"set_output_delay -clock clk -reference_pin [get_pins {{{pin}}}] -min -50 [get_ports {{scan_out[*]}}]"]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"wrote {args.out}: the scan outputs' hold delay counts from {pin}, which no clock reaches")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -121,6 +152,20 @@ def main():
     channels = commands.add_parser("bad-channels", help="channel report with an unreadable row")
     channels.add_argument("--out", required=True)
     channels.set_defaults(run=bad_channels)
+
+    pin = commands.add_parser("move-pin", help="placed DEF with one pin moved")
+    pin.add_argument("--def", dest="def_file", required=True)
+    pin.add_argument("--pin", default="load_data[0]")
+    pin.add_argument("--dx", type=float, default=0.96, help="distance in um")
+    pin.add_argument("--out", required=True)
+    pin.set_defaults(run=move_pin)
+
+    reference = commands.add_parser("unclocked-reference", help="constraints with an output delay against a data pin")
+    reference.add_argument("--sdc", required=True)
+    reference.add_argument("--netlist", required=True)
+    reference.add_argument("--cell", default="SDFHx1_ASAP7_75t_L", help="scan flop cell")
+    reference.add_argument("--out", required=True)
+    reference.set_defaults(run=unclocked_reference)
 
     args = parser.parse_args()
     args.run(args)

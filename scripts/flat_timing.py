@@ -57,10 +57,16 @@ def run_session(args, name, mode, corner, netlists, spefs, top, sdc, instances, 
     code, text = run_tool([args.timer, str(SCRIPT), str((out / f"{name}_{mode}_{corner}.timer.log").resolve()),
                            str(args.threads)], log, args.timeout)
     if code != 0:
-        raise CheckFailed(f"the timer exited with {code} on {name} ({mode}, {corner}); see {log}")
+        errors = re.findall(r"^Error: (.*)$", text, re.M)
+        raise CheckFailed(f"the timer exited with {code} on {name} ({mode}, {corner})"
+                          + (f", {errors[-1]}" if errors else "") + f"; see {log}")
     for line in text.splitlines():
         if re.search(r"\[(ERROR|WARNING) (STA|ODB|ORD)-\d+\].*(spef|SPEF|not found|unannotated)", line):
             print(f"  {line}")
+    referenced = re.search(r"^port timing: (\d+) output ports timed on the clock's edge", text, re.M)
+    if not referenced:
+        raise CheckFailed(f"{log} has no count of the output ports with a reference pin")
+    progress(f"{referenced[1]} output ports timed from their reference pin's clock arrival, as sign-off times them")
     annotation = re.search(r"^unannotated drivers with loads (\d+), without loads (\d+)", text, re.M)
     if not annotation:
         raise CheckFailed(f"{log} has no parasitic annotation count")

@@ -21,12 +21,70 @@ foreach {path spef} $::env(SHIFT_TIMING_SPEF) {
   }
 }
 
+# Set each output delay that names a reference pin on the clock's edge, with the pin's clock
+# arrival added in. Sign-off's timer counts such a delay from the pin's early arrival for hold
+# and its late one for setup, with no pessimism removal, while this timer takes the opposite
+# arrivals less the shared clock path and read the engine's outputs 12 to 26 ps short.
+rename set_output_delay set_output_delay_on_edge
+set referenced_outputs {}
+proc set_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [set_output_delay_on_edge {*}$args]
+  }
+  set pin [lindex $args $at+1]
+  set args [lreplace $args $at $at+1]
+  set at [lsearch -exact $args -clock]
+  if {$at < 0 || "-clock_fall" in $args} {
+    error "set_output_delay $args: a reference pin is taken only with -clock at its rising edge"
+  }
+  set clock [lindex [get_clocks [lindex $args $at+1]] 0]
+  set name [get_full_name $pin]
+  if {[catch {get_property $pin clocks} clocks] || [get_name $clock] ni [lmap found $clocks {get_name $found}]} {
+    error "reference pin $name has no arrival of clock [get_name $clock]"
+  }
+  if {[llength $clocks] > 1} {
+    error "reference pin $name has [llength $clocks] clocks, so its arrival is not that of [get_name $clock] alone"
+  }
+  lassign [lrange $args end-1 end] delay ports
+  if {![string is double -strict $delay]} {
+    error "set_output_delay $args: the delay must stand just before the ports"
+  }
+  set sides {}
+  foreach side {-min -max} {
+    if {$side in $args} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {-min -max}
+  }
+  set options [lsearch -all -inline -not -regexp [lrange $args 0 end-2] {^-(min|max)$}]
+  set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set arrivals [dict create -min [get_property $pin arrival_min_rise] -max [get_property $pin arrival_max_rise]]
+  foreach side $sides {
+    set arrival [dict get $arrivals $side]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      error "reference pin $name has no $side arrival of clock [get_name $clock]"
+    }
+    set_output_delay_on_edge {*}$options $side [expr {$delay - ($arrival - $edge)}] $ports
+  }
+  puts [format "output delay %s %s on %d ports against %s, clock arrival %.1f early and %.1f late" \
+    [join $sides " "] $delay [llength $ports] $name [dict get $arrivals -min] [dict get $arrivals -max]]
+  foreach port $ports {
+    dict set ::referenced_outputs [get_full_name $port] 1
+  }
+}
+
 # Constrain in mode shift with the tree built. No scan_en_case is set, so scan_en stays free
 # and the clock passes the clock gates to the registers behind them.
 set sdc_mode shift
 set ::clock_tree_built 1
 source $::env(SHIFT_TIMING_SDC)
 set_propagated_clock [all_clocks]
+rename set_output_delay {}
+rename set_output_delay_on_edge set_output_delay
+puts "shift timing: [dict size $referenced_outputs] output ports timed on the clock's edge with their reference pin's arrival"
 puts "shift timing: $::env(SHIFT_TIMING_TOP) in mode $sdc_mode at corner $::env(SHIFT_TIMING_CORNER), scan_en free"
 
 # Find the scan flops and their clocks
