@@ -15,6 +15,12 @@ TIMER := tools/timer.sh
 TREE_OPTIONS := -max_skew 25
 export TREE_OPTIONS
 
+# The routed ECO pads only the endpoints that miss the hold margin. Without this option the
+# router's hold repair also pads those that meet it narrowly: 1,227 buffers at the top where
+# three mended every miss.
+ECO_HOLD_OPTIONS := -hold_missed_only
+export ECO_HOLD_OPTIONS
+
 # Synthesize $(TOP) into $@, with reports and inner stages beside it
 define synthesize
 	@mkdir -p $(dir $@)
