@@ -22,9 +22,10 @@ PLAN_DEPS = $(BLOCK_LEFS)
 SIGNAL_LAYERS := M2-M7
 PLACE_DENSITY := 0.5
 
-# Hold buffers may reach half the instance count, because most of the top's scan pairs cross
-# clock gate branches
-HOLD_BUFFER_PERCENT := 50
+# Share of the instances that hold repair may add as buffers, in percent. With the chains
+# stitched gate by gate, the repair after the tree adds about 4,150 (15% of 27,300), most
+# of them at the task stream's port registers.
+HOLD_BUFFER_PERCENT := 25
 
 # Pictures
 ROUTED_RESOLUTION := 0.45

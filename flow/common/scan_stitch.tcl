@@ -65,17 +65,131 @@ if {![llength $chains]} {
   error "no scan_in and scan_out pair is free for a chain of this level"
 }
 
-# Collect the scan flops and cut the curve into chains of equal length
-set flops {}
+# Clock gate that drives a flop, found through the buffers and inverters on its clock net.
+# The tree is not built yet, so a flop on the free tree reaches the clock port and gets "".
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$driver getName]
+    }
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Group the scan flops by their clock gate
+set gate_of [dict create]
+set groups [dict create "" {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
-    lappend flops $inst
+    set gate [clock_gate_of $inst]
+    dict set gate_of $inst $gate
+    dict lappend groups $gate $inst
   }
 }
-set flops [curve_order $flops]
+set free_flops [dict get $groups ""]
+set groups [dict remove $groups ""]
+puts "scan: [llength $free_flops] of [dict size $gate_of] flops on the free tree, the rest behind [dict size $groups] gates"
+
+# Report how far each gate stands from the centre of its flops, and how far they spread.
+# Placement keeps a gate beside its enable logic, and the tree builder moves it onto its
+# flops later, so a far gate here costs enable wire rather than clock wire.
+set micron [$block getDbUnitsPerMicron]
+set report [open [file join $out_dir reports scan_stitch_gates.txt] w]
+puts $report [format "%-70s %6s %10s %10s" gate flops "to centre" spread]
+set farthest {0 ""}
+dict for {gate members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $members {
+    lassign [inst_center $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set spread 0
+  foreach flop $members {
+    lassign [inst_center $flop] x y
+    incr spread [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  }
+  set spread [expr {double($spread) / [llength $members] / $micron}]
+  lassign [inst_center [$block findInst $gate]] x y
+  set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $micron}]
+  puts $report [format "%-70s %6d %8.1f um %8.1f um" $gate [llength $members] $distance $spread]
+  if {$distance > [lindex $farthest 0]} {
+    set farthest [list $distance $gate]
+  }
+}
+close $report
+puts [format "scan: the farthest gate stands %.1f um from the centre of its flops (%s)" {*}$farthest]
+
+# Order the flops gate by gate, each gate's flops along the curve and the gates by where their
+# flops lie, then cut the order into chains of equal length. Every scan pair between two clock
+# branches is a hold path that the tree balances only roughly and took a hold buffer, so a chain
+# changes branch only where one gate's flops end. The free tree's flops come last, so that a
+# change launches behind a gate and captures ahead of it while the gate's delay is not balanced.
+set keyed {}
+dict for {gate members} $groups {
+  set members [curve_order $members]
+  set middle [lindex $members [expr {[llength $members] / 2}]]
+  lappend keyed [list [hilbert_index {*}[inst_center $middle]] $members]
+}
+set flops {}
+foreach entry [lsort -integer -index 0 $keyed] {
+  lappend flops {*}[lindex $entry 1]
+}
+lappend flops {*}[curve_order $free_flops]
 set chain_count [llength $chains]
 set flop_count [llength $flops]
 puts "scan: $flop_count flops in $chain_count chains"
+
+# Flop of a list nearest to a port
+proc nearest_flop {flops bterm} {
+  set box [$bterm getBBox]
+  set nearest ""
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $flop]
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+# Flops of a list that hang on one gate
+proc behind_gate {flops gate} {
+  set found {}
+  foreach flop $flops {
+    if {[dict get $::gate_of $flop] eq $gate} {
+      lappend found $flop
+    }
+  }
+  return $found
+}
 
 # Stitch each chain from its scan_in port through QN to SI, and drive its scan_out port
 # from the last flop. The constant cells that held scan_out low are removed.
@@ -90,13 +204,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops $first $last]
   set longest [expr {max($longest, [llength $members])}]
 
+  # Move the flop of the last gate nearest scan_out to the end, and the flop of the first gate
+  # nearest scan_in to the start. A cut along the curve can end a chain anywhere, and the port
+  # paths have only the level's inside share of the cycle.
+  set tail [nearest_flop [behind_gate $members [dict get $gate_of [lindex $members end]]] $scan_out]
+  set members [lsearch -all -inline -not -exact $members $tail]
+  set head [nearest_flop [behind_gate $members [dict get $gate_of [lindex $members 0]]] $scan_in]
+  set members [list $head {*}[lsearch -all -inline -not -exact $members $head] $tail]
+
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block [$scan_in getName]]
     $scan_in connect $in_net
   }
   set previous $in_net
+  set crossings 0
+  set previous_gate [dict get $gate_of [lindex $members 0]]
   foreach flop $members {
+    if {[dict get $gate_of $flop] ne $previous_gate} {
+      incr crossings
+      set previous_gate [dict get $gate_of $flop]
+    }
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -119,7 +247,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach flop $members {
     puts $order_file "  [$flop getName]"
   }
-  puts "scan: chain $chain from [$scan_in getName] to [$scan_out getName], [llength $members] flops"
+  puts "scan: chain $chain from [$scan_in getName] to [$scan_out getName], [llength $members] flops, $crossings crossings between clock gates"
 }
 close $order_file
 
