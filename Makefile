@@ -67,11 +67,12 @@ $(OUT)/port_registers.odb: $(OUT)/scan_swap.odb
 $(OUT)/global_place.odb: $(OUT)/port_registers.odb $(SDC)
 $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb
 $(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb
-$(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl
+$(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl flow/common/clock_macros.tcl
 $(OUT)/timing_repair.odb: $(OUT)/clock_tree.odb flow/common/corners.tcl
 $(OUT)/global_route.odb: $(OUT)/timing_repair.odb flow/common/corners.tcl
 $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/common/corners.tcl
-$(OUT)/final.odb: $(OUT)/detail_route.odb
+$(OUT)/eco.odb: $(OUT)/detail_route.odb flow/common/corners.tcl
+$(OUT)/final.odb: $(OUT)/eco.odb
 $(OUT)/%.odb: flow/common/load.tcl $$(call stage_script,$$*)
 	$(call run_stage,$*,$(call stage_script,$*))
 $(OUT)/detail_place.def $(OUT)/detail_place.v: $(OUT)/detail_place.odb ;
