@@ -200,6 +200,7 @@ FIGURES_ENGINE_LAYOUT ?= $(call latest_layout,bvh_engine)
 FIGURES_TOP_LAYOUT ?= $(call latest_layout,bvh_builder)
 FIGURES_ENGINE_VIEWS ?= build/bvh_engine/views
 FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
+FIGURES_CLOCK_GROUPS ?= build/bvh_builder/reports/clock_final_groups.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
 MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
 SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) $(MODEL_ARGS) \
@@ -246,13 +247,14 @@ shift-timing:
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/shift_timing
 
 # Measure the targets that sign-off leaves out
-figures:
-	$(FIGURES) --channels $(FIGURES_CHANNELS) --out $(CHECKS_OUT)/figures
+figures: $(FIGURES_CLOCK_GROUPS)
+	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) --out $(CHECKS_OUT)/figures
 
 # Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
-# parasitics, a channel report with an unknown line, a scan flop whose clock is tied low and
-# scan output delays counted from a data pin
+# parasitics, a channel report with an unknown line, a clock group report with a late link
+# capture group, a scan flop whose clock is tied low and scan output delays counted from a
+# data pin
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -273,8 +275,13 @@ checks-bad-inputs:
 	  > $(BAD)/flat.log
 	grep -q "FAIL: .* is missing" $(BAD)/flat.log
 	python3 scripts/bad_inputs.py bad-channels --out $(BAD)/route_channels.txt
-	! $(FIGURES) --channels $(BAD)/route_channels.txt --out $(BAD)/figures > $(BAD)/figures.log
+	! $(FIGURES) --channels $(BAD)/route_channels.txt --clock-groups $(FIGURES_CLOCK_GROUPS) --out $(BAD)/figures \
+	  > $(BAD)/figures.log
 	grep -q "FAIL: $(BAD)/route_channels.txt line .* can't be read" $(BAD)/figures.log
+	python3 scripts/bad_inputs.py late-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups.txt
+	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt --out $(BAD)/figures_link \
+	  > $(BAD)/figures_link.log
+	grep -q "FAIL figures_link_capture_clock" $(BAD)/figures_link.log
 	python3 scripts/bad_inputs.py stop-clock --netlist $(FLAT_ENGINE_NETLIST) --cell $(SCAN_FLOP) --out $(BAD)/stopped_clock.v
 	! $(SHIFT_TIMING) --levels engine --engine-netlist $(BAD)/stopped_clock.v --engine-spef $(FLAT_ENGINE_SPEF) \
 	  --out $(BAD)/shift > $(BAD)/shift.log

@@ -88,6 +88,27 @@ def bad_channels(args):
     print(f"wrote {out}: a channel report with one row in an unknown form")
 
 
+def late_link(args):
+    # Move one link capture group of a clock group report to after its engine's earliest registers
+    lines = Path(args.report).read_text().splitlines()
+    earliest = {}
+    for line in lines[1:]:
+        fields = line.split()
+        if fields[0] == "earliest":
+            earliest[(fields[1], fields[2])] = float(fields[4])
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split()
+        if fields[0] == "link" and fields[2] == "fast":
+            late = earliest[(fields[1], "fast")] + 5.0
+            fields[-1] = f"{late:.1f}"
+            lines[index] = " ".join(fields)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            print(f"wrote {args.out}: link capture registers of {fields[1]} clocked up to {late:.1f} ps at FF, "
+                  f"5 ps after the engine's earliest registers")
+            return
+    sys.exit(f"{args.report} has no link group")
+
+
 def move_pin(args):
     # Move one pin of a placed DEF along x, in a copy
     text = Path(args.def_file).read_text()
@@ -152,6 +173,11 @@ def main():
     channels = commands.add_parser("bad-channels", help="channel report with an unreadable row")
     channels.add_argument("--out", required=True)
     channels.set_defaults(run=bad_channels)
+
+    link = commands.add_parser("late-link", help="clock group report with a late link capture group")
+    link.add_argument("--report", required=True)
+    link.add_argument("--out", required=True)
+    link.set_defaults(run=late_link)
 
     pin = commands.add_parser("move-pin", help="placed DEF with one pin moved")
     pin.add_argument("--def", dest="def_file", required=True)

@@ -18,6 +18,7 @@ LOAD_LATENCY_LIMIT = 6
 LOAD_LATENCY_PLANNED = 4
 ENGINE_COPIES = 4
 CHANNEL_LIMIT = 1.0
+TOP_SPREAD_LIMIT_PS = 40.0
 LEVEL_SCRIPT = Path(__file__).resolve().parent / "level_figures.tcl"
 
 
@@ -282,6 +283,57 @@ def load_latency(args, checker, out):
                  f"the same for every engine)")
 
 
+def clock_group_figures(checker, path):
+    """Mean and spread of the top's clock groups at SS and FF from the flow's clock report."""
+    groups = {}
+    lines = need_file(path, "clock group report").read_text().splitlines()
+    if not lines or lines[0].split()[:2] != ["group", "corner"]:
+        raise CheckFailed(f"{path} has no clock group table")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) < 6 or fields[-5] not in ("slow", "fast"):
+            raise CheckFailed(f"{path} line {number} can't be read: {line!r}")
+        name = " ".join(fields[:-5])
+        corner = fields[-5]
+        count, mean, earliest, latest = int(fields[-4]), *(float(value) for value in fields[-3:])
+        groups[(name, corner)] = (count, mean, earliest, latest)
+    for corner in ("slow", "fast"):
+        for (name, at), (count, mean, earliest, latest) in sorted(groups.items()):
+            if at == corner:
+                print(f"FIGURE bvh_builder_clock_group {corner} {name}: {count} sinks, mean {mean:.1f} ps, "
+                      f"{earliest:.1f} to {latest:.1f} ps")
+
+    # The top's own groups, without the link capture registers, which are clocked early on purpose
+    for corner in ("slow", "fast"):
+        own = [values for (name, at), values in groups.items()
+               if at == corner and not name.startswith(("link ", "engines ", "earliest ", "top, all"))]
+        if not own:
+            raise CheckFailed(f"{path} has no groups of the top at the {corner} corner")
+        spread = max(values[3] for values in own) - min(values[2] for values in own)
+        if corner == "slow":
+            checker.item("top_clock_spread", spread <= TOP_SPREAD_LIMIT_PS,
+                         f"the top's registers and SRAMs outside the link groups arrive over {spread:.1f} ps at SS, "
+                         f"at most {TOP_SPREAD_LIMIT_PS:.0f}")
+        else:
+            print(f"FIGURE bvh_builder_clock_spread_fast {spread:.1f} ps outside the link groups")
+
+    # Each engine's link capture registers no later than that engine's earliest registers
+    engines = sorted({name.split()[1] for name, _ in groups if name.startswith("link ")})
+    if not engines:
+        raise CheckFailed(f"{path} has no link capture groups")
+    late = []
+    for engine in engines:
+        for corner in ("slow", "fast"):
+            if (f"earliest {engine}", corner) not in groups or (f"link {engine}", corner) not in groups:
+                raise CheckFailed(f"{path} lacks the link or earliest registers of {engine} at {corner}")
+            gap = groups[(f"earliest {engine}", corner)][1] - groups[(f"link {engine}", corner)][3]
+            if gap < 0:
+                late.append(f"{engine} at {corner} by {-gap:.1f} ps")
+    checker.item("link_capture_clock", not late,
+                 f"link capture registers of {len(engines)} engines clocked no later than the engine's earliest "
+                 f"registers at SS and FF" + (f"; late: {', '.join(late)}" if late else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--engine-layout", required=True, help="DEF or database of the engine's latest stage")
@@ -298,6 +350,7 @@ def main():
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance script of the platform")
     parser.add_argument("--rcx", required=True, help="extraction rules of the platform")
     parser.add_argument("--channels", required=True, help="channel report of the top's global route")
+    parser.add_argument("--clock-groups", required=True, help="clock group report of the routed top")
     parser.add_argument("--sram-paths", required=True, help="path report of the placed engine to the SRAM addresses")
     parser.add_argument("--design", default="designs/bvh_builder.json")
     parser.add_argument("--stimulus", default="tests/cases/workload_stimulus.hex")
@@ -317,6 +370,7 @@ def main():
     # Channel cut and partition loop from the flow's reports
     channel_figures(checker, args.channels)
     loop_figures(checker, args.sram_paths)
+    clock_group_figures(checker, args.clock_groups)
 
     # Find the layouts and their views before any timing
     for path in (*args.lef, *args.lib, args.engine_lef, args.engine_lib, args.rc, args.rcx, args.engine_layout,

@@ -32,6 +32,9 @@ $(OUT)/reports/trial_route_channels.txt: $(OUT)/detail_place.odb flow/bvh_builde
 # The channel report joins the global route
 $(OUT)/global_route.odb: flow/bvh_builder/channels.tcl
 
+# The clock tree stage and its report read the engine's views and the clock groups
+$(OUT)/clock_tree.odb: flow/bvh_builder/clock_groups.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
 # The early sign-off reads every corner's view
 early: views
 
@@ -39,5 +42,10 @@ early: views
 CLOCK_STAGE ?= final
 .PHONY: clock-report
 clock-report: export CLOCK_STAGE := $(CLOCK_STAGE)
-clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl
+clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl
+	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
+
+# Clock groups of the routed top, which the figures check reads
+$(OUT)/reports/clock_final_groups.txt: export CLOCK_STAGE := final
+$(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl
 	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)

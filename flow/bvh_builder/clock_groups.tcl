@@ -1,0 +1,185 @@
+# Clock arrival by group
+
+# Read the table of one arc of the clock pin of a block view: its slew index and its values
+proc view_table {path timing_type} {
+  set text [read_file $path]
+  set start [string first {pin("clk")} $text]
+  set arc [string first "timing_type : $timing_type" $text $start]
+  regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+  regexp $pattern $text -> index
+  return [list [split $index ,] [split $values ,]]
+}
+
+# Interpolate a table at one slew, holding the end values outside it
+proc table_value {table slew} {
+  lassign $table index values
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set low [lindex $index [expr {$i - 1}]]
+    set high [lindex $index $i]
+    if {$slew <= $high} {
+      set share [expr {($slew - $low) / ($high - $low)}]
+      set before [lindex $values [expr {$i - 1}]]
+      return [expr {$before + $share * ([lindex $values $i] - $before)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# Early and late clock arrival at a pin at one corner, in ps
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  regexp {\(clk \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+  return [list $early $late]
+}
+
+# Clock arrival at an engine's registers at one corner: the arrival at its clock pin, midway
+# between early and late, the pin's slew, the mean insertion that its view gives at that slew,
+# the mean arrival at its registers and the arrival at its earliest registers
+proc engine_register_arrival {engine corner view} {
+  set pin [get_pins $engine/clk]
+  lassign [pin_arrival $pin $corner] early late
+  set slew [get_property $pin slew_max]
+  set earliest [table_value [view_table $view min_clock_tree_path] $slew]
+  set insertion [expr {($earliest + [table_value [view_table $view max_clock_tree_path] $slew]) / 2}]
+  set arrival [expr {($early + $late) / 2}]
+  return [list $arrival $slew $insertion [expr {$arrival + $insertion}] [expr {$arrival + $earliest}]]
+}
+
+# Clock group of a sink of the top at x microns: the west or east strip outside the engine
+# columns, or the west or east half of the channels between them
+proc clock_group_of {x} {
+  set width [expr {[[[ord::get_db] findMaster $::engine_master] getWidth] \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set engine_x [lmap site $::macro_sites {
+    if {[lindex $site 0] ne $::engine_master} continue
+    lindex $site 2
+  }]
+  lassign $::vertical_channel channel_west channel_east
+  if {$x < [tcl::mathfunc::min {*}$engine_x]} {
+    return west
+  } elseif {$x > [tcl::mathfunc::max {*}$engine_x] + $width} {
+    return east
+  }
+  return [expr {$x < ($channel_west + $channel_east) / 2 ? "channel west" : "channel east"}]
+}
+
+# Clock group of a register: the group whose root buffer (clock_root_GROUP) its clock passes,
+# traced up through the tree's buffers and the clock gates, or none
+proc register_group {inst clock_pin} {
+  set net [[$inst findITerm $clock_pin] getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {^clock_root_([a-z]+)(?:_(.*))?$} [$driver getName] -> kind rest]} {
+      return [string trim "$kind $rest"]
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  return none
+}
+
+# Clock arrival midway between early and late at every register and SRAM clock pin of the
+# top by clock group, and at the registers of the engines of each column, where the earliest
+# registers of each engine stand on their own. Gives a dict from group to a list of arrivals
+# in ps.
+proc clock_groups {corner views} {
+  lassign $::vertical_channel channel_west channel_east
+  set channel_x [expr {($channel_west + $channel_east) / 2}]
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    set inst [$block findInst [get_full_name $cell]]
+    set master [$inst getMaster]
+    if {[$master getName] eq $::engine_master} {
+      continue
+    }
+    if {[sta::is_clock [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]} {
+      continue
+    }
+    lassign [pin_arrival $pin $corner] early late
+    set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
+    if {[$master getType] eq "BLOCK"} {
+      append group " SRAMs"
+    }
+    dict lappend groups $group [expr {($early + $late) / 2}]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::engine_master} {
+      lassign [$inst getLocation] x y
+      set side [expr {$x / $units < $channel_x ? "west" : "east"}]
+      set arrivals [engine_register_arrival [$inst getName] $corner [dict get $views $corner]]
+      dict lappend groups "engines $side" [lindex $arrivals 3]
+      dict lappend groups "earliest [$inst getName]" [lindex $arrivals 4]
+    }
+  }
+  return $groups
+}
+
+# Mean arrival of each clock group at one corner
+proc clock_group_means {corner views} {
+  set means [dict create]
+  dict for {group arrivals} [clock_groups $corner $views] {
+    dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# Write the mean and spread of each clock group at both corners
+proc report_clock_groups {path views} {
+  set channel [open $path w]
+  puts $channel [format "%-14s %6s %6s %8s %8s %8s" group corner count mean earliest latest]
+  foreach corner {slow fast} {
+    set groups [clock_groups $corner $views]
+    set all {}
+    dict for {group arrivals} $groups {
+      if {![string match engines* $group] && ![string match earliest* $group]} {
+        lappend all {*}$arrivals
+      }
+    }
+    dict set groups "top, all" $all
+    foreach group [lsort [dict keys $groups]] {
+      set arrivals [dict get $groups $group]
+      puts $channel [format "%-14s %6s %6d %8.1f %8.1f %8.1f" $group $corner [llength $arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  close $channel
+  puts [string trim [read_file $path]]
+}
+
+# Registers of the top that capture an engine's functional outputs, as a dict from register
+# to engine. The scan outputs are left out, since their loads are the next scan flops.
+proc find_link_registers {} {
+  set found [dict create]
+  foreach engine [get_cells -filter "ref_name == $::engine_master"] {
+    set outputs [get_pins -of_objects $engine -filter "direction == output"]
+    set outputs [lsearch -all -inline -not -glob [lmap pin $outputs {get_full_name $pin}] */scan_out*]
+    foreach endpoint [get_fanout -from [get_pins $outputs] -endpoints_only -flat] {
+      set cell [$endpoint instance]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        dict set found [$inst getName] [get_full_name $engine]
+      }
+    }
+  }
+  return $found
+}
