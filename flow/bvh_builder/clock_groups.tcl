@@ -132,12 +132,18 @@ proc clock_groups {corner views} {
   return $groups
 }
 
-# Mean arrival of each clock group at one corner
+# Mean arrival of each clock group at one corner, and of the top's registers and SRAMs
+# outside the link groups as "top"
 proc clock_group_means {corner views} {
   set means [dict create]
+  set own {}
   dict for {group arrivals} [clock_groups $corner $views] {
     dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {![regexp {^(link|engines|earliest) } $group]} {
+      lappend own {*}$arrivals
+    }
   }
+  dict set means top [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
   return $means
 }
 

@@ -203,13 +203,15 @@ for {set step 0} {$step < 12} {incr step} {
 set means [corner_means]
 
 # Delay each engine branch until the engines' registers are clocked with the top's. The
-# engines' own trees are faster at the fast corner than the top's (128 against 217 ps of
-# insertion from their view), so the branch is set by the mean of the two corners' gaps.
+# engines' own trees are faster at the fast corner than the top's, so the branch is set by
+# the mean of the two corners' gaps. Routed and extracted, the engines come out about 14 ps
+# later against the top's registers at both corners than this estimate says (the top's tree
+# has long wires, the branches short ones), so the gap is counted less that allowance.
+set routing_allowance_ps 14.0
 foreach side {west east} {
   for {set step 0} {$step < 16} {incr step} {
     set gaps [lmap corner {slow fast} {
-      set top [tcl::mathop::+ {*}[lmap group $top_groups {dict get $means $corner $group}]]
-      expr {$top / [llength $top_groups] - [dict get $means $corner "engines $side"]}
+      expr {[dict get $means $corner top] - [dict get $means $corner "engines $side"] - $routing_allowance_ps}
     }]
     if {[tcl::mathop::+ {*}$gaps] / 2 < 0.8 * $step_ps} {
       break

@@ -143,6 +143,28 @@ foreach bterm [$block getBTerms] {
   lappend targets [list [lindex $registers 0] $name $x $y]
 }
 
+# Find each register of a top that drives one input of a hardened block alone, such as a link
+# credit, and the point of that pin. The block's budget leaves the top only the outside share
+# of the cycle, and a register placed among the logic that feeds it can sit far across the die.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2 ||
+        [string match scan_* [[$iterm getMTerm] getName]] || [drives_clock_pins $net]} {
+      continue
+    }
+    set register [register_before $net 0]
+    if {$register ne ""} {
+      lassign [$iterm getAvgXY] found x y
+      lappend targets [list $register "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+  }
+}
+
 # Collect the rows and what already stands in them: taps, end caps and macros
 set rows {}
 foreach row [$block getRows] {
