@@ -13,9 +13,12 @@ set load_max [dict get {func 720 shift 5500} $sdc_mode]
 set scan_in_max [dict get {func 720 shift 5500} $sdc_mode]
 set scan_out_max [dict get {func 750 shift 5500} $sdc_mode]
 set input_min 20
-# An output's hold budget covers the top's capture registers, which are clocked up to 46 ps
-# after the mean arrival
+# An output's hold budget covers the top's capture registers. Sign-off holds the top's link
+# capture registers within 50 ps of its mean, and the engine's output registers are among its
+# earliest, about 22 ps ahead of its mean at SS, so a link output allows the top 80 ps. The
+# scan outputs keep 50 ps, because their hold padding must fit in a 220 ps inside share.
 set output_min -50
+set link_output_min -80
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -62,7 +65,7 @@ set_input_delay {*}$outside -min $input_min $load_inputs
 # Engine link to the east edge
 set link_outputs [get_ports {done out_valid out_data[*] out_last}]
 set_output_delay {*}$outside -max $outside_max $link_outputs
-set_output_delay {*}$outside -min $output_min $link_outputs
+set_output_delay {*}$outside -min $link_output_min $link_outputs
 set_input_delay {*}$outside -max $outside_max [get_ports out_credit]
 set_input_delay {*}$outside -min $input_min [get_ports out_credit]
 

@@ -221,19 +221,16 @@ foreach side {west east} {
   }
 }
 
-# Delay each engine's link capture group as far as it can go without being clocked after that
-# engine's earliest registers at either corner. The engine's output registers are among its
-# earliest, so the top then takes no more than the engine's output hold budget.
+# Delay each engine's link capture group until it leads the top's mean by at most 30 ps at
+# SS. A lead keeps the capture clock near the engine's output registers, which are among its
+# earliest, but sign-off holds every register at a port of the top, these included, within
+# 50 ps of the mean, and a routed group came out up to 10 ps off this estimate.
 foreach group $groups {
   if {![string match link* $group]} {
     continue
   }
-  set engine [lindex $group 1]
   for {set step 0} {$step < 16} {incr step} {
-    set gaps [lmap corner {slow fast} {
-      expr {[dict get $means $corner "earliest $engine"] - [dict get $means $corner $group]}
-    }]
-    if {[tcl::mathfunc::min {*}$gaps] < 2 * $step_ps} {
+    if {[dict get $means slow top] - [dict get $means slow $group] <= 30.0} {
       break
     }
     delay_roots [root_name $group]
