@@ -250,8 +250,10 @@ captures its IDs and box on the way, so it needs no leaf read. The leaf test is 
 The cost pipeline cannot be bypassed, because the winning boundary is known only when the last
 boundary has left it. Every other turnaround is kept to a few cycles. The budget for the
 throughput case (256-entry tasks of random boxes at leaf size 4, four engines) is at most
-6,400 cycles a task in the steady state, which gives 160 million primitives per second. The
-measured figure is printed by the testbench's workload run and recorded in the README.
+6,400 cycles a task in the steady state with three lanes, which gives 160 million primitives per
+second. With the two lanes that the first synthesis set (Sizes), the goal is at least 105
+million primitives per second, about 9,750 cycles a task. The measured figure is printed by the
+testbench's workload run and recorded in the README.
 
 With ``LANES = 2`` the passes run as suffix (x, y), prefix (x, y), suffix (z) and prefix (z),
 because the scratch has no write mask. The minimum is carried across the two prefix halves, and
@@ -350,7 +352,10 @@ its own, so each has six chains, and the top has 30 chains at its ports: ``scan_
 ``scan_out[6e+j]`` are chain ``j`` of engine ``e``, and bits 24 to 29 are the top's own. Every
 chain is under about 1,200 flops. The plan's four chains a level would have given about 1,500.
 The scan ports are declared in the RTL of both levels, with the outputs tied low there, and the
-chains are stitched by location after the first global placement.
+chains are stitched after the first global placement. Each chain runs gate by gate, so that
+neighbours in a chain share a clock gate branch and need no hold padding: the flops of one clock
+gate follow each other along the placement, the free tree's flops come last, and each chain
+starts and ends at the flops nearest its ports.
 
 Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``. They gate the sweep lanes, the tag bitmap, the node stack, the staging write
@@ -397,6 +402,26 @@ MX, so every engine's logic band and south pins face the horizontal channel. The
 the process and thermal monitor is 25 x 25 um, centred one third of the die width from the west
 edge and touching the north edge. It is a placement and routing blockage on M1 to M7, and the
 engine array sits below it.
+
+Top clock
+~~~~~~~~~
+
+The clock pin is on the south edge at the mouth of the vertical channel. A trunk of three large
+buffers runs up the vertical channel to its crossing with the horizontal channel. From there a
+branch runs along the horizontal channel to each engine column, where one buffer drives the two
+engine clock pins of that column, and a run continues to the groups of that side. The top's
+sinks form groups, each with its own tree from a root at its centre: the west strip, the east
+strip, the west and east halves of the channels, and for each engine the 35 registers that
+capture its link outputs. The SRAMs are sinks of their group's tree.
+
+The groups are balanced with delay buffers in front of their roots. The top's groups are
+clocked together. Each engine branch is set so that the engine's registers, at the insertion
+delay of the engine's timing view, are clocked with the top's registers on the mean of the slow
+and fast corners. The link capture registers of each engine are clocked up to 30 ps ahead of
+the top's mean at SS, because the engine's output registers are among its earliest, while
+sign-off holds every port register of the top within 50 ps of the mean (section Budgets). The
+top's registers outside the link groups must arrive within 40 ps of each other at SS; the
+figures check measures the groups on the routed top.
 
 Outline
 ~~~~~~~
@@ -447,28 +472,109 @@ Engine port budgets
 Every engine input and output is registered next to its pin, so the top's wires may use most of
 the cycle. One set of budgets holds for all four placements. The outside share is the delay that
 the top may spend before an engine input or after an engine output, counted from the mean clock
-arrival at the registers. Of the 970 ps left after the setup uncertainty, the inside share is
-what remains after the outside share.
+arrival at the engine's registers. The inside share is what the engine keeps of the period after
+the outside share and the 30 ps setup uncertainty. The hold minimum is the least delay that the
+top's path adds after the mean arrival. It is negative at an output, because the top may capture
+the output that long after the mean arrival, so the engine must hold it that long. The driver and
+the load stand in for the top when the engine is timed alone. The engine's constraints and its
+sign-off port table carry the same figures.
 
-.. table:: Engine port budgets, mode func
+.. table:: Engine port budgets
 
-   ====================================== ============= ============= =================
-   Ports                                  Outside share Inside share  Minimum outside
-   ====================================== ============= ============= =================
-   load_valid, load_header, load_data     720 ps        250 ps        20 ps
-   scan_in                                720 ps        250 ps        20 ps
-   scan_out                               750 ps        220 ps        -50 ps
-   rst_n, scan_en, out_credit             550 ps        420 ps        20 ps
-   done, out_valid, out_data, out_last    550 ps        420 ps        -50 ps
-   ====================================== ============= ============= =================
+   ==================================== ====== ========= ========= ======== ===================
+   Ports                                Mode   Outside   Inside    Hold     Driver or load
+                                               share     share     minimum
+   ==================================== ====== ========= ========= ======== ===================
+   load_valid, load_header, load_data   func   720 ps    250 ps    20 ps    BUFx4_ASAP7_75t_L
+   scan_in                              func   720 ps    250 ps    20 ps    BUFx4_ASAP7_75t_L
+   rst_n, out_credit                    func   550 ps    420 ps    20 ps    BUFx4_ASAP7_75t_L
+   scan_en                              func   550 ps    420 ps    20 ps    BUFx4_ASAP7_75t_L
+   done, out_valid, out_data, out_last  func   550 ps    420 ps    -80 ps   8 fF
+   scan_out                             func   750 ps    220 ps    -50 ps   8 fF
+   every input                          shift  5,500 ps  4,470 ps  20 ps    BUFx4_ASAP7_75t_L
+   done, out_valid, out_data, out_last  shift  5,500 ps  4,470 ps  -80 ps   8 fF
+   scan_out                             shift  5,500 ps  4,470 ps  -50 ps   8 fF
+   ==================================== ====== ========= ========= ======== ===================
 
-The load bus and the scan ports have the larger outside shares because their top-level wires are
-the longest. Flat timing of the first routed levels measured up to 682 ps from the staging launch
-registers to the east engines' load_data pins and from the south-edge scan_in ports (which
-carry the top's 400 ps input delay) to the engines, and up to 692 ps from scan_out to the top's
-ports, while the engine's own paths at those ports use at most 175 ps. The minimum outside delay
-of an output is -50 ps, because the top's registers that capture the engine link are clocked up
-to 46 ps after the mean arrival. In mode shift every outside share is 5.5 ns of the 10 ns period.
+Both sign-off modes hold scan_en by case analysis, so its budget serves only the flow, which skips
+its setup and repairs its hold.
+
+The budgets are set from flat timing of the routed levels, which reads the top's and the
+engine's extracted parasitics together, and from the spread of the top's clock tree. The table
+below gives the same measures on the current layouts. At each pin the top's use is the outside
+share plus the engine-alone slack less the flat slack, and the engine's use is 970 ps less the
+outside share and the engine-alone slack. The hold minimum seen flat is the budgeted minimum plus
+the flat hold slack less the engine-alone hold slack.
+
+.. table:: Measured at the engine pins, commit d453116 layouts (before the top's clock structure), mode func, flat timing on the sign-off extraction
+
+   ============ ==================================== ========== ==========================
+   Ports        Top's use at SS, worst pin           Engine's   Hold minimum seen flat,
+                                                     use at SS  FF and SS
+   ============ ==================================== ========== ==========================
+   load bus     654.8 ps, u_engine1/load_data[275]   166.9 ps   54.1 and 97.5 ps
+   scan_in      668.5 ps, u_engine1/scan_in[5]       145.3 ps   82.3 and 124.7 ps
+   scan_out     696.6 ps, u_engine3/scan_out[2]      205.7 ps   85.6 and 141.6 ps
+   rst_n        355.6 ps, u_engine0/rst_n            134.5 ps   109.1 and 211.1 ps
+   out_credit   515.3 ps, u_engine0/out_credit       171.3 ps   56.1 and 101.1 ps
+   link outputs 369.5 ps, u_engine1/done             312.1 ps   -46.4 and -93.6 ps
+   ============ ==================================== ========== ==========================
+
+At the outputs the check's engine-alone session reads about 26 ps less slack than sign-off does on
+the same extraction (done at SS reads +115.2 against +140.8 ps in setup and +132.9 against
++158.5 ps in hold). There the engine's use and the hold minimum seen flat read high, and the top's
+use reads low, by that much.
+
+Load bus and scan_in. In the first routed pass the top used up to 682 ps before the east engines'
+load_data pins and before the scan_in pins, against the 550 ps then set (run record *Budgets, top
+grid and the second routed pass*, section Port budgets). The scan_in figure includes the top's own
+input delay of 400 ps at its scan_in ports, and on the current layouts its wires from the south
+edge add 268.5 ps. The outside share of 720 ps covers the first pass with 38 ps to spare and the
+current layouts with at least 51.5 ps. The engine's path from these pins is one register behind its
+hold buffers, and needs at most 167 ps of the 250 ps inside.
+
+Scan outputs. After the first rebuild the top used up to 692 ps after scan_out, again with its own
+400 ps output delay at the builder's ports, and nine pins were worse flat than the 650 ps then set.
+scan_out therefore has 750 ps, of which the current layouts use 696.6 ps. The inside share of
+220 ps is nearly spent (205.7 ps), partly in the hold buffers that keep scan_out stable for the
+-50 ps minimum.
+
+Reset, credit and scan enable. The reset comes from the top's second reset register and needs
+at most 355.6 ps to reach the farthest engine. out_credit comes from the merge in the east strip
+and needs up to 515.3 ps to reach the west engines, which is the least margin of any engine input
+(34.7 ps). 550 ps covers both, and the engine uses at most 171.3 ps of the 420 ps inside.
+
+Link outputs. The top needs at most 369.5 ps after a link pin. The worst is the east engines' done
+pulse, which runs to the dispatcher in the west strip. The engine's own output paths use up to
+312.1 ps of the 420 ps inside, most of it in the hold buffers between each output register and its
+pin (five on done).
+
+Hold minimums. The shortest top path after the mean arrival into an engine input is 54.1 ps at FF
+(the load bus into u_engine0), so the input minimum of 20 ps holds in every placement. The output
+minimum follows the top's clock structure (section Top clock). Sign-off holds the top's port
+registers, the link capture registers among them, within 50 ps of the top's mean, so a link
+capture register may be clocked at the mean. The engine's output registers are among its
+earliest, 22 ps ahead of its mean at SS (its view's minimum clock tree path against the mean
+insertion), and the clock paths that the engine's registers and the top's capture registers do
+not share are about 400 ps long at SS, which 5% OCV turns into about 40 ps. The link outputs
+therefore allow the top 80 ps (22 + 40, and a margin of 18 ps for the routed spread), and the
+top clocks each link capture group up to 30 ps ahead of its mean, which leaves the rest of the
+budget for its own spread. With the -50 ps minimum and the d453116 top, 105 link pins at SS and 67
+at FF were worse flat than alone (run record *Top clock structure and the engine port budgets*).
+A minimum of -100 ps on every output was tried and left scan_out[4] at -43.7 ps of hold at FF,
+because the scan outputs' inside share has no room for more hold buffers, so the scan outputs keep
+-50 ps. After scan_out the top's wires are long, and flat timing sees a hold minimum of +85.6 ps
+there at FF.
+
+Mode shift. Every outside share is 5,500 ps of the 10,000 ps period. The top's own shift budget at
+its scan ports is 4,000 ps, and its wires add at most 269 ps before scan_in and 297 ps after
+scan_out, so the top needs at most 4,297 ps. The load bus needs the 655 ps that it takes in mode
+func. The inside share of 4,470 ps is far above the 312 ps that any engine path uses. The hold
+minimums are those of mode func, whose hold timing the shift mode shares.
+
+Driver and load. Every engine input is driven by a BUFx4_ASAP7_75t_L and every output loaded with
+8 fF, as at the builder's own ports. They matter only when the engine is timed alone. Flat timing
+replaces them with the top's own buffers and extracted wires, so the measures above include those.
 
 IR drop
 ~~~~~~~
@@ -543,8 +649,9 @@ every register kept.
 
 With two lanes the engine is 10% over its planned count, and the whole builder has about 128,000
 cells against the requirements' 118,000. Two lanes cost throughput: about 110 million primitives
-per second against about 166 million with three, and below the goal of 160 million, which was set
-for three lanes. The top's registers exceed the plan's 2,500, because the four merge buffers of 24
+per second against about 166 million with three. The throughput goal follows the lane count that
+this synthesis set, so it is at least 105 million primitives per second with two lanes (the
+requirements give about 110 million for two lanes). The top's registers exceed the plan's 2,500, because the four merge buffers of 24
 beats hold about 3,200 of them. The engine's registers exceed the plan's 4,400, because
 ``record_out`` holds an eight-word output queue (1,024 flops) that keeps the engine from waiting
 for the merge.

@@ -89,22 +89,23 @@ def bad_channels(args):
 
 
 def late_link(args):
-    # Move one link capture group of a clock group report to after its engine's earliest registers
+    # Move one link capture group of a clock group report to 20 ps after the top's latest register
     lines = Path(args.report).read_text().splitlines()
-    earliest = {}
+    latest = None
     for line in lines[1:]:
         fields = line.split()
-        if fields[0] == "earliest":
-            earliest[(fields[1], fields[2])] = float(fields[4])
+        if fields[:2] == ["top,", "all"] and fields[2] == "slow":
+            latest = float(fields[-1])
+    if latest is None:
+        sys.exit(f"{args.report} has no row of all the top's registers at the slow corner")
     for index, line in enumerate(lines[1:], 1):
         fields = line.split()
-        if fields[0] == "link" and fields[2] == "fast":
-            late = earliest[(fields[1], "fast")] + 5.0
-            fields[-1] = f"{late:.1f}"
+        if fields[0] == "link" and fields[2] == "slow":
+            fields[-1] = f"{latest + 20.0:.1f}"
             lines[index] = " ".join(fields)
             Path(args.out).write_text("\n".join(lines) + "\n")
-            print(f"wrote {args.out}: link capture registers of {fields[1]} clocked up to {late:.1f} ps at FF, "
-                  f"5 ps after the engine's earliest registers")
+            print(f"wrote {args.out}: link capture registers of {fields[1]} clocked up to {latest + 20.0:.1f} ps "
+                  f"at SS, 20 ps after the top's latest register")
             return
     sys.exit(f"{args.report} has no link group")
 

@@ -19,6 +19,8 @@ LOAD_LATENCY_PLANNED = 4
 ENGINE_COPIES = 4
 CHANNEL_LIMIT = 1.0
 TOP_SPREAD_LIMIT_PS = 40.0
+LINK_LEAD_LIMIT_PS = 50.0
+LINK_LAG_LIMIT_PS = 10.0
 LEVEL_SCRIPT = Path(__file__).resolve().parent / "level_figures.tcl"
 
 
@@ -317,22 +319,22 @@ def clock_group_figures(checker, path):
         else:
             print(f"FIGURE bvh_builder_clock_spread_fast {spread:.1f} ps outside the link groups")
 
-    # Each engine's link capture registers no later than that engine's earliest registers
+    # Each engine's link capture registers from 50 ps ahead of the top's mean to 10 ps after it
+    own = [values for (name, at), values in groups.items()
+           if at == "slow" and not name.startswith(("link ", "engines ", "earliest ", "top, all"))]
+    mean = sum(values[0] * values[1] for values in own) / sum(values[0] for values in own)
     engines = sorted({name.split()[1] for name, _ in groups if name.startswith("link ")})
     if not engines:
         raise CheckFailed(f"{path} has no link capture groups")
-    late = []
+    outside = []
     for engine in engines:
-        for corner in ("slow", "fast"):
-            if (f"earliest {engine}", corner) not in groups or (f"link {engine}", corner) not in groups:
-                raise CheckFailed(f"{path} lacks the link or earliest registers of {engine} at {corner}")
-            gap = groups[(f"earliest {engine}", corner)][1] - groups[(f"link {engine}", corner)][3]
-            if gap < 0:
-                late.append(f"{engine} at {corner} by {-gap:.1f} ps")
-    checker.item("link_capture_clock", not late,
-                 f"link capture registers of {len(engines)} engines clocked no later than the engine's earliest "
-                 f"registers at SS and FF" + (f"; late: {', '.join(late)}" if late else ""))
-
+        count, _, earliest, latest = groups[(f"link {engine}", "slow")]
+        if earliest < mean - LINK_LEAD_LIMIT_PS or latest > mean + LINK_LAG_LIMIT_PS:
+            outside.append(f"{engine} from {earliest:.1f} to {latest:.1f} ps")
+    checker.item("link_capture_clock", not outside,
+                 f"link capture registers of {len(engines)} engines within {LINK_LEAD_LIMIT_PS:.0f} ps ahead of "
+                 f"and {LINK_LAG_LIMIT_PS:.0f} ps after the top's mean of {mean:.1f} ps at SS"
+                 + (f"; outside: {', '.join(outside)}" if outside else ""))
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
