@@ -137,4 +137,12 @@ plan.
         up to 46 ps after the mean arrival, and 20  holds its outputs long enough for them.
         out_data pins had less hold slack flat than
         alone (80.3 against 105.9 ps at SS).
+   C6   The top's one tree clocked its link capture A trunk from the clock pin, a branch to each ``make flat-timing``, ``make figures``
+        registers up to 94 ps after its mean, while engine column and a tree for each group, the (link groups and spread) and sign-off's
+        the engines' output registers lead theirs:  link capture registers of each engine among  port skew (record *Top clock structure and
+        105 link pins at SS and 67 at FF had less   them. The link groups lead the top's mean by the engine port budgets*).
+        hold slack flat than alone. Clocked early   at most 30 ps at SS, and the link outputs'
+        enough for that budget, the groups broke    hold minimum is -80 ps.
+        sign-off's 50 ps port-register skew (52
+        ps).
    ==== =========================================== ============================================ ==========================================
