@@ -32,9 +32,13 @@ if top_cell is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A block's GDS holds the kit's cells again, so a cell that is read twice replaces the first
+# copy, where the default would add its shapes a second time
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in settings["gds_files"].split():
     print(f"stream: reading {path}")
-    layout.read(path)
+    layout.read(path, replace)
 
 # Copy the level alone into a new layout, which leaves out the kit's unused cells
 result = pya.Layout()
