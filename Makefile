@@ -149,8 +149,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settin
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 .PHONY: ci ci-function ci-engine ci-top ci-floorplan ci-checks
 
-ci: ci-function ci-engine ci-top ci-floorplan ci-checks
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-engine ci-top ci-floorplan ci-checks ci-pins
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
@@ -313,3 +313,5 @@ ci-checks: ci-engine
 	  --stimulus tests/cases/small_stimulus.hex --out $(BAD)/reset > $(BAD)/reset.log
 	grep -q "FAIL reset_sim_bvh_builder_rtl:" $(BAD)/reset.log
 	@echo "the scan shift and reset checks fail on their bad inputs, as they must"
+
+include flow/handoff.mk
