@@ -54,7 +54,8 @@
       "+test=bigleaf +seed=8",
       "+test=order +seed=9",
       "+test=mixed +seed=10",
-      "+test=fifo +seed=11"
+      "+test=fifo +seed=11",
+      "+test=reset_phases +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,11 +6,16 @@ module bvh_builder_tb;
   localparam int MAX_LINES = 8192;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_TASKS = 1024;
-  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_SEGMENTS = 240;
   localparam int GROUP_WORDS = 4;
   localparam int STALL_LIMIT = 30000;
   localparam int MAX_ERRORS = 8;
   localparam int SCAN_CHAINS = bvh_pkg::SCAN_CHAINS;
+
+  // The reset_phases run counts its reset offsets from the take of this beat of a segment, two
+  // beats before the last beat of its first task
+  localparam int PHASE_ANCHOR_BEAT = 13;
+  localparam int PHASE_WORDS = 64;
 
   // stimulus commands
   localparam logic [3:0] COMMAND_BEAT = 4'h0;
@@ -94,6 +99,15 @@ module bvh_builder_tb;
   int last_low_run;
   int resets_seen;
   int check_segment;
+  int first_cycle_beats;
+
+  // reset offsets of the reset_phases run
+  int segment_beats;
+  longint anchor_cycle;
+  int phase_delay;
+  int phase_countdown;
+  int phase_words;
+  longint phase_offsets [PHASE_WORDS];
 
   // node stream checker
   bit group_open;
@@ -369,6 +383,29 @@ module bvh_builder_tb;
     candidates = keep;
   endfunction
 
+  // Compare the word's edge, counted from its segment's anchor beat, with the first segment's
+  function automatic void check_offset();
+    longint offset;
+
+    if (anchor_cycle < 0) begin
+      fail($sformatf("segment %0d: word %0d before the anchor beat", check_segment, segment_words));
+      return;
+    end
+    offset = cycle - anchor_cycle;
+    if (check_segment == 0) begin
+      if (phase_words >= PHASE_WORDS) begin
+        fail($sformatf("more than %0d words in the first segment", PHASE_WORDS));
+        return;
+      end
+      phase_offsets[phase_words] = offset;
+      phase_words++;
+    end else if (segment_words >= phase_words || phase_offsets[segment_words] != offset) begin
+      fail($sformatf("segment %0d: word %0d taken %0d edges after the anchor beat, the first segment's %0d",
+                     check_segment, segment_words, offset,
+                     segment_words < phase_words ? phase_offsets[segment_words] : -1));
+    end
+  endfunction
+
   // Check that every task of the segment has sent all its words
   function automatic void check_leftover(int segment);
     for (int index = segment_first[segment]; index < segment_first[segment] + segment_tasks[segment]; index++) begin
@@ -466,12 +503,17 @@ module bvh_builder_tb;
         check_segment = resets_seen;
         resets_seen++;
         segment_words = 0;
+        segment_beats = 0;
+        anchor_cycle = -1;
         group_open = 0;
         candidates.delete();
         held = 0;
-        if (resets_seen > 1) begin
-          skip_segment();
-        end
+      end
+
+      // Move the stream to the next segment only now, so that a beat is still offered at the
+      // first two low edges, where the builder may take it
+      if (low_edges == 2 && resets_seen > 1) begin
+        skip_segment();
       end
     end else begin
       if (low_edges > 0) begin
@@ -491,6 +533,17 @@ module bvh_builder_tb;
       end
     end
 
+    // Require the beat offered in the first cycle after reset to be taken at the first edge
+    // at which the top's logic runs
+    if (rst_n && high_edges == 4 && last_low_run >= 4 && resets_seen > 0) begin
+      if (task_ready !== 1'b1) begin
+        fail($sformatf("task_ready is %b at the fourth edge after reset, the beat offered in the first cycle is not taken",
+                       task_ready));
+      end else if (task_valid) begin
+        first_cycle_beats++;
+      end
+    end
+
     // node stream
     if (rst_n && resets_seen > 0) begin
       if (held) begin
@@ -502,6 +555,9 @@ module bvh_builder_tb;
       held = node_valid === 1'b1 && node_ready === 1'b0;
       held_data = node_data;
       if (node_valid === 1'b1 && node_ready === 1'b1) begin
+        if (test_name == "reset_phases") begin
+          check_offset();
+        end
         check_word(node_data);
         if (words_checked == 1) begin
           first_word_cycle = cycle;
@@ -544,6 +600,29 @@ module bvh_builder_tb;
       ready_due = beats_in_task > 0;
       line++;
     end
+
+    // Move the stream on for a beat taken at the first low edge, which the reset discards
+    if (!rst_n && low_edges == 1 && task_valid && task_ready === 1'b1) begin
+      line++;
+    end
+
+    // Count the beats of the segment, and start a reset at the offset that the test program set
+    if (took) begin
+      segment_beats++;
+      if (segment_beats == PHASE_ANCHOR_BEAT) begin
+        anchor_cycle = cycle;
+        if (phase_delay > 0) begin
+          phase_countdown = phase_delay - 1;
+          phase_delay = 0;
+        end
+      end
+    end
+    if (phase_countdown == 0) begin
+      reset_left = 4;
+    end
+    if (phase_countdown >= 0) begin
+      phase_countdown--;
+    end
     if (rst_n && task_ready === 1'b0 && command_at(line) == COMMAND_BEAT && stimulus[line][385]) begin
       config_wait++;
       config_wait_max = config_wait > config_wait_max ? config_wait : config_wait_max;
@@ -555,7 +634,7 @@ module bvh_builder_tb;
     // Offer the next beat, or random data with valid low
     offer = next_beat();
     if (offer) begin
-      task_valid <= !rst_n || $urandom_range(99) >= gap_percent;
+      task_valid <= !rst_n || high_edges < 4 || $urandom_range(99) >= gap_percent;
       drive_data <= stimulus[line][383:0];
       drive_config <= stimulus[line][385];
       drive_last <= stimulus[line][384];
@@ -704,6 +783,27 @@ module bvh_builder_tb;
     gap_percent = 20;
   endtask
 
+  task automatic run_reset_phases();
+    // Let the first segment finish, it gives each word's edge after the anchor beat
+    while (segment_done[0] < segment_tasks[0] || group_open) begin
+      @(posedge clk);
+    end
+    $display("bench: first segment done, %0d words, the last at %0d edges after the anchor beat", phase_words,
+             phase_words > 0 ? phase_offsets[phase_words - 1] : -1);
+    apply_reset(4);
+
+    // Start the reset of segment s at s edges after its anchor beat
+    for (int segment = 1; segment < segment_count - 1; segment++) begin
+      phase_delay = segment;
+      while (resets_seen < segment + 2 || reset_left > 0 || !rst_n) begin
+        @(posedge clk);
+      end
+      if (segment % 50 == 0) begin
+        $display("bench: %0d resets at cycle %0d, %0d words checked", resets_seen, cycle, words_checked);
+      end
+    end
+  endtask
+
   // Check run-specific outcomes after the last task
   task automatic check_run();
     if (test_name == "workload") begin
@@ -739,6 +839,23 @@ module bvh_builder_tb;
     if (test_name == "reset" && resets_seen != 5) begin
       fail($sformatf("%0d resets instead of 5", resets_seen));
     end
+    if (test_name == "reset_phases") begin
+      $display("bench: resets at every edge from %0d to %0d after the anchor beat, the last word at %0d",
+               1, segment_count - 2, phase_words > 0 ? phase_offsets[phase_words - 1] : -1);
+      if (resets_seen != segment_count) begin
+        fail($sformatf("%0d resets instead of %0d", resets_seen, segment_count));
+      end
+      if (phase_words == 0 || phase_offsets[phase_words - 1] >= longint'(segment_count - 2)) begin
+        fail("the last reset comes before the last word of the first segment");
+      end
+    end
+
+    // Every reset must be followed by a beat taken in its first cycle
+    $display("bench: %0d of %0d resets followed by a beat taken in the first cycle after reset", first_cycle_beats,
+             resets_seen);
+    if (first_cycle_beats != resets_seen) begin
+      fail("a reset without a beat taken in its first cycle");
+    end
   endtask
 
   initial begin
@@ -757,6 +874,12 @@ module bvh_builder_tb;
     last_low_run = 0;
     resets_seen = 0;
     check_segment = 0;
+    first_cycle_beats = 0;
+    segment_beats = 0;
+    anchor_cycle = -1;
+    phase_delay = 0;
+    phase_countdown = -1;
+    phase_words = 0;
     group_open = 0;
     group_words = 0;
     held = 0;
@@ -829,7 +952,7 @@ module bvh_builder_tb;
 
     // Set the run's traffic
     case (test_name)
-      "workload", "order", "fifo": begin
+      "workload", "order", "fifo", "reset_phases": begin
         gap_percent = 0;
         set_ready(100, 1);
       end
@@ -852,6 +975,7 @@ module bvh_builder_tb;
     case (test_name)
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "reset_phases": run_reset_phases();
       "small": begin
         wait (done_total >= 120);
         gap_percent = 30;
