@@ -33,6 +33,10 @@ estimates.
                                    off                                           reserve                   54.9%
    top, rebuild 2        d453116   routed, signed   +112.8    0        +0.9      4 edges over      0       4,303 um2 own,   ``second_pass.rst``
                                    off, OPEN                                     reserve                   76.1%
+   engine, clean         9600272   routed, signed   +26.5     0        +8.1      not recorded      0       5,375 um2 cells, ``closure.rst``
+   rebuild                         off, PASS                                                               54.5%
+   top, clean rebuild    9600272   routed, signed   +150.7    0        +7.3      not recorded      0       4,305 um2 own,   ``closure.rst``
+                                   off, PASS                                                               75.9%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -50,7 +54,12 @@ Records
 * ``top_signoff.rst``: the top from placement to GDS and its whole sign-off run.
 * ``second_pass.rst``: the re-split port budgets, the top's M8 and M9 grid and feed points, and
   both levels rebuilt and signed off again.
+* ``shift_check.rst``: the own timer's reading of output budgets against sign-off's.
+* ``scan_hold.rst``: the scan chains stitched gate by gate, and the hold buffers that it saved.
+* ``top_clock.rst``: the top's clock structure and the engine's link-output hold budget.
+* ``closure.rst``: the closure classes, the routed ECO stage and the clean rebuild that signed off
+  both levels.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
-move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, second rebuild, commit
-d453116), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
+move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
+9600272), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
