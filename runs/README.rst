@@ -59,6 +59,7 @@ Records
 * ``top_clock.rst``: the top's clock structure and the engine's link-output hold budget.
 * ``closure.rst``: the closure classes, the routed ECO stage and the clean rebuild that signed off
   both levels.
+* ``release.rst``: the release runs of 1.0.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
