@@ -372,9 +372,10 @@ What sign-off checks only in part
 Open items
 ----------
 
-The builder is signed off at commit 9600272. In its clean rebuild the whole sign-off runs of the
-engine and of the top both ended SIGNOFF PASS, and every step of ``make signoff`` passed, the
-project's own checks included. The workload run measures 110.1 million primitives per second
+In the clean rebuild of commit 9600272 the whole sign-off runs of the engine and of the top
+both ended SIGNOFF PASS, and every step of ``make signoff`` passed, the project's own checks
+included. The design as a whole is not signed off, because flat timing misses the engine's hold
+budget at six pins at SS (first item below). The workload run measures 110.1 million primitives per second
 with the two lanes that the builder has, against the goal of at least 105 million
 (*Gordonia-BVH specification*, section Engine passes). These items of the own checks remain
 open or thin:

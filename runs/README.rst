@@ -53,12 +53,12 @@ Records
 * ``engine_signoff.rst``: the engine from placement to GDS and its whole sign-off run.
 * ``top_signoff.rst``: the top from placement to GDS and its whole sign-off run.
 * ``second_pass.rst``: the re-split port budgets, the top's M8 and M9 grid and feed points, and
-  both levels rebuilt and signed off again.
+  both levels rebuilt and judged whole again.
 * ``shift_check.rst``: the own timer's reading of output budgets against sign-off's.
 * ``scan_hold.rst``: the scan chains stitched gate by gate, and the hold buffers that it saved.
 * ``top_clock.rst``: the top's clock structure and the engine's link-output hold budget.
-* ``closure.rst``: the closure classes, the routed ECO stage and the clean rebuild that signed off
-  both levels.
+* ``closure.rst``: the closure classes, the routed ECO stage and the clean rebuild that reached
+  SIGNOFF PASS at both levels.
 * ``release.rst``: the release runs of 1.0.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin

@@ -1,7 +1,7 @@
 Closure rebuild from a clean checkout
 =====================================
 
-The first full pass left the engine signed off and the top OPEN on the throughput goal of three
+The first full pass left the engine at SIGNOFF PASS and the top OPEN on the throughput goal of three
 lanes, with three own-check misses: flat hold at the engine's link pins, the shift check at the
 engine's ``scan_out[0]``, and thin hold at the top with about 9,200 hold buffers. The locked
 limits now hold the two-lane goal (at least 105 million primitives a second) and the outline.

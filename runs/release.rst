@@ -26,5 +26,10 @@ its own has judged this GDS", since the engine's whole run had judged the rebuil
 the record check, because without that run it counted no power for the engines (34.6 mW against
 the recorded 275.7 mW). The second builder release run read the clean rebuild's folder itself.
 
+Both levels reached SIGNOFF PASS in the release runs, but the design as a whole is not signed
+off, because flat timing misses the engine's hold budget at six pins at SS. The requirements sign
+the design off only when the partition, the top and flat timing pass with the budgets and pins
+frozen. Release 1.0 is named by its commit, 6327607.
+
 Open at the release: the six ``out_data`` pins of ``u_engine2`` that flat timing reads 3.5 ps
 short of the engine's hold budget at SS (``signoff/pending``), with every flat slack positive.

@@ -9,11 +9,14 @@ hardened partition `bvh_engine` four times. The design has 32 SRAM macros.
 
 ![Top level after routing](runs/bvh_builder_small.png)
 
-Both levels are signed off. From a clean checkout of commit 9600272, `make signoff` rebuilt
-both levels from RTL to GDS and gave SIGNOFF PASS at `bvh_engine` and at `bvh_builder`, and
-every own check passed, with one flat-timing item listed in `signoff/pending` (below). The RTL
-is frozen at commit e61d4af, and the outline with it: the engine is 156 x 185 um and the top
-400 x 413 um. Release 1.0 is described under Release.
+Both levels reached SIGNOFF PASS, but the design as a whole is not signed off: flat timing
+misses the engine's hold budget at six pins at SS (below), and the requirements sign the design
+off only when the partition, the top and flat timing pass with the budgets and pins frozen. From
+a clean checkout of commit 9600272, `make signoff` rebuilt both levels from RTL to GDS and gave
+SIGNOFF PASS at `bvh_engine` and at `bvh_builder`, and every own check passed, with that
+flat-timing item listed in `signoff/pending`. The RTL is frozen at commit e61d4af, and the
+outline with it: the engine is 156 x 185 um and the top 400 x 413 um. The releases are listed
+under Releases.
 
 ## Targets and results
 
@@ -54,7 +57,7 @@ the full RTL at full size with two lanes, frozen; the testbench (twelve runs, ev
 against the model, every case of the requirements' reset paragraph, full line coverage) with
 mutants above the bars and formal proofs for the survivors that no test can kill; constraints by
 mode for both levels; both levels through placement, the top's designed clock structure,
-routing, a routed ECO stage and GDS; SIGNOFF PASS at both levels from one clean rebuild; the own
+routing, a routed ECO stage and GDS; SIGNOFF PASS at each level from one clean rebuild; the own
 scan shift, reset, flat timing, shift timing and figures checks; the hand-off views.
 
 Open, as listed in `signoff/pending` and the run records:
@@ -111,11 +114,17 @@ Documents, in `doc/`: the specification with its floorplan, clocking and budgets
 of both levels, the design review, the integration notes and the hand-off views. The testbench guide is in `tests/`, the run table and
 records in `runs/`.
 
-## Release
+## Releases
 
-Release 1.0 is tagged `v1.0`. It holds the layouts of the clean rebuild of commit 9600272, and
-`signoff run --release` passed at both levels at commit 32620e1 (SIGNOFF PASS at `bvh_engine` and
-at `bvh_builder`, limits compared with their locked copies and figures with `runs/signoff.csv`).
-The tag adds this section and the release record only (record `release.rst`). What stays open is
-the flat-timing item above, listed in `signoff/pending`. To rebuild and hand off, run `make
-signoff` from a clean checkout and then `make handoff`.
+Each release is named by its commit. A tag of the same name may exist in a clone as a
+convenience, but the commit is what identifies the release.
+
+| Release | Commit | Verdicts | What changed | Open |
+|---|---|---|---|---|
+| 1.0 | 6327607 (layouts of 9600272, release runs at 32620e1) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing misses the engine's hold budget at six pins at SS, so the design is not signed off as a whole | first release: full RTL, both levels to GDS, the top's clock stage, the routed ECO stage, hand-off views | flat hold at six `out_data` pins of `u_engine2` at SS, 3.5 ps short of the budget (`signoff/pending`) |
+
+For release 1.0, `signoff run --release` judged the layouts of the clean rebuild of commit
+9600272 at commit 32620e1, with the limits compared with their locked copies and the figures
+with `runs/signoff.csv` (record `release.rst`). Commit 6327607 adds only this section and the
+release record. To rebuild and hand off a release, check out its commit, run `make signoff` from
+the clean checkout and then `make handoff`.
