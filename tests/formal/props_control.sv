@@ -18,22 +18,32 @@ module props_control
   input  logic [LANES-1:0][COST_W-1:0]  new_cost,
   input  logic [LANES-1:0][7:0]         new_distance,
   input  logic [LANES-1:0][1:0]         new_axis,
-  input  logic [LANES-1:0][26:0]        new_info
+  input  logic [LANES-1:0][26:0]        new_info,
+  input  logic [LANES-1:0]              new_better
 );
 
-  // Model the lanes by results that change only after a candidate, as in sweep_lane
+  // Model the lanes by results that change only after a candidate, as in sweep_lane. With
+  // LANE_AXIS a lane takes the candidate's axis on the first boundary or a free choice.
   logic [LANES-1:0][COST_W-1:0]  best_cost;
   logic [LANES-1:0][7:0]         best_distance;
   logic [LANES-1:0][1:0]         best_axis;
   logic [LANES-1:0][26:0]        best_info;
   logic [LANES-1:0]              candidate_valid_a;
+  logic                          candidate_first_a;
+  logic [LANES-1:0][1:0]         candidate_axis_a;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (candidate_valid_a[lane]) begin
         best_cost[lane] <= new_cost[lane];
         best_distance[lane] <= new_distance[lane];
+`ifdef LANE_AXIS
+        if (candidate_first_a || new_better[lane]) begin
+          best_axis[lane] <= candidate_axis_a[lane];
+        end
+`else
         best_axis[lane] <= new_axis[lane];
+`endif
         best_info[lane] <= new_info[lane];
       end
     end
@@ -71,6 +81,8 @@ module props_control
     .best_axis       (best_axis),
     .best_info       (best_info),
     .candidate_valid (candidate_valid_a),
+    .candidate_first (candidate_first_a),
+    .candidate_axis  (candidate_axis_a),
     .space           (space)
   );
 

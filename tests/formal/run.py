@@ -22,7 +22,8 @@ PROPERTY_PATCHES = [
     ("output_merge.sv", "output_merge_props.patch"),
 ]
 
-# name, job file, task, expected outcome, extra patches
+# name, job file, task, expected outcome, extra patches. A step check compares two copies that
+# share their registers, so that one step from any shared state stands for every cycle.
 PROOFS = [
     ("slot_gate", "output_merge.sby", "slot_gate", "proof", []),
     ("leaf_in_flight", "engine_control.sby", "leaf_in_flight", "proof", []),
@@ -31,12 +32,30 @@ PROOFS = [
     ("leaf_in_flight_short_reset", "engine_control.sby", "leaf_in_flight_short_reset", "counterexample", []),
     ("merge_cover", "output_merge.sby", "cover", "cover", []),
     ("engine_cover", "engine_control.sby", "cover", "cover", []),
+    ("stack_depth", "out_of_range.sby", "stack_depth", "proof", []),
+    ("stack_read", "out_of_range.sby", "stack_read", "step", [("node_stack.sv", "stack_free.patch")]),
+    ("stack_alone", "out_of_range.sby", "stack_alone", "counterexample", [("node_stack.sv", "stack_free.patch")]),
+    ("read_list", "out_of_range.sby", "read_list", "proof", []),
+    ("list_read", "out_of_range.sby", "list_read", "step", [("bvh_engine.sv", "list_free.patch")]),
 ]
 
-# The write position of this copy starts at beat 1 after a reset, so word 0 is read with the
-# stale slot and the slot check must fail.
-BAD_INPUT = ("slot_gate_observable", "output_merge.sby", "slot_gate", "proof",
-             [("merge_buffer.sv", "slot_gate_observable.patch")])
+# Copies with a fault that a check exists to catch, each of which the check must reject with a
+# counterexample. The write position of the first starts at beat 1 after a reset, so word 0 is
+# read with the stale slot. The second pops an empty stack. In the third the value read past the
+# top of an empty stack reaches node_offset_q, in the fourth a small task's leaf reads name list 3,
+# and in the fifth the record output takes the read entry in every cycle.
+BAD_INPUTS = [
+    ("slot_gate_observable", "output_merge.sby", "slot_gate", "proof",
+     [("merge_buffer.sv", "slot_gate_observable.patch")]),
+    ("stack_depth_empty_pop", "out_of_range.sby", "stack_depth", "proof",
+     [("engine_control.sv", "stack_depth_empty_pop.patch")]),
+    ("stack_read_observable", "out_of_range.sby", "stack_read", "step",
+     [("node_stack.sv", "stack_free.patch"), ("engine_control.sv", "stack_read_observable.patch")]),
+    ("read_list_observable", "out_of_range.sby", "read_list", "proof",
+     [("engine_control.sv", "read_list_observable.patch")]),
+    ("list_read_observable", "out_of_range.sby", "list_read", "step",
+     [("bvh_engine.sv", "list_free.patch"), ("bvh_engine.sv", "list_read_observable.patch")]),
+]
 
 
 def progress(text):
@@ -129,6 +148,26 @@ def pdr_frame(log):
     return max(frames) if frames else None
 
 
+def failure(log):
+    """Place and step of the last failed assertion, or None. The step is empty when only the
+    induction failed, because only a run from reset gives a counterexample."""
+    matches = re.findall(r"failed assertion (\S+) at ?(\S*)(?: step (\d+))?", log)
+    if not matches:
+        return None
+    name, place, step = matches[-1]
+
+    # The assertion of a comparison has no source line, and its step stands in the BMC lines
+    if not place:
+        place = "the comparison of the two copies" if "miter" in name else name
+    if not step:
+        lines = log.splitlines()
+        for index, line in enumerate(lines):
+            if "BMC failed!" in line:
+                steps = re.findall(r"Checking assertions in step (\d+)", "\n".join(lines[:index]))
+                step = steps[-1] if steps else ""
+    return place, step
+
+
 def judge(log, code, expected, job, task):
     """(ok, detail) of one finished sby run."""
     done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
@@ -136,17 +175,22 @@ def judge(log, code, expected, job, task):
         errors = [line.strip() for line in log.splitlines() if "ERROR" in line]
         return False, f"no result from sby (exit {code}){': ' + errors[-1] if errors else ''}"
     status = done[-1][0]
-    failed = re.findall(r"failed assertion \S+ at (\S+)(?: step (\d+))?", log)
+    failed = failure(log)
     depth = option(job, task, "depth")
 
     if expected == "counterexample":
-        if status == "FAIL" and code == 2 and failed and failed[-1][1]:
-            return True, f"counterexample as expected at step {failed[-1][1]} ({failed[-1][0]}), bmc depth {depth}"
+        if status == "FAIL" and code == 2 and failed and failed[1]:
+            return True, f"counterexample as expected at step {failed[1]} ({failed[0]}), bmc depth {depth}"
         return False, f"expected a counterexample, sby says {status} (exit {code})"
 
     if status != "PASS" or code != 0:
-        where = f", failed assertion at {failed[-1][0]}" + (f" step {failed[-1][1]}" if failed[-1][1] else "") if failed else ""
+        where = f", failed assertion at {failed[0]}" + (f" step {failed[1]}" if failed[1] else "") if failed else ""
         return False, f"sby says {status} (exit {code}){where}"
+
+    if expected == "step":
+        if re.search(r"basecase: ##\s+\S+\s+Checking assertions in step 0\.\.", log):
+            return True, "one step from every state that both copies share"
+        return False, "sby passed but the log shows no check of step 0"
 
     if expected == "cover":
         steps = [int(step) for step in re.findall(r"reached cover statement .* step (\d+)", log)]
@@ -162,24 +206,30 @@ def judge(log, code, expected, job, task):
     return False, "sby passed but the log shows neither a k-induction nor a PDR proof"
 
 
+def rejected(log, code, ok, detail):
+    """(ok, detail) of a bad input, which the check must fail with a counterexample from reset"""
+    failed = failure(log)
+    if not ok and code == 2 and failed and failed[1]:
+        return True, f"rejected with a counterexample at step {failed[1]} ({failed[0]})"
+    return False, f"not rejected ({detail})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="proofs to run (all by default)")
     parser.add_argument("--out", default="build/formal", help="build folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per sby task")
     parser.add_argument("--bad-input", action="store_true",
-                        help="run only the slot check on a copy that makes the mutant observable, which must fail")
+                        help="run the checks on the bad inputs instead, each of which must be rejected")
     args = parser.parse_args()
 
     # Pick the proofs
-    if args.bad_input:
-        proofs = [BAD_INPUT]
-    else:
-        known = {proof[0]: proof for proof in PROOFS}
-        unknown = [name for name in args.names if name not in known]
-        if unknown:
-            sys.exit(f"unknown proof {', '.join(unknown)} (known: {', '.join(known)})")
-        proofs = [known[name] for name in args.names] if args.names else PROOFS
+    table = BAD_INPUTS if args.bad_input else PROOFS
+    known = {proof[0]: proof for proof in table}
+    unknown = [name for name in args.names if name not in known]
+    if unknown:
+        sys.exit(f"unknown name {', '.join(unknown)} (known: {', '.join(known)})")
+    proofs = [known[name] for name in args.names] if args.names else table
 
     out = Path(args.out)
     if not out.is_absolute():
@@ -215,6 +265,8 @@ def main():
             ok, detail = False, f"time-out after {args.timeout} s"
         else:
             ok, detail = judge(log, code, expected, job, task)
+            if args.bad_input:
+                ok, detail = rejected(log, code, ok, detail)
         results.append((name, ok, detail, seconds))
         progress(f"{name}: {'PASS' if ok else 'FAIL'} in {seconds:.0f} s, log {folder / 'sby.log'}")
 
@@ -222,13 +274,14 @@ def main():
     for name, ok, detail, seconds in results:
         print(f"{'PASS' if ok else 'FAIL'} formal_{name}: {detail}, {seconds:.0f} s", flush=True)
     failed = [result[0] for result in results if not result[1]]
+    verdict = "BAD INPUTS" if args.bad_input else "FORMAL"
     if not results:
-        print("FORMAL FAIL: no proof ran", flush=True)
+        print(f"{verdict} FAIL: nothing ran", flush=True)
         return 1
     if failed:
-        print(f"FORMAL FAIL: {len(failed)} of {len(results)} ({', '.join(failed)})", flush=True)
+        print(f"{verdict} FAIL: {len(failed)} of {len(results)} ({', '.join(failed)})", flush=True)
         return 1
-    print(f"FORMAL PASS: {len(results)} of {len(results)}", flush=True)
+    print(f"{verdict} PASS: {len(results)} of {len(results)}", flush=True)
     return 0
 
 

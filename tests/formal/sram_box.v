@@ -1,0 +1,12 @@
+// SRAM macro ports
+
+// Declare the macro without contents, so that the comparison of the engine can cut it out
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+endmodule
