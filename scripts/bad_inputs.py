@@ -110,6 +110,46 @@ def late_link(args):
     sys.exit(f"{args.report} has no link group")
 
 
+def trailing_link(args):
+    # Move one link capture group of a clock group report to 5 ps after its engine's mean at FF
+    lines = Path(args.report).read_text().splitlines()
+    means = {}
+    for line in lines[1:]:
+        fields = line.split()
+        if fields[0] == "engine" and fields[2] == "fast":
+            means[fields[1]] = float(fields[-3])
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split()
+        if fields[0] == "link" and fields[2] == "fast" and fields[1] in means:
+            mean = means[fields[1]] + 5.0
+            fields[-3] = f"{mean:.1f}"
+            lines[index] = " ".join(fields)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            print(f"wrote {args.out}: link capture registers of {fields[1]} clocked at {mean:.1f} ps at FF, "
+                  f"5 ps after their engine's registers")
+            return
+    sys.exit(f"{args.report} has no link group with an engine group at the fast corner")
+
+
+def early_engine_link(args):
+    # Move the engine's link register group to 10 ps ahead of every other group at SS
+    lines = Path(args.report).read_text().splitlines()
+    earliest = min((float(line.split()[-3]) for line in lines[1:]
+                    if line.split()[1] == "slow" and line.split()[0] not in ("engine", "link")), default=None)
+    if earliest is None:
+        sys.exit(f"{args.report} has no group at the slow corner")
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split()
+        if fields[:2] == ["link", "slow"]:
+            fields[-3] = f"{earliest - 10.0:.1f}"
+            lines[index] = " ".join(fields)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            print(f"wrote {args.out}: the engine's link registers clocked at {earliest - 10.0:.1f} ps at SS, "
+                  f"10 ps ahead of its earliest group")
+            return
+    sys.exit(f"{args.report} has no link group at the slow corner")
+
+
 def move_pin(args):
     # Move one pin of a placed DEF along x, in a copy
     text = Path(args.def_file).read_text()
@@ -139,6 +179,18 @@ def unclocked_reference(args):
               f"set_output_delay -clock clk -reference_pin [get_pins {{{pin}}}] -min -50 [get_ports {{scan_out[*]}}]"]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}: the scan outputs' hold delay counts from {pin}, which no clock reaches")
+
+
+def rename_cell(args):
+    # Rename the first instance whose name fits a pattern, in a copy of the netlist
+    text = Path(args.netlist).read_text()
+    pattern = re.compile(rf"^(\s*[A-Za-z_]\w*\s+)({args.pattern})(\s*\()", re.M)
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"{args.netlist} has no instance named like {args.pattern}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text[:found.start(2)] + args.name + text[found.end(2):])
+    print(f"wrote {args.out}: instance {found[2]} renamed to {args.name}")
 
 
 def main():
@@ -180,6 +232,16 @@ def main():
     link.add_argument("--out", required=True)
     link.set_defaults(run=late_link)
 
+    trailing = commands.add_parser("trailing-link", help="top clock group report with a link group behind its engine")
+    trailing.add_argument("--report", required=True)
+    trailing.add_argument("--out", required=True)
+    trailing.set_defaults(run=trailing_link)
+
+    early = commands.add_parser("early-engine-link", help="engine clock group report with early link registers")
+    early.add_argument("--report", required=True)
+    early.add_argument("--out", required=True)
+    early.set_defaults(run=early_engine_link)
+
     pin = commands.add_parser("move-pin", help="placed DEF with one pin moved")
     pin.add_argument("--def", dest="def_file", required=True)
     pin.add_argument("--pin", default="load_data[0]")
@@ -193,6 +255,13 @@ def main():
     reference.add_argument("--cell", default="SDFHx1_ASAP7_75t_L", help="scan flop cell")
     reference.add_argument("--out", required=True)
     reference.set_defaults(run=unclocked_reference)
+
+    rename = commands.add_parser("rename-cell", help="netlist with one instance renamed")
+    rename.add_argument("--netlist", required=True)
+    rename.add_argument("--pattern", default=r"hold\d+", help="regular expression of the instance to rename")
+    rename.add_argument("--name", default="spare_cell")
+    rename.add_argument("--out", required=True)
+    rename.set_defaults(run=rename_cell)
 
     args = parser.parse_args()
     args.run(args)

@@ -21,6 +21,12 @@ CHANNEL_LIMIT = 1.0
 TOP_SPREAD_LIMIT_PS = 40.0
 LINK_LEAD_LIMIT_PS = 50.0
 LINK_LAG_LIMIT_PS = 10.0
+ENGINE_SPREAD_AIM_PS = 30.0
+ENGINE_LINK_LAG_LIMIT_PS = 30.0
+ENGINE_SRAM_LEAD_LIMIT_PS = 80.0
+ENGINE_DATA_LEAD_LIMIT_PS = 40.0
+LINK_CAPTURE_LEAD_MIN_PS = 10.0
+TOP_SRAM_LEAD_LIMIT_PS = 100.0
 LEVEL_SCRIPT = Path(__file__).resolve().parent / "level_figures.tcl"
 
 
@@ -285,8 +291,8 @@ def load_latency(args, checker, out):
                  f"the same for every engine)")
 
 
-def clock_group_figures(checker, path):
-    """Mean and spread of the top's clock groups at SS and FF from the flow's clock report."""
+def read_clock_groups(path):
+    """Count, mean, earliest and latest arrival of each clock group by group and corner."""
     groups = {}
     lines = need_file(path, "clock group report").read_text().splitlines()
     if not lines or lines[0].split()[:2] != ["group", "corner"]:
@@ -299,16 +305,71 @@ def clock_group_figures(checker, path):
         corner = fields[-5]
         count, mean, earliest, latest = int(fields[-4]), *(float(value) for value in fields[-3:])
         groups[(name, corner)] = (count, mean, earliest, latest)
+    return groups
+
+
+def engine_clock_figures(checker, path):
+    """Mean and spread of the engine's clock groups at SS and FF from the flow's clock report."""
+    groups = read_clock_groups(path)
+    for corner in ("slow", "fast"):
+        for (name, at), (count, mean, earliest, latest) in sorted(groups.items()):
+            if at == corner:
+                print(f"FIGURE bvh_engine_clock_group {corner} {name}: {count} sinks, mean {mean:.1f} ps, "
+                      f"{earliest:.1f} to {latest:.1f} ps")
+    for corner in ("slow", "fast"):
+        if ("engine", corner) not in groups or ("link", corner) not in groups:
+            raise CheckFailed(f"{path} has no engine or link group at the {corner} corner")
+
+    # The engine's registers outside the link group, which lags on purpose, and the SRAMs and the
+    # registers on their data path, which lead on purpose, each against the other registers
+    for corner in ("slow", "fast"):
+        others = [values for (name, at), values in groups.items()
+                  if at == corner and name not in ("engine", "link", "srams") and not name.startswith("data")]
+        if not others:
+            raise CheckFailed(f"{path} has no register groups at the {corner} corner")
+        spread = max(values[3] for values in others) - min(values[2] for values in others)
+        own_mean = sum(count * mean for count, mean, _, _ in others) / sum(count for count, _, _, _ in others)
+        if corner == "slow":
+            checker.item("engine_clock_spread", spread <= ENGINE_SPREAD_AIM_PS,
+                         f"the engine's registers outside the link group arrive over {spread:.1f} ps at SS, "
+                         f"aim at most {ENGINE_SPREAD_AIM_PS:.0f}")
+        else:
+            print(f"FIGURE bvh_engine_clock_spread_fast {spread:.1f} ps outside the link group")
+        lag = groups[("link", corner)][1] - own_mean
+        checker.item(f"engine_link_lag_{corner}", 0.0 <= lag <= ENGINE_LINK_LAG_LIMIT_PS,
+                     f"the engine's link registers arrive {lag:+.1f} ps after its other registers at "
+                     f"{corner}, from 0 to {ENGINE_LINK_LAG_LIMIT_PS:.0f} ps")
+        if ("srams", corner) not in groups:
+            raise CheckFailed(f"{path} has no SRAM group at the {corner} corner")
+        lead = own_mean - groups[("srams", corner)][1]
+        checker.item(f"engine_sram_lead_{corner}", 0.0 <= lead <= ENGINE_SRAM_LEAD_LIMIT_PS,
+                     f"the engine's SRAMs are clocked {lead:.1f} ps ahead of its registers at {corner}, "
+                     f"from 0 to {ENGINE_SRAM_LEAD_LIMIT_PS:.0f} ps")
+        data = [(name, values) for (name, at), values in groups.items() if at == corner and name.startswith("data")]
+        if not data:
+            raise CheckFailed(f"{path} has no data path group at the {corner} corner")
+        for name, (count, mean, earliest, latest) in sorted(data):
+            lead = own_mean - mean
+            checker.item(f"engine_{name.replace(' ', '_')}_lead_{corner}", 0.0 <= lead <= ENGINE_DATA_LEAD_LIMIT_PS,
+                         f"the engine's group {name} is clocked {lead:.1f} ps ahead of its registers at {corner}, "
+                         f"from 0 to {ENGINE_DATA_LEAD_LIMIT_PS:.0f} ps")
+
+
+def clock_group_figures(checker, path):
+    """Mean and spread of the top's clock groups at SS and FF from the flow's clock report."""
+    groups = read_clock_groups(path)
     for corner in ("slow", "fast"):
         for (name, at), (count, mean, earliest, latest) in sorted(groups.items()):
             if at == corner:
                 print(f"FIGURE bvh_builder_clock_group {corner} {name}: {count} sinks, mean {mean:.1f} ps, "
                       f"{earliest:.1f} to {latest:.1f} ps")
 
-    # The top's own groups, without the link capture registers, which are clocked early on purpose
+    # The top's own groups, without the link capture registers, the task group and the SRAMs,
+    # which are clocked early on purpose
+    early = ("link ", "engines ", "engine ", "earliest ", "top, all", "task", "srams ", "credit ")
     for corner in ("slow", "fast"):
         own = [values for (name, at), values in groups.items()
-               if at == corner and not name.startswith(("link ", "engines ", "earliest ", "top, all"))]
+               if at == corner and not name.startswith(early)]
         if not own:
             raise CheckFailed(f"{path} has no groups of the top at the {corner} corner")
         spread = max(values[3] for values in own) - min(values[2] for values in own)
@@ -320,9 +381,20 @@ def clock_group_figures(checker, path):
             print(f"FIGURE bvh_builder_clock_spread_fast {spread:.1f} ps outside the link groups")
 
     # Each engine's link capture registers from 50 ps ahead of the top's mean to 10 ps after it
-    own = [values for (name, at), values in groups.items()
-           if at == "slow" and not name.startswith(("link ", "engines ", "earliest ", "top, all"))]
+    own = [values for (name, at), values in groups.items() if at == "slow" and not name.startswith(early)]
     mean = sum(values[0] * values[1] for values in own) / sum(values[0] for values in own)
+
+    # The task group within sign-off's 50 ps of a port register, and the SRAMs ahead of the
+    # registers that write them
+    for name, limit in (("task", LINK_LEAD_LIMIT_PS), ("srams west", TOP_SRAM_LEAD_LIMIT_PS),
+                        ("srams east", TOP_SRAM_LEAD_LIMIT_PS)):
+        if (name, "slow") not in groups:
+            raise CheckFailed(f"{path} has no group {name} at the slow corner")
+        count, group_mean, earliest, latest = groups[(name, "slow")]
+        lead = mean - group_mean
+        checker.item(f"top_{name.replace(' ', '_')}_lead", 0.0 <= lead and mean - earliest <= limit,
+                     f"group {name} of the top is clocked {lead:.1f} ps ahead of the top's mean of {mean:.1f} ps "
+                     f"at SS, its earliest sink {mean - earliest:.1f} ps ahead, at most {limit:.0f}")
     engines = sorted({name.split()[1] for name, _ in groups if name.startswith("link ")})
     if not engines:
         raise CheckFailed(f"{path} has no link capture groups")
@@ -335,6 +407,30 @@ def clock_group_figures(checker, path):
                  f"link capture registers of {len(engines)} engines within {LINK_LEAD_LIMIT_PS:.0f} ps ahead of "
                  f"and {LINK_LAG_LIMIT_PS:.0f} ps after the top's mean of {mean:.1f} ps at SS"
                  + (f"; outside: {', '.join(outside)}" if outside else ""))
+
+    # The registers that drive the engines' credit inputs no earlier than the engines' registers
+    for corner in ("slow", "fast"):
+        for side in ("west", "east"):
+            if (f"credit {side}", corner) not in groups or (f"engines {side}", corner) not in groups:
+                raise CheckFailed(f"{path} has no credit or engine group on the {side} side at the {corner} corner")
+            lag = groups[(f"credit {side}", corner)][2] - groups[(f"engines {side}", corner)][1]
+            checker.item(f"top_credit_{side}_{corner}", lag >= 0.0,
+                         f"the credit registers of the {side} engines arrive from {lag:+.1f} ps after those engines' "
+                         f"registers at {corner}, at least 0")
+
+    # Each engine's link capture registers lead that engine's own registers at both corners
+    short = []
+    for engine in engines:
+        for corner in ("slow", "fast"):
+            if (f"engine {engine}", corner) not in groups or (f"link {engine}", corner) not in groups:
+                raise CheckFailed(f"{path} has no engine or link group of {engine} at the {corner} corner")
+            lead = groups[(f"engine {engine}", corner)][1] - groups[(f"link {engine}", corner)][1]
+            print(f"FIGURE bvh_builder_link_capture_lead {engine} {corner} {lead:+.1f} ps")
+            if lead < LINK_CAPTURE_LEAD_MIN_PS:
+                short.append(f"{engine} {lead:+.1f} ps at {corner}")
+    checker.item("link_capture_lead", not short,
+                 f"link capture registers of {len(engines)} engines lead their engine's registers by at least "
+                 f"{LINK_CAPTURE_LEAD_MIN_PS:.0f} ps at SS and FF" + (f"; short: {', '.join(short)}" if short else ""))
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -353,6 +449,7 @@ def main():
     parser.add_argument("--rcx", required=True, help="extraction rules of the platform")
     parser.add_argument("--channels", required=True, help="channel report of the top's global route")
     parser.add_argument("--clock-groups", required=True, help="clock group report of the routed top")
+    parser.add_argument("--engine-clock-groups", required=True, help="clock group report of the routed engine")
     parser.add_argument("--sram-paths", required=True, help="path report of the placed engine to the SRAM addresses")
     parser.add_argument("--design", default="designs/bvh_builder.json")
     parser.add_argument("--stimulus", default="tests/cases/workload_stimulus.hex")
@@ -372,6 +469,7 @@ def main():
     # Channel cut and partition loop from the flow's reports
     channel_figures(checker, args.channels)
     loop_figures(checker, args.sram_paths)
+    engine_clock_figures(checker, args.engine_clock_groups)
     clock_group_figures(checker, args.clock_groups)
 
     # Find the layouts and their views before any timing
