@@ -26,7 +26,7 @@ export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS MACROS
 
 # Share of the instances that hold repair may add as buffers, in percent
 HOLD_BUFFER_PERCENT ?= 20
-export HOLD_BUFFER_PERCENT
+export HOLD_BUFFER_PERCENT HOLD_MARGIN
 export OUT_DIR := $(OUT)
 
 .PHONY: synth floorplan place image routed-image equiv early clean
@@ -67,7 +67,7 @@ $(OUT)/port_registers.odb: $(OUT)/scan_swap.odb
 $(OUT)/global_place.odb: $(OUT)/port_registers.odb $(SDC)
 $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb
 $(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb
-$(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl flow/common/clock_macros.tcl
+$(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl
 $(OUT)/timing_repair.odb: $(OUT)/clock_tree.odb flow/common/corners.tcl
 $(OUT)/global_route.odb: $(OUT)/timing_repair.odb flow/common/corners.tcl
 $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/common/corners.tcl
@@ -201,6 +201,7 @@ FIGURES_TOP_LAYOUT ?= $(call latest_layout,bvh_builder)
 FIGURES_ENGINE_VIEWS ?= build/bvh_engine/views
 FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
 FIGURES_CLOCK_GROUPS ?= build/bvh_builder/reports/clock_final_groups.txt
+FIGURES_ENGINE_CLOCK_GROUPS ?= build/bvh_engine/reports/clock_final_groups.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
 MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
 SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) $(MODEL_ARGS) \
@@ -218,6 +219,9 @@ FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) -
 SHIFT_TIMING = python3 scripts/shift_timing.py --timer $(TIMER) --threads $(CHECK_THREADS) --scan-cell $(SCAN_FLOP) \
   $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+CELL_COUNT = python3 scripts/cell_count.py $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+  --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-synth $(SYNTH_DIR)/bvh_engine.v \
+  --top-synth $(SYNTH_DIR)/bvh_builder.v --top-netlist $(call latest_netlist,bvh_builder)
 .PHONY: scan-shift reset-sim flat-timing shift-timing figures checks-bad-inputs formal
 
 # Formal proofs that the surviving mutants change no output
@@ -247,14 +251,18 @@ shift-timing:
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/shift_timing
 
 # Measure the targets that sign-off leaves out
-figures: $(FIGURES_CLOCK_GROUPS)
-	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) --out $(CHECKS_OUT)/figures
+figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS)
+	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(CHECKS_OUT)/figures
+	$(CELL_COUNT) --engine-netlist $(ENGINE_NETLIST) --engine-def $(ENGINE_NETLIST:.v=.def) \
+	  --top-def $(patsubst %.v,%.def,$(call latest_netlist,bvh_builder)) --out $(CHECKS_OUT)/figures/cell_count
 
 # Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
-# parasitics, a channel report with an unknown line, a clock group report with a late link
-# capture group, a scan flop whose clock is tied low and scan output delays counted from a
-# data pin
+# parasitics, a channel report with an unknown line, clock group reports with a late link
+# capture group, a link capture group behind its engine and early engine link registers, a
+# scan flop whose clock is tied low, scan output delays counted from a data pin and a netlist
+# with one cell renamed out of every class
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -275,13 +283,22 @@ checks-bad-inputs:
 	  > $(BAD)/flat.log
 	grep -q "FAIL: .* is missing" $(BAD)/flat.log
 	python3 scripts/bad_inputs.py bad-channels --out $(BAD)/route_channels.txt
-	! $(FIGURES) --channels $(BAD)/route_channels.txt --clock-groups $(FIGURES_CLOCK_GROUPS) --out $(BAD)/figures \
-	  > $(BAD)/figures.log
+	! $(FIGURES) --channels $(BAD)/route_channels.txt --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures > $(BAD)/figures.log
 	grep -q "FAIL: $(BAD)/route_channels.txt line .* can't be read" $(BAD)/figures.log
 	python3 scripts/bad_inputs.py late-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups.txt
-	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt --out $(BAD)/figures_link \
-	  > $(BAD)/figures_link.log
+	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_link > $(BAD)/figures_link.log
 	grep -q "FAIL figures_link_capture_clock" $(BAD)/figures_link.log
+	python3 scripts/bad_inputs.py trailing-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups_trailing.txt
+	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_trailing.txt \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_lead > $(BAD)/figures_lead.log
+	grep -q "FAIL figures_link_capture_lead" $(BAD)/figures_lead.log
+	python3 scripts/bad_inputs.py early-engine-link --report $(FIGURES_ENGINE_CLOCK_GROUPS) \
+	  --out $(BAD)/engine_clock_groups.txt
+	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	  --engine-clock-groups $(BAD)/engine_clock_groups.txt --out $(BAD)/figures_lag > $(BAD)/figures_lag.log
+	grep -q "FAIL figures_engine_link_lag_slow" $(BAD)/figures_lag.log
 	python3 scripts/bad_inputs.py stop-clock --netlist $(FLAT_ENGINE_NETLIST) --cell $(SCAN_FLOP) --out $(BAD)/stopped_clock.v
 	! $(SHIFT_TIMING) --levels engine --engine-netlist $(BAD)/stopped_clock.v --engine-spef $(FLAT_ENGINE_SPEF) \
 	  --out $(BAD)/shift > $(BAD)/shift.log
@@ -295,6 +312,9 @@ checks-bad-inputs:
 	  --engine-spef $(FLAT_ENGINE_SPEF) --engine-sdc $(BAD)/unclocked_reference.sdc --out $(BAD)/flat_reference \
 	  > $(BAD)/flat_reference.log
 	grep -q "FAIL: .* reference pin .* has no arrival of clock clk" $(BAD)/flat_reference.log
+	python3 scripts/bad_inputs.py rename-cell --netlist $(ENGINE_NETLIST) --out $(BAD)/renamed_cell.v
+	! $(CELL_COUNT) --engine-netlist $(BAD)/renamed_cell.v --out $(BAD)/cell_count > $(BAD)/cell_count.log
+	grep -q "FAIL cell_count_bvh_engine_classes: .* in no class: spare_cell" $(BAD)/cell_count.log
 	@echo "every own check fails on its bad input, as it must"
 
 # Own checks in CI: the scan shift through the placed engine's chains and the four-state reset

@@ -1,4 +1,6 @@
-# Engine hand-off views
+# Engine clock stage and hand-off views
+
+$(OUT)/clock_tree.odb: flow/common/clock_groups.tcl flow/bvh_engine/clock_groups.tcl
 
 .PHONY: views
 
@@ -31,3 +33,8 @@ $(VIEW_DIR)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEW_SDC) flow/common/views.tcl
 
 # The slow session writes the abstract and the netlist too
 $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).v: $(VIEW_DIR)/$(LEVEL)_slow.lib ;
+
+# Clock groups of the routed engine, which the figures check reads
+$(OUT)/reports/clock_final_groups.txt: export CLOCK_STAGE := final
+$(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_engine/clock_report.tcl flow/bvh_engine/clock_groups.tcl
+	$(call run_stage,clock_report,flow/bvh_engine/clock_report.tcl)

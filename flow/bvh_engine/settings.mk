@@ -14,6 +14,23 @@ BLOCK_TYPICAL_LIBS :=
 BLOCK_FAST_LIBS :=
 BLOCK_GDS :=
 
-# Share of the instances that hold repair may add as buffers, in percent. With the chains
-# stitched gate by gate, the repair after the tree adds about 2,150 (6% of 36,000).
-HOLD_BUFFER_PERCENT := 10
+# Clock stage: lag of the link output registers behind the other groups at SS, in ps. It
+# takes the same time off the hold padding that the link outputs' hold budget asks for.
+ENGINE_LINK_LAG := 15
+export ENGINE_LINK_LAG
+
+# Clock stage: leads ahead of the other registers at SS, in ps. The registers on the SRAMs'
+# data path lead, so that the load bus's 20 ps input minimum needs little hold padding, and
+# the SRAMs lead them by 40 ps, because every SRAM input holds for 50 ps after the clock at
+# every corner, 55 with the derate.
+ENGINE_DATA_LEAD := 30
+ENGINE_SRAM_LEAD := 70
+export ENGINE_DATA_LEAD ENGINE_SRAM_LEAD
+
+# Hold repair margin in ps. Flat timing of the top reads hold 4 to 6 ps worse inside a block
+# than the block's own timing does.
+HOLD_MARGIN := 8
+
+# Share of the instances that hold repair may add as buffers, in percent. With the clock
+# stage's groups the repairs add about 1,570 (5% of 33,300).
+HOLD_BUFFER_PERCENT := 8

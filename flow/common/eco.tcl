@@ -52,9 +52,8 @@ read_extraction eco_before
 set before [eco_figures before]
 report_corners eco_before
 
-# Find what is left to fix. Hold gets the margin of the earlier repairs, because flat timing
-# of the top reads hold 4 to 6 ps worse inside a block than the block's own timing does.
-set hold_margin 8
+# Find what is left to fix. Hold gets the level's margin of the earlier repairs.
+set hold_margin $::env(HOLD_MARGIN)
 set setup_failing 0
 set hold_failing 0
 foreach corner {slow fast} {

@@ -24,7 +24,7 @@ report_corners global_route_before
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 8 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

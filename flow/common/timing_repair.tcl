@@ -17,9 +17,8 @@ report_corners timing_repair_before
 repair_design
 repair_timing -setup
 
-# Repair hold at both corners with a margin, because flat timing of the top reads hold 4 to
-# 6 ps worse inside a block than the block's own timing does
-repair_timing -hold -hold_margin 8 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Repair hold at both corners with the level's margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Legalize, and stop on any cell out of place
 detailed_placement
