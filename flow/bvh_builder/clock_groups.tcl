@@ -1,5 +1,7 @@
 # Clock arrival by group
 
+source flow/common/clock_groups.tcl
+
 # Read the table of one arc of the clock pin of a block view: its slew index and its values
 proc view_table {path timing_type} {
   set text [read_file $path]
@@ -27,15 +29,6 @@ proc table_value {table slew} {
     }
   }
   return [lindex $values end]
-}
-
-# Early and late clock arrival at a pin at one corner, in ps
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  regexp {\(clk \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late
-  return [list $early $late]
 }
 
 # Clock arrival at an engine's registers at one corner: the arrival at its clock pin, midway
@@ -69,30 +62,6 @@ proc clock_group_of {x} {
   return [expr {$x < ($channel_west + $channel_east) / 2 ? "channel west" : "channel east"}]
 }
 
-# Clock group of a register: the group whose root buffer (clock_root_GROUP) its clock passes,
-# traced up through the tree's buffers and the clock gates, or none
-proc register_group {inst clock_pin} {
-  set net [[$inst findITerm $clock_pin] getNet]
-  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[regexp {^clock_root_([a-z]+)(?:_(.*))?$} [$driver getName] -> kind rest]} {
-      return [string trim "$kind $rest"]
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$driver findITerm $input]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-  }
-  return none
-}
-
 # Clock arrival midway between early and late at every register and SRAM clock pin of the
 # top by clock group, and at the registers of the engines of each column, where the earliest
 # registers of each engine stand on their own. Gives a dict from group to a list of arrivals
@@ -115,7 +84,7 @@ proc clock_groups {corner views} {
     }
     lassign [pin_arrival $pin $corner] early late
     set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
-    if {[$master getType] eq "BLOCK"} {
+    if {[$master getType] eq "BLOCK" && ![string match srams* $group]} {
       append group " SRAMs"
     }
     dict lappend groups $group [expr {($early + $late) / 2}]
@@ -127,6 +96,7 @@ proc clock_groups {corner views} {
       set arrivals [engine_register_arrival [$inst getName] $corner [dict get $views $corner]]
       dict lappend groups "engines $side" [lindex $arrivals 3]
       dict lappend groups "earliest [$inst getName]" [lindex $arrivals 4]
+      dict lappend groups "engine [$inst getName]" [lindex $arrivals 3]
     }
   }
   return $groups
@@ -139,7 +109,7 @@ proc clock_group_means {corner views} {
   set own {}
   dict for {group arrivals} [clock_groups $corner $views] {
     dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {![regexp {^(link|engines|earliest) } $group]} {
+    if {![regexp {^(link|engines|engine|earliest|srams|credit) } $group] && $group ne "task"} {
       lappend own {*}$arrivals
     }
   }
@@ -155,7 +125,7 @@ proc report_clock_groups {path views} {
     set groups [clock_groups $corner $views]
     set all {}
     dict for {group arrivals} $groups {
-      if {![string match engines* $group] && ![string match earliest* $group]} {
+      if {![regexp {^(engines|engine|earliest) } $group]} {
         lappend all {*}$arrivals
       }
     }
@@ -185,6 +155,31 @@ proc find_link_registers {} {
       if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
         dict set found [$inst getName] [get_full_name $engine]
       }
+    }
+  }
+  return $found
+}
+
+# Mean clock arrival of the registers behind each clock gate at one corner, as a dict from gate
+# to mean
+proc gate_arrivals {corner} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrivals {}
+    foreach pin [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only -flat] {
+      if {[get_property $pin is_clock] || [llength [get_property $pin clocks]]} {
+        lassign [pin_arrival $pin $corner] early late
+        if {[string is double -strict $early] && $early ne ""} {
+          lappend arrivals [expr {($early + $late) / 2}]
+        }
+      }
+    }
+    if {[llength $arrivals]} {
+      dict set found [$inst getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
   }
   return $found

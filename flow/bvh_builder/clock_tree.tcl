@@ -4,6 +4,7 @@ source flow/common/load.tcl
 source flow/common/corners.tcl
 source $::env(PLAN)
 source flow/bvh_builder/clock_groups.tcl
+source flow/bvh_builder/channels.tcl
 load_stage_corners detail_place
 set block [ord::get_db_block]
 read_constraints
@@ -58,20 +59,53 @@ set channel_x [expr {($channel_west + $channel_east) / 2}]
 lassign $horizontal_channel channel_south channel_north
 set channel_y [expr {($channel_south + $channel_north) / 2}]
 set link_registers [find_link_registers]
-set groups {west east {channel west} {channel east}}
+set groups {west east {channel west} {channel east} task {srams west} {srams east} {credit west}
+  {credit east}}
 foreach engine [lsort -unique [dict values $link_registers]] {
   lappend groups "link $engine"
 }
 foreach group $groups {
   set sinks($group) {}
 }
+
+# The task stream's port registers and the staging SRAMs' write data registers form the task
+# group, and the SRAMs groups of their own on each side. A scan chain's last flop stays with
+# its strip, as in the engine.
+set credit_registers [lmap pin [get_fanin -to [get_pins -of_objects [get_cells -filter "ref_name == $engine_master"] \
+  -filter "name == out_credit"] -startpoints_only -flat] {
+  [$block findInst [get_full_name [$pin instance]]] getName
+}]
+set task_registers [lmap cell [get_cells {u_dispatcher.beat_data* u_staging.write_data_held*}] {
+  [$block findInst [get_full_name $cell]] getName
+}]
+set chain_ends [lmap pin [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -flat] {
+  [$block findInst [get_full_name [$pin instance]]] getName
+}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] getName] in $task_registers} {
+      lappend task_registers [$inst getName]
+      break
+    }
+  }
+}
 foreach iterm [$clock_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
   set group [clock_group_of $x]
-  set name [[$iterm getInst] getName]
+  set inst [$iterm getInst]
+  set name [$inst getName]
   if {[dict exists $link_registers $name]} {
     set group "link [dict get $link_registers $name]"
+  } elseif {[[$inst getMaster] getName] in $::env(MACROS)} {
+    set group "srams [expr {$x < $channel_x ? "west" : "east"}]"
+  } elseif {$name in $credit_registers && $name ni $chain_ends} {
+    set group "credit [expr {$x < $channel_x ? "west" : "east"}]"
+  } elseif {$name in $task_registers && $name ni $chain_ends} {
+    set group task
   }
   lappend sinks($group) $iterm
 }
@@ -109,8 +143,7 @@ foreach side {west east} {
   set input_net($side) [trunk_buffer clock_run_$side $trunk_cell $centre_net $tap_x $channel_y]
 }
 
-# Give each group of sinks a root at its centre, on the horizontal channel for the two strips,
-# fed from the run on its side
+# Give each group of sinks a root at its centre, fed from the run on its side
 proc root_name {group} {
   return clock_root_[string map {" " _} $group]
 }
@@ -126,14 +159,43 @@ proc centre_of {iterms} {
 }
 foreach group $groups {
   lassign [centre_of $sinks($group)] root_x root_y
-  if {$group in {west east}} {
-    set root_y $channel_y
+  set side [expr {$root_x < $channel_x ? "west" : "east"}]
+  if {[string match link* $group]} {
+    # Start a link group's tree at its run, so that the tree builder buffers the way to the
+    # engine's edge. An unbuffered run is mostly wire, which the corners leave alike, and the
+    # group's lead then grows at SS against the engine's tree, which is mostly cells.
+    lassign [[[$input_net($side) getFirstOutput] getInst] getLocation] run_x run_y
+    lassign [list [microns $run_x] [microns $run_y]] root_x root_y
   }
-  set input $input_net([expr {$root_x < $channel_x ? "west" : "east"}])
+  set input $input_net($side)
+  if {[regexp {^(credit|link) } $group]} {
+    # Feed each link and credit group from a run of its own at the trunk's centre. A link
+    # group then leaves room to be delayed to its lead, and a delay in front of one group's
+    # root loads no net that another group shares.
+    set input [trunk_buffer clock_run_[root_name $group] $trunk_cell $centre_net $trunk_x $channel_y]
+  }
   set root_nets($group) [trunk_buffer [root_name $group] $trunk_cell $input $root_x $root_y]
   foreach iterm $sinks($group) {
     $iterm disconnect
     $iterm connect $root_nets($group)
+  }
+}
+
+# Give each SRAM a buffer of its own beside its clock pin, fed from the root of its side. The
+# SRAMs are then clocked ahead of the registers that write them, which their 50 ps hold at
+# every input asks for.
+set sram_index 0
+foreach group {{srams west} {srams east}} {
+  if {$group ni $groups} {
+    continue
+  }
+  foreach iterm $sinks($group) {
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {$group eq "srams west" ? 2.0 : -3.0}]
+    set net [trunk_buffer clock_sram_buffer_[incr sram_index] $trunk_cell $root_nets($group) \
+      [expr {[microns $x] + $offset}] [microns $y]]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 
@@ -150,23 +212,40 @@ set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 clock_tree_synthesis -buf_list $buffers -clk_nets $gated_nets {*}$::env(TREE_OPTIONS)
 puts "clock tree: trees behind [llength $gated_nets] clock gates"
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $buffers -no_tree_balance \
-  -clk_nets [lmap group $groups {$root_nets($group) getName}] {*}$::env(TREE_OPTIONS)
-estimate_parasitics -placement
+  -clk_nets [lmap group $groups {
+    if {[string match srams* $group]} continue
+    $root_nets($group) getName
+  }] {*}$::env(TREE_OPTIONS)
 
 connect_supplies
 
-# Put one small buffer in front of each root of a list
-proc delay_roots {roots} {
+# Route globally to balance the groups. The placement estimate took the trunk's long runs for
+# up to 20 ps slower than they came out routed, and the far groups came out that much early.
+set_top_routing
+detailed_placement
+global_route -allow_congestion
+
+# Put one small buffer in front of each root of a list, legalize it and route the new nets
+proc delay_roots {roots {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::delay_cell
+  }
+  global_route -start_incremental
   foreach root $roots {
     lassign [[[ord::get_db_block] findInst $root] getLocation] x y
-    insert_buffer -buffer_cell $::delay_cell -load_pins [list [get_pins $root/A]] \
+    insert_buffer -buffer_cell $cell -load_pins [list [get_pins $root/A]] \
       -location [list [microns $x] [microns $y]] -buffer_name ${root}_delay -net_name ${root}_delay
   }
+  detailed_placement
+  global_route -end_incremental
 }
 
-# Group means at both corners, as a dict from corner to group to mean
-proc corner_means {} {
-  estimate_parasitics -placement
+# Group means at both corners, on the global routes unless told to keep the parasitics read
+# last, as a dict from corner to group to mean
+proc corner_means {{estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -global_routing
+  }
   set means [dict create]
   foreach corner {slow fast} {
     dict set means $corner [clock_group_means $corner $::views]
@@ -200,49 +279,185 @@ for {set step 0} {$step < 12} {incr step} {
   delay_roots $late
   set means [dict get [corner_means] slow]
 }
+
+# Trim a buffer one size smaller, and return 0 when it is the smallest of the list already
+set trim_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc trim_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set size [lsearch $::trim_cells [[$inst getMaster] getName]]
+  if {$size < 0 || $size + 1 >= [llength $::trim_cells]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $::trim_cells [expr {$size + 1}]]]
+  return 1
+}
+
+# Trim the roots of the top's groups that are still early by a smaller root cell
+set trim_ps 2.0
+set branch_delay_cell BUFx2_ASAP7_75t_L
+set coarse_ps 18.0
+for {set step 0} {$step < [llength $trim_cells]} {incr step} {
+  set trimmed 0
+  foreach group $top_groups {
+    if {$target - [dict get $means $group] > $trim_ps} {
+      incr trimmed [trim_buffer [root_name $group]]
+    }
+  }
+  if {!$trimmed} {
+    break
+  }
+  set means [dict get [corner_means] slow]
+}
 set means [corner_means]
 
-# Delay each engine branch until the engines' registers are clocked with the top's. The
-# engines' own trees are faster at the fast corner than the top's, so the branch is set by
-# the mean of the two corners' gaps. Routed and extracted, the engines come out about 14 ps
-# later against the top's registers at both corners than this estimate says (the top's tree
-# has long wires, the branches short ones), so the gap is counted less that allowance.
-set routing_allowance_ps 14.0
+# Delay the task group and the SRAMs until each leads the top's groups by its own lead at the
+# slow corner, first by small buffers and then by a smaller root cell. The task group's lead
+# takes the same time off the hold padding that the task stream's 0 ps input minimum asks for,
+# and stays within the 50 ps that sign-off allows a port register. The staging SRAMs lead the
+# task group, which writes them, by the SRAM lead, and the node FIFO's SRAM leads its writers.
+set task_lead_ps $::env(TASK_LEAD)
+set sram_lead_ps $::env(SRAM_LEAD)
+set leads [dict create task $task_lead_ps {srams west} [expr {$task_lead_ps + $sram_lead_ps}] \
+  {srams east} $sram_lead_ps]
+dict for {group lead} $leads {
+  if {$group ni $groups} {
+    continue
+  }
+  set aim [expr {$target - $lead}]
+  for {set step 0} {$step < 16 && $aim - [dict get $means slow $group] >= 0.75 * $coarse_ps} {incr step} {
+    delay_roots [root_name $group] $branch_delay_cell
+    set means [corner_means]
+  }
+  while {$aim - [dict get $means slow $group] > $trim_ps && [trim_buffer [root_name $group]]} {
+    set means [corner_means]
+  }
+  puts [format "clock tree: group %s at %.1f ps at SS, %.1f ps ahead of the top's groups" $group \
+    [dict get $means slow $group] [expr {$target - [dict get $means slow $group]}]]
+}
+
+# Delay each engine branch until the engines' registers are clocked with the top's, first by
+# small buffers and then by a smaller branch buffer. One buffer drives both engines of a
+# column. The engines' own trees are faster at the fast corner than the top's, so the branch
+# is set by the mean of the two corners' gaps. Routed and extracted, the top's trees come out
+# about 43 ps earlier than the global routes say, and the engines, whose trees come from their
+# views, about 22 ps earlier, so the gap is counted less that difference.
+set routing_allowance_ps 21.0
+proc branch_gap {means side} {
+  set gaps [lmap corner {slow fast} {
+    expr {[dict get $means $corner top] - [dict get $means $corner "engines $side"] - $::routing_allowance_ps}
+  }]
+  return [expr {[tcl::mathop::+ {*}$gaps] / 2}]
+}
 foreach side {west east} {
-  for {set step 0} {$step < 16} {incr step} {
-    set gaps [lmap corner {slow fast} {
-      expr {[dict get $means $corner top] - [dict get $means $corner "engines $side"] - $routing_allowance_ps}
-    }]
-    if {[tcl::mathop::+ {*}$gaps] / 2 < 0.8 * $step_ps} {
-      break
-    }
-    delay_roots clock_engine_$side
+  for {set step 0} {$step < 16 && [branch_gap $means $side] >= 0.75 * $coarse_ps} {incr step} {
+    delay_roots clock_engine_$side $branch_delay_cell
+    set means [corner_means]
+  }
+  while {[branch_gap $means $side] > $trim_ps && [trim_buffer clock_engine_$side]} {
     set means [corner_means]
   }
 }
 
-# Delay each engine's link capture group until it leads the top's mean by at most 30 ps at
-# SS. A lead keeps the capture clock near the engine's output registers, which are among its
-# earliest, but sign-off holds every register at a port of the top, these included, within
-# 50 ps of the mean, and a routed group came out up to 10 ps off this estimate.
+# Delay the registers that drive the engines' credit inputs until they trail the engines'
+# registers by 45 ps at SS on the global routes; routed, the east ones came out 34 ps earlier
+# than that against the engines. Each stands next to its engine's pin with almost no wire between, so
+# its clock alone holds the input's 20 ps minimum flat. Clocked early in the east strip, one read
+# 2.9 ps less hold flat than alone at FF.
+set credit_lag_ps 45.0
+foreach side {west east} {
+  set group "credit $side"
+  if {$group ni $groups} {
+    continue
+  }
+  set aim [expr {[dict get $means slow "engines $side"] + $routing_allowance_ps + $credit_lag_ps}]
+  for {set step 0} {$step < 16 && $aim - [dict get $means slow $group] >= 0.75 * $coarse_ps} {incr step} {
+    delay_roots [root_name $group] $branch_delay_cell
+    set means [corner_means]
+  }
+  while {$aim - [dict get $means slow $group] > $trim_ps && [trim_buffer [root_name $group]]} {
+    set means [corner_means]
+  }
+  puts [format "clock tree: group %s at %.1f ps at SS against the engines' %.1f ps" $group \
+    [dict get $means slow $group] [dict get $means slow "engines $side"]]
+}
+
+# Delay each engine's link capture group until it leads that engine's own registers by the
+# stated lead at the weaker corner, and by at most 45 ps at SS. The lead keeps the capture
+# clock ahead of the engine's output registers, so that flat hold at the link outputs is no
+# worse than the engine's budget, and the routing allowance above counts here too. A group's
+# run is mostly wire, which the corners leave alike, and the engine's tree mostly cells, so
+# the lead is larger at SS. Sign-off holds these registers within 50 ps of the top's mean at
+# SS, and a step is never taken that leaves less than the lower bound at either corner. The
+# next step is taken to move the weaker corner as far as the largest step so far.
+set link_lead_ps $::env(LINK_CAPTURE_LEAD)
+set link_lead_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
+set link_lead_slow_max_ps 45.0
+proc link_leads {means group} {
+  set engine [lindex $group 1]
+  return [lmap corner {slow fast} {
+    expr {[dict get $means $corner "engine $engine"] + $::routing_allowance_ps - [dict get $means $corner $group]}
+  }]
+}
 foreach group $groups {
   if {![string match link* $group]} {
     continue
   }
-  for {set step 0} {$step < 16} {incr step} {
-    if {[dict get $means slow top] - [dict get $means slow $group] <= 30.0} {
+  set drop [expr {0.6 * $coarse_ps}]
+  for {set step 0} {$step < 24} {incr step} {
+    lassign [link_leads $means $group] slow fast
+    set weaker [expr {min($slow, $fast)}]
+    set after_step [expr {$weaker - $drop}]
+    if {$after_step < $link_lead_ps && ($slow <= $link_lead_slow_max_ps || $after_step < $link_lead_floor_ps)} {
       break
     }
-    delay_roots [root_name $group]
+    delay_roots [root_name $group] $branch_delay_cell
+    set means [corner_means]
+    set now [tcl::mathfunc::min {*}[link_leads $means $group]]
+    set drop [expr {max($drop, $weaker - $now)}]
+  }
+  while {1} {
+    lassign [link_leads $means $group] slow fast
+    if {min($slow, $fast) <= $link_lead_ps + $trim_ps || ![trim_buffer [root_name $group]]} {
+      break
+    }
     set means [corner_means]
   }
+  puts [format "clock tree: %s leads its engine by %.1f ps at SS and %.1f ps at FF" $group {*}[link_leads $means $group]]
+}
+
+# Delay each clock gate whose registers its group's tree clocks a step or more ahead of the
+# group, with one small buffer in front of the gate at a time. The tree builder balances a
+# group's gates as sinks, so a gate that drives few registers leaves them early.
+for {set step 0} {$step < 3} {incr step} {
+  estimate_parasitics -global_routing
+  set means [clock_group_means slow $views]
+  set early_gates {}
+  dict for {gate mean} [gate_arrivals slow] {
+    set group [register_group [$block findInst $gate] CLK]
+    if {[dict exists $means $group] && [regexp {^(west|east|channel)} $group] &&
+        $mean < [dict get $means $group] - $step_ps} {
+      lappend early_gates $gate
+    }
+  }
+  if {![llength $early_gates]} {
+    break
+  }
+  puts "clock tree: [llength $early_gates] clock gates delayed"
+  global_route -start_incremental
+  foreach gate $early_gates {
+    insert_buffer -buffer_cell $branch_delay_cell -load_pins [get_pins $gate/CLK] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay
+  }
+  detailed_placement
+  global_route -end_incremental
 }
 
 # Delay the registers that their group's tree clocks far ahead of the group, such as a few
 # registers on a root beside gated branches, with one small buffer in front of them on their
 # leaf net at a time
 for {set step 0} {$step < 6} {incr step} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set means [clock_group_means slow $views]
   set early_pins [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -259,18 +474,23 @@ for {set step 0} {$step < 6} {incr step} {
   if {![dict size $early_pins]} {
     break
   }
+  global_route -start_incremental
   dict for {net pins} $early_pins {
     puts "clock tree: [llength $pins] registers on $net delayed"
     insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_skew_delay -net_name clock_skew_delay
   }
+  detailed_placement
+  global_route -end_incremental
 }
 
-# Legalize the tree's buffers
+# Legalize the tree's buffers, and read the groups on the routes
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_groups $reports/clock_tree_groups.txt $views
 estimate_parasitics -placement
 report_corners clock_tree
-report_clock_groups $reports/clock_tree_groups.txt $views
 
 save_stage clock_tree

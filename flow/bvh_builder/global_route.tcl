@@ -17,15 +17,14 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/global_
 estimate_parasitics -global_routing
 report_corners global_route_before
 
-# Repair timing on the global routes, and route the changed nets again. Setup is repaired to
-# a margin of 150 ps, because the engines' views time the top's paths into them against the
-# engine's own short port paths: the load bus to the far engines then kept 100 ps in the
-# top's timing yet used 22 ps more than the engine's outside share, on chains of small
-# buffers.
+# Repair timing on the global routes to the level's setup margin, and route the changed nets
+# again. No slew or load repair runs here: the nets broke no limit of the cells' or the
+# constraints', and the repair still put 2,630 buffers on the long nets that pass over or
+# into the engines (the load bus most of all), for a rule of the router's own. The routed ECO
+# stage repairs any limit that the extraction finds broken.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 150
-repair_timing -hold -hold_margin 8 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -49,3 +49,7 @@ clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl flow/b
 $(OUT)/reports/clock_final_groups.txt: export CLOCK_STAGE := final
 $(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl
 	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
+
+# The engine's clock groups, which the figures check reads beside the top's
+build/bvh_engine/reports/clock_final_groups.txt:
+	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc $@

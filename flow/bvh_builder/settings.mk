@@ -22,10 +22,36 @@ PLAN_DEPS = $(BLOCK_LEFS)
 SIGNAL_LAYERS := M2-M7
 PLACE_DENSITY := 0.5
 
-# Share of the instances that hold repair may add as buffers, in percent. With the chains
-# stitched gate by gate, the repair after the tree adds about 4,150 (15% of 27,300), most
-# of them at the task stream's port registers.
-HOLD_BUFFER_PERCENT := 25
+# Clock stage: lead of each engine's link capture registers ahead of that engine's own
+# registers at the weaker corner on the global routes, and the least lead at either corner, in
+# ps. Routed, a group's lead came out up to 23 ps below the global routes' figure, and the
+# figures check holds each to at least 10 ps.
+LINK_CAPTURE_LEAD := 35
+LINK_CAPTURE_LEAD_MIN := 15
+export LINK_CAPTURE_LEAD LINK_CAPTURE_LEAD_MIN
+
+# Clock stage: leads ahead of the top's groups at SS, in ps. The task stream's port registers
+# and the staging SRAMs' write data lead, and each SRAM leads the registers that write it,
+# because every SRAM input holds for 50 ps after the clock at every corner, 55 with the derate.
+TASK_LEAD := 30
+SRAM_LEAD := 40
+export TASK_LEAD SRAM_LEAD
+
+# Hold repair margin in ps, as in the engine. A margin of 4 ps saved only about 60 hold buffers
+# at the top.
+HOLD_MARGIN := 8
+
+# Setup margin of the repair on the global routes, in ps. The engines' views time the top's
+# paths into them against the engine's own short port paths: the load bus to the far engines
+# once kept 100 ps in the top's timing yet used 22 ps more than the engine's outside share, on
+# chains of small buffers.
+ROUTE_SETUP_MARGIN := 150
+export ROUTE_SETUP_MARGIN
+
+# Share of the instances that hold repair may add as buffers, in percent. With the clock
+# stage's groups the repairs add about 3,900 (17% of 23,600), most of them at the task
+# stream's port registers.
+HOLD_BUFFER_PERCENT := 20
 
 # Pictures
 ROUTED_RESOLUTION := 0.45
