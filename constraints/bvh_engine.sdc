@@ -13,12 +13,13 @@ set load_max [dict get {func 720 shift 5500} $sdc_mode]
 set scan_in_max [dict get {func 720 shift 5500} $sdc_mode]
 set scan_out_max [dict get {func 750 shift 5500} $sdc_mode]
 set input_min 20
-# An output's hold budget covers the top's capture registers. Sign-off holds the top's link
-# capture registers within 50 ps of its mean, and the engine's output registers are among its
-# earliest, about 22 ps ahead of its mean at SS, so a link output allows the top 80 ps. The
-# scan outputs keep 50 ps, because their hold padding must fit in a 220 ps inside share.
+# An output's hold budget covers the top's capture registers. The top clocks each engine's
+# link capture registers at least 10 ps ahead of that engine's registers at both corners, and
+# flat, its link outputs then held at least 26 ps more than the engine alone did under an
+# 80 ps minimum, so a link output allows the top 64 ps, 10 ps of it margin. The scan outputs
+# keep 50 ps, because their hold padding must fit in a 220 ps inside share.
 set output_min -50
-set link_output_min -80
+set link_output_min -64
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]

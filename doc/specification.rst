@@ -403,6 +403,47 @@ the process and thermal monitor is 25 x 25 um, centred one third of the die widt
 edge and touching the north edge. It is a placement and routing blockage on M1 to M7, and the
 engine array sits below it.
 
+Engine clock
+~~~~~~~~~~~~
+
+The engine's clock pin is in the middle of the south edge. A buffer beside the pin drives one
+run for each group in the logic band and one run up the middle of the band to a second trunk
+buffer at the south edge of the SRAM row. Each long run has a driver of its own, so that no
+buffer drives more than one long wire. The sinks form groups, found by name and place, each with
+its own tree from a root:
+
+.. table:: Engine clock groups
+
+   ============== ============================================== ==========================
+   Group          Sinks                                          Clocked
+   ============== ============================================== ==========================
+   west, east     the band's registers west and east of the      together
+                  clock pin
+   channel1 to 4  the registers in each channel of the SRAM      together
+                  row, from its south end
+   data west,     the load bus port registers, the SRAMs' write  ahead by the data lead
+   data east      data and their read registers in the band
+   srams          the seven SRAMs, each from a buffer of its     ahead by the SRAM lead
+                  own beside its clock pin
+   link           the 35 registers that drive the link outputs   behind by the link lag
+   ============== ============================================== ==========================
+
+The groups are balanced on global routes, because the placement estimate takes the trunk's long
+runs for up to 20 ps slower than they come out routed. Delay buffers in front of a root set a
+group to within a step of its aim, and a smaller root cell trims it. The groups clocked together
+aim at the latest of them at SS. The data lead is 30 ps at SS, so that the load bus's 20 ps
+input minimum needs little hold padding, and the SRAM lead is 70 ps, which keeps the SRAMs 40 ps
+ahead of their write data, because every SRAM input holds for 50 ps after the clock at every
+corner (55 ps with the derate). The link lag is 15 ps, and it takes the same time off the hold
+padding of the link outputs. A scan chain's last flop stays with its band group, because an early
+one leaves the scan output too little room between its budgets.
+
+Sign-off holds the port registers within 50 ps of the mean at every corner, so the data lead and
+the link lag stay well inside that. The figures check reads the groups of the routed engine at
+SS and FF. The registers outside the link and data groups must arrive within 30 ps of each other
+at SS, the link registers from 0 to 30 ps after them at both corners, the data groups from 0 to
+40 ps ahead and the SRAMs from 0 to 80 ps ahead.
+
 Top clock
 ~~~~~~~~~
 
@@ -410,18 +451,57 @@ The clock pin is on the south edge at the mouth of the vertical channel. A trunk
 buffers runs up the vertical channel to its crossing with the horizontal channel. From there a
 branch runs along the horizontal channel to each engine column, where one buffer drives the two
 engine clock pins of that column, and a run continues to the groups of that side. The top's
-sinks form groups, each with its own tree from a root at its centre: the west strip, the east
-strip, the west and east halves of the channels, and for each engine the 35 registers that
-capture its link outputs. The SRAMs are sinks of their group's tree.
+sinks form groups, each with its own tree from a root:
 
-The groups are balanced with delay buffers in front of their roots. The top's groups are
-clocked together. Each engine branch is set so that the engine's registers, at the insertion
-delay of the engine's timing view, are clocked with the top's registers on the mean of the slow
-and fast corners. The link capture registers of each engine are clocked up to 30 ps ahead of
-the top's mean at SS, because the engine's output registers are among its earliest, while
-sign-off holds every port register of the top within 50 ps of the mean (section Budgets). The
-top's registers outside the link groups must arrive within 40 ps of each other at SS; the
-figures check measures the groups on the routed top.
+.. table:: Top clock groups
+
+   ================= ============================================ =============================
+   Group             Sinks                                        Clocked
+   ================= ============================================ =============================
+   west, east        the west and east strips                     together
+   channel west,     the two halves of the channels between the   together
+   channel east      engine columns
+   task              the task stream's port registers             30 ps ahead at SS
+                     (``beat_data``) and the staging SRAMs' write
+                     data registers with their clock gate
+   srams west,       the staging SRAMs and the node FIFO's SRAM,  40 ps ahead of their writers
+   srams east        each from a buffer beside its clock pin
+   credit west,      the registers that drive each engine's       45 ps after the engines at SS
+   credit east       ``out_credit`` pin
+   link u_engineN    the 35 registers that capture engine N's     35 ps ahead of engine N
+                     link outputs                                 at the weaker corner
+   ================= ============================================ =============================
+
+A link or credit group is fed from a run of its own at the trunk's centre, so that a delay in
+front of one group's root loads no net that another group shares. A link group's tree starts at
+that run, so that the tree builder buffers the way to the engine's edge and its lead does not
+grow at SS against the engine's tree, which is mostly cells. A scan chain's last flop stays with
+its strip.
+
+The groups are balanced on global routes with delay buffers in front of their roots and a
+smaller root cell for the last few picoseconds. The strip and channel groups aim at the latest
+of them at SS. A clock gate whose registers come out a step (12 ps) or more ahead of its group
+gets a delay buffer of its own, and registers two steps ahead of their group get one on their
+leaf net. The task group's lead takes that much off the hold padding of the 0 ps input minimum
+and stays inside the 50 ps that sign-off allows a port register. The SRAMs' lead covers their
+50 ps input hold. The credit registers stand next to the engine pins with almost no wire between,
+so their clock alone holds the engine's 20 ps input minimum flat; clocked early in the east strip,
+one read 2.9 ps less hold flat than alone at FF.
+
+Each engine branch is set so that the engine's registers, at the insertion delay of the engine's
+timing view, are clocked with the top's registers on the mean of the slow and fast corners.
+Routed and extracted, the top's trees come out about 43 ps earlier than the global routes say
+and the engines about 22 ps earlier, so the branch and the groups measured against the engines
+are set with an allowance of 21 ps. Each link group is delayed until it leads its engine's
+registers by 35 ps at the weaker corner on the global routes and by no more than 45 ps at SS,
+because routed, a group's lead came out up to 23 ps below that figure.
+
+The figures check reads the groups of the routed top. The top's registers outside the task,
+SRAM, credit and link groups must arrive within 40 ps of each other at SS. Each link group must
+lead its engine's registers by at least 10 ps at SS and at FF, above the lead at which the
+engine's link output hold budget was derived (section Budgets), and stay within 50 ps ahead of
+the top's mean at SS. The task group must stay within 50 ps ahead of the mean, the SRAMs within
+100 ps, and the credit registers no earlier than their engines at either corner.
 
 Outline
 ~~~~~~~
@@ -489,10 +569,10 @@ sign-off port table carry the same figures.
    scan_in                              func   720 ps    250 ps    20 ps    BUFx4_ASAP7_75t_L
    rst_n, out_credit                    func   550 ps    420 ps    20 ps    BUFx4_ASAP7_75t_L
    scan_en                              func   550 ps    420 ps    20 ps    BUFx4_ASAP7_75t_L
-   done, out_valid, out_data, out_last  func   550 ps    420 ps    -80 ps   8 fF
+   done, out_valid, out_data, out_last  func   550 ps    420 ps    -64 ps   8 fF
    scan_out                             func   750 ps    220 ps    -50 ps   8 fF
    every input                          shift  5,500 ps  4,470 ps  20 ps    BUFx4_ASAP7_75t_L
-   done, out_valid, out_data, out_last  shift  5,500 ps  4,470 ps  -80 ps   8 fF
+   done, out_valid, out_data, out_last  shift  5,500 ps  4,470 ps  -64 ps   8 fF
    scan_out                             shift  5,500 ps  4,470 ps  -50 ps   8 fF
    ==================================== ====== ========= ========= ======== ===================
 
@@ -550,21 +630,20 @@ pulse, which runs to the dispatcher in the west strip. The engine's own output p
 pin (five on done).
 
 Hold minimums. The shortest top path after the mean arrival into an engine input is 54.1 ps at FF
-(the load bus into u_engine0), so the input minimum of 20 ps holds in every placement. The output
-minimum follows the top's clock structure (section Top clock). Sign-off holds the top's port
-registers, the link capture registers among them, within 50 ps of the top's mean, so a link
-capture register may be clocked at the mean. The engine's output registers are among its
-earliest, 22 ps ahead of its mean at SS (its view's minimum clock tree path against the mean
-insertion), and the clock paths that the engine's registers and the top's capture registers do
-not share are about 400 ps long at SS, which 5% OCV turns into about 40 ps. The link outputs
-therefore allow the top 80 ps (22 + 40, and a margin of 18 ps for the routed spread), and the
-top clocks each link capture group up to 30 ps ahead of its mean, which leaves the rest of the
-budget for its own spread. With the -50 ps minimum and the d453116 top, 105 link pins at SS and 67
-at FF were worse flat than alone (run record *Top clock structure and the engine port budgets*).
-A minimum of -100 ps on every output was tried and left scan_out[4] at -43.7 ps of hold at FF,
-because the scan outputs' inside share has no room for more hold buffers, so the scan outputs keep
--50 ps. After scan_out the top's wires are long, and flat timing sees a hold minimum of +85.6 ps
-there at FF.
+(the load bus into u_engine0), so the input minimum of 20 ps holds in every placement. The
+output minimum of the link outputs is derived from flat timing, with the top's link capture
+groups clocked as section Top clock states: each leads its own engine's registers at both
+corners. On the layouts of the new clock stages, with the engine timed under a minimum of
+-80 ps, the least flat-minus-alone hold slack over the link pins of the four engines, both
+corners and both modes was +26.0 ps (``u_engine2/out_data[2]`` at SS), and +56.0 ps at FF. A
+link output therefore allows the top 80 - 26 = 54 ps, and with a margin of 10 ps for the
+difference between the flow's extraction and sign-off's, 64 ps. The least lead of a link group at
+which that figure was measured was 3.8 ps (u_engine2 at SS), and the figures check holds each
+link group's lead at both corners to at least 10 ps. The scan outputs keep -50 ps, because their inside share has no room
+for more hold buffers: a minimum of -100 ps on every output once left ``scan_out[4]`` at -43.7 ps
+of hold at FF. After scan_out the top's wires are long, and flat timing sees a hold minimum of
++85.6 ps there at FF. These budgets were frozen once, for release 1.1, and the engine's views
+and hand-off were written from them.
 
 Mode shift. Every outside share is 5,500 ps of the 10,000 ps period. The top's own shift budget at
 its scan ports is 4,000 ps, and its wires add at most 269 ps before scan_in and 297 ps after
