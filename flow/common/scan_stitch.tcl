@@ -217,7 +217,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_net [odb::dbNet_create $block [$scan_in getName]]
     $scan_in connect $in_net
   }
-  set previous $in_net
+
+  # Buffer scan_in at its pin. Sign-off wants a buffer or a register at every port that
+  # switches, and takes no scan pin for a register; repair must not take the buffer out.
+  set name [string map {[ _ ] {}} [$scan_in getName]]_port_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+  set previous [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $previous
+  set pin [$scan_in getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   set crossings 0
   set previous_gate [dict get $gate_of [lindex $members 0]]
   foreach flop $members {
