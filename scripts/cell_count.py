@@ -32,7 +32,7 @@ NAME_PATTERNS = [
     ("hold", r"hold\d+"),
     ("repair", r"(rebuffer|remap|max_length|max_cap|max_fanout|fanout|split|clone|wire)\d+"),
     ("load_slew", r"load_slew\d+"),
-    ("clock", r"clkbuf_\S+|clkload\d+|clock_(trunk|engine|run|root|skew|sram)_\S+"),
+    ("clock", r"clkbuf_\S+|clkload\d+|clock_(trunk|engine|run|root|skew|sram|gate)_\S+"),
     ("clock", r"\S+_clock_buffer"),
     ("scan_enable", r"scan_en_buffer_\d+"),
     ("port_buffer", r"\S+_port_buffer|input\d+|output\d+"),
