@@ -160,9 +160,9 @@ work began.
    ID   Failing case                                Fix                                          Covered by
    ==== =========================================== ============================================ ==========================================
    P1   A looser link-output minimum was credited   Each link capture group is trimmed against   ``make flat-timing`` at every engine pin,
-        with the lead of the top's link capture     its own engine's registers at SS and FF to a SS and FF, both modes, with no pin
-        groups, but measured against each engine's  stated lead, bounded from below in the       listed; ``make figures``
-        own registers that lead was 3.1 to 28.5 ps  figures check. The minimum is derived last   (``link_capture_lead``).
+        with the lead of the top's link capture     its own engine's registers at SS and FF to a SS and FF, both modes, with no pin listed;
+        groups, but measured against each engine's  stated lead, bounded from below in the       ``make figures`` (``link_capture_lead``).
+        own registers that lead was 3.1 to 28.5 ps  figures check. The minimum is derived last
         at SS and -4.4 to +14.4 ps at FF, so one    from the least flat-minus-alone hold slack
         budget for four placements could credit     over the four instances, both corners and
         nothing.                                    both modes.
@@ -173,7 +173,7 @@ work began.
         u_engine2 to about -9.5 ps.
    P3   Clocking ``beat_data`` early moves its hold ``beat_data`` and ``write_data_held`` (with  ``make figures`` (the cell count by class
         padding onto ``write_data_held``, which it  its clock gate) form one task group with one and the task group's bound), sign-off's
-        drives with no logic between, and onto the lead, and the staging SRAMs lead that group   hold at the staging SRAMs' write pins.
+        drives with no logic between, and onto the  lead, and the staging SRAMs lead that group  hold at the staging SRAMs' write pins.
         flops' scan successors, and the top's       by their own 40 ps; a scan chain's last flop
         spread check fails for any group outside    stays with its strip. The lead groups are
         today's range.                              held to bounds of their own and left out of

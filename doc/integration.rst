@@ -10,12 +10,12 @@ scan enter on its south edge. The behaviour and the ports are given in
 *Gordonia-BVH specification* and *Gordonia-BVH interface*, and the files that you receive are
 described in *Hand-off views*.
 
-Every measured figure on this page comes from the clean rebuild of commit 9600272, which ran
-``make signoff`` on a fresh checkout, and from the reports of its layouts. Both levels were
-routed, repaired by the ECO stage that follows detailed routing, and signed off whole. Figures
-that change with each layout, such as the clock insertion, the port slack, the chain lengths,
-the IR drop and the power, are kept in the tables whose caption names the commit. Figures that
-rest on the typical-only SRAM model are marked as estimates.
+The clock insertion figures on this page come from the clean rebuild of release 1.1 (commit
+f3af613), which ran ``make signoff`` on a fresh checkout. The other measured figures, such as the
+port slack, the chain lengths, the IR drop and the power, come from the clean rebuild of release
+1.0 (commit 9600272) and are kept in tables whose caption names that commit; release 1.1's own
+figures for them are in its release record in ``runs/``. Figures that rest on the typical-only
+SRAM model are marked as estimates.
 
 Placement on the die
 --------------------
@@ -79,30 +79,33 @@ memory writer's registers see the clock at that time. The builder's port registe
 that mean (second row below). The wider spread of its other registers, and the early link
 capture groups, stay inside the block.
 
-.. table:: Clock insertion delay from ``clk``, clean rebuild of commit 9600272
+.. table:: Clock insertion delay from ``clk``, clean rebuild of commit f3af613
 
    ==================================== ================= ================= ================= ===========
    Registers                            SS                TT                FF                Run
    ==================================== ================= ================= ================= ===========
-   every top register, mean             428.0 ps          329.7 ps          274.5 ps          top
+   every top register, mean             428.7 ps          330.4 ps          275.6 ps          top
                                                                                               sign-off
-   the top's 530 port registers,        17.7 ps           14.7 ps           17.4 ps           top
+   the top's 530 port registers,        30.8 ps           32.1 ps           34.5 ps           top
    farthest from that mean                                                                    sign-off
-   every top register                   402.1 to 449.8 ps 309.2 to 349.6 ps 250.9 to 293.7 ps top
-                                                                                              sign-off
-   every top register, mean             419.6 ps                            266.9 ps          top flow
-   the four link capture groups, mean   390.8 to 415.7 ps                   245.8 to 264.2 ps top flow
+   every top register, mean             423.5 ps                            269.8 ps          top flow
+   every top register and SRAM          369.6 to 493.9 ps                   224.2 to 289.5 ps top flow
+   the four link capture groups, mean   388.0 to 406.6 ps                   230.7 to 245.5 ps top flow
    of each
-   the engines' clock pins              230.1 to 230.6 ps                   142.8 to 143.2 ps top flow
-   the engines' registers               418.8 to 419.3 ps                   259.8 to 260.2 ps top flow
-   one engine alone, from its ``clk``   198.1 ps          146.1 ps          117.1 ps          engine
+   the engines' clock pins              216.0 to 217.1 ps                   133.1 to 133.8 ps top flow
+   the engines' registers               423.8 to 425.0 ps                   263.4 to 264.2 ps top flow
+   one engine alone, from its ``clk``   229.3 ps          172.2 ps          140.0 ps          engine
    pin to its registers, mean                                                                 sign-off
    ==================================== ================= ================= ================= ===========
+
+The SRAMs and the task group are clocked ahead of the other registers, and the registers that
+drive the engines' credit inputs after them, on purpose (*Gordonia-BVH specification*, section
+Top clock); the farthest port register from the mean is a link capture register.
 
 The sign-off rows come from the whole sign-off runs of both levels and the flow rows from the
 top's clock report of its final stage. Both means count every register of the level. The flow
 reads each register midway between its early and late arrival on its own extraction, and each
-engine's registers at the insertion of the engine's timing view, so its mean is 8.4 ps below
+engine's registers at the insertion of the engine's timing view, so its mean is 5.2 ps below
 sign-off's at SS. Budget the sign-off figure.
 
 Reset
@@ -372,16 +375,16 @@ What sign-off checks only in part
 Open items
 ----------
 
-In the clean rebuild of commit 9600272 the whole sign-off runs of the engine and of the top
-both ended SIGNOFF PASS, and every step of ``make signoff`` passed, the project's own checks
-included. The design as a whole is not signed off, because flat timing misses the engine's hold
-budget at six pins at SS (first item below). The workload run measures 110.1 million primitives per second
-with the two lanes that the builder has, against the goal of at least 105 million
-(*Gordonia-BVH specification*, section Engine passes). These items of the own checks remain
+In the clean rebuild of release 1.1 (commit f3af613) the whole sign-off runs of the engine and of
+the top both ended SIGNOFF PASS, and flat timing passed at every engine pin, setup and hold, at
+SS and FF, in both modes. The engine's link output hold minimum is -64 ps in this release, and
+the engine's views were written from it. The workload run measures 110.1 million primitives per
+second with the two lanes that the builder has, against the goal of at least 105 million
+(*Gordonia-BVH specification*, section Engine passes). The design as a whole is not signed off,
+because one figure of the own checks misses its bound (first item below). These items remain
 open or thin:
 
-* Flat hold at SS is a few picoseconds worse than the engine alone at 6 ``out_data`` pins of
-  ``u_engine2`` (worst ``out_data[2]`` at +199.3 ps flat against +202.8 ps alone). Every flat
-  slack is positive, and FF passes at every pin. The flat timing check lists the item as open.
-* The top's hold at FF passes with +7.3 ps, on a scan path inside the output merge, which leaves
-  little margin.
+* The engine's link registers are clocked 2.9 ps before its other registers at FF, against the
+  figures check's 0 to 30 ps after them. Flat timing passes at every link pin.
+* The top's hold at FF passes with +7.0 ps and the engine's with +7.7 ps, and the engine's
+  ``load_valid`` input of ``u_engine2`` holds only 0.2 ps more flat than the engine alone at FF.

@@ -498,7 +498,7 @@ because routed, a group's lead came out up to 23 ps below that figure.
 
 The figures check reads the groups of the routed top. The top's registers outside the task,
 SRAM, credit and link groups must arrive within 40 ps of each other at SS. Each link group must
-lead its engine's registers by at least 10 ps at SS and at FF, above the lead at which the
+lead its engine's registers by at least 10 ps at SS and at FF, about the least lead at which the
 engine's link output hold budget was derived (section Budgets), and stay within 50 ps ahead of
 the top's mean at SS. The task group must stay within 50 ps ahead of the mean, the SRAMs within
 100 ps, and the credit registers no earlier than their engines at either corner.
@@ -638,7 +638,7 @@ corners. On the layouts of the new clock stages, with the engine timed under a m
 corners and both modes was +26.0 ps (``u_engine2/out_data[2]`` at SS), and +56.0 ps at FF. A
 link output therefore allows the top 80 - 26 = 54 ps, and with a margin of 10 ps for the
 difference between the flow's extraction and sign-off's, 64 ps. The least lead of a link group at
-which that figure was measured was 3.8 ps (u_engine2 at SS), and the figures check holds each
+which that figure was measured was 10.6 ps (u_engine2 at SS), and the figures check holds each
 link group's lead at both corners to at least 10 ps. The scan outputs keep -50 ps, because their inside share has no room
 for more hold buffers: a minimum of -100 ps on every output once left ``scan_out[4]`` at -43.7 ps
 of hold at FF. After scan_out the top's wires are long, and flat timing sees a hold minimum of

@@ -37,6 +37,10 @@ estimates.
    rebuild                         off, PASS                                                               54.5%
    top, clean rebuild    9600272   routed, signed   +150.7    0        +7.3      not recorded      0       4,305 um2 own,   ``closure.rst``
                                    off, PASS                                                               75.9%
+   engine, clean         f3af613   routed, signed   +29.2     0        +7.7      not recorded      0       5,177 um2 cells, ``release_1_1.rst``
+   rebuild, 1.1                    off, PASS                                                               54.2%
+   top, clean rebuild,   f3af613   routed, signed   +183.8    0        +7.0      not recorded      0       3,837 um2 own,   ``release_1_1.rst``
+   1.1                             off, PASS                                                               75.8%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -60,6 +64,14 @@ Records
 * ``closure.rst``: the closure classes, the routed ECO stage and the clean rebuild that reached
   SIGNOFF PASS at both levels.
 * ``release.rst``: the release runs of 1.0.
+* ``cell_count.rst``: the placed cells by class, and the 1.0 baseline of release 1.1.
+* ``engine_clock.rst``: the engine's clock stage by floorplan group.
+* ``link_budget.rst``: the top's engine branches and link capture groups, and the engine's link
+  output hold minimum.
+* ``port_registers.rst``: the port registers and SRAM inputs clocked ahead.
+* ``repair.rst``: where the setup and slew repairs sit, and the slew repair left out.
+* ``release_1_1.rst``: the clean rebuild, hand-off and release runs of 1.1, with the rest of its
+  work.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit

@@ -9,64 +9,68 @@ hardened partition `bvh_engine` four times. The design has 32 SRAM macros.
 
 ![Top level after routing](runs/bvh_builder_small.png)
 
-Both levels reached SIGNOFF PASS, but the design as a whole is not signed off: flat timing
-misses the engine's hold budget at six pins at SS (below), and the requirements sign the design
-off only when the partition, the top and flat timing pass with the budgets and pins frozen. From
-a clean checkout of commit 9600272, `make signoff` rebuilt both levels from RTL to GDS and gave
-SIGNOFF PASS at `bvh_engine` and at `bvh_builder`, and every own check passed, with that
-flat-timing item listed in `signoff/pending`. The RTL is frozen at commit e61d4af, and the
-outline with it: the engine is 156 x 185 um and the top 400 x 413 um. The releases are listed
-under Releases.
+Release 1.1 is built from a clean checkout of commit f3af613. `make signoff` rebuilt both
+levels from RTL to GDS and gave SIGNOFF PASS at `bvh_engine` and at `bvh_builder`, and flat
+timing passed at every engine pin, setup and hold, at SS and FF, in both modes. One own figure
+misses its bound and stands in `signoff/pending`: the engine's link registers arrive 2.9 ps
+before its other registers at FF, where the figures check asks for 0 to 30 ps after. So the design
+as a whole is not signed off. The RTL is frozen at commit e61d4af, and the outline with it: the
+engine is 156 x 185 um and the top 400 x 413 um. The releases are listed under Releases.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` and the commit it was made at. Power, IR drop and
 paths through an SRAM rest on the typical-only SRAM model and are estimates. The figures are those
-of the clean rebuild of commit 9600272 (record `closure.rst`) unless the row says otherwise.
+of the clean rebuild of commit f3af613 (record `release_1_1.rst`) unless the row says otherwise.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock, engine | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +26.5 ps setup, routed and extracted | `closure.rst`, 9600272 |
-| Clock, top | as above | +150.7 ps setup, routed and extracted | `closure.rst`, 9600272 |
-| Hold at SS and FF | met | engine +11.4 / +8.1 ps, top +28.9 / +7.3 ps | `closure.rst`, 9600272 |
-| Scan shift at 100 MHz | met | engine +4.08 ns, top +5.58 ns; every chain shifts in simulation | `closure.rst`, 9600272 |
-| Shift with `scan_en` free | every scan path timed | every flop clocked and every scan path timed; worst hold +8.1 ps engine, +7.3 ps flat at FF | `closure.rst`, 9600272 |
-| Partition loop | one cycle | one cycle, +201 ps at placement (own figures script) | `closure.rst`, 9600272 |
-| Load latency | at most 6 cycles | 4 cycles on every engine | `closure.rst`, 9600272 |
-| Throughput | at least 105 M primitives/s (two lanes) | 110.1 | `closure.rst`, 9600272 |
-| Engine cells | about 26,000 | 28,577 synthesized, 34,837 placed | `closure.rst`, 9600272 |
-| Top's own cells | about 14,000 | 13,144 synthesized, 23,919 placed | `closure.rst`, 9600272 |
-| All levels | about 118,000 | 127,452 synthesized (8% over with two lanes), 163,267 placed | `closure.rst`, 9600272 |
+| Clock, engine | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +29.2 ps setup, routed and extracted | `release_1_1.rst`, f3af613 |
+| Clock, top | as above | +183.8 ps setup, routed and extracted | `release_1_1.rst`, f3af613 |
+| Hold at SS and FF | met | engine +18.8 / +7.7 ps, top +26.6 / +7.0 ps | `release_1_1.rst`, f3af613 |
+| Scan shift at 100 MHz | met | engine +4.10 ns, top +5.60 ns; every chain shifts in simulation | `release_1_1.rst`, f3af613 |
+| Shift with `scan_en` free | every scan path timed | every flop clocked and every scan path timed; worst hold +7.7 ps engine, +6.3 ps flat at FF | `release_1_1.rst`, f3af613 |
+| Flat timing at the engine ports | no worse than budget | no pin worse flat than alone, setup or hold, SS or FF, either mode | `release_1_1.rst`, f3af613 |
+| Partition loop | one cycle | one cycle, +201.8 ps at placement (own figures script) | `release_1_1.rst`, f3af613 |
+| Load latency | at most 6 cycles | 4 cycles on every engine | `release_1_1.rst`, f3af613 |
+| Throughput | at least 105 M primitives/s (two lanes) | 110.1 | `release_1_1.rst`, f3af613 |
+| Engine cells | about 26,000 | 28,577 synthesized, 33,635 placed | `release_1_1.rst`, f3af613 |
+| Top's own cells | about 14,000 | 13,144 synthesized, 20,393 placed | `release_1_1.rst`, f3af613 |
+| All levels | about 118,000 | 127,452 synthesized (8% over with two lanes), 154,933 placed (9,307 of them hold buffers) | `cell_count.rst`, `release_1_1.rst`, f3af613 |
 | SRAM macros | 32 | 32 | netlists |
-| Engine utilization | 54% | 54.5% on 156 x 185 um | `closure.rst`, 9600272 |
+| Engine utilization | 54% | 54.2% on 156 x 185 um | `release_1_1.rst`, f3af613 |
 | Top outline | near-square, at most 1.2:1 | 400 x 413 um (1.03) | `closure.rst`, 9600272 |
-| Channels | at most 12 um | 11.6 and 11.8 um; worst cut 82% of M6 | `closure.rst`, 9600272 |
+| Channels | at most 12 um | 11.6 and 11.8 um; worst cut 85% of M4 | `release_1_1.rst`, f3af613 |
 | Keep-out | no cells, macros or M1 to M7 | clear, blocked for cells and M1 to M7 | `top_placement.rst`, 03652e4 |
 | Scan chains | under about 1,200 flops | six of 996 in each engine; in the top one of 999 and five of 1,000 | layout chain files |
-| SLVT share | at most 25% | 19.2% engine, 13.1% top, 18.4% over all | `closure.rst`, 9600272 |
-| Static IR drop | 0.5% engine, 2.5% top | engine 0.39%; top 1.77% VDD, 1.82% VSS, estimates | `closure.rst`, 9600272 |
-| Top clock | registers within 40 ps at SS | 39.8 ps outside the link capture groups, which lead by 4 to 29 ps | `top_clock.rst`, `closure.rst`, 9600272 |
-| DRC and LVS | clean | 0 violations on the windows the deck ran (61 of 304 engine, 336 of 1,680 top); LVS passes | `closure.rst`, 9600272 |
-| Flat timing at the engine ports | no worse than budget | setup met at every pin, hold met at every pin at FF; **at SS six pins 3.5 ps short of the budget (open)**, every flat slack positive | `closure.rst`, 9600272 |
-| Power, workload at TT | none set | 275.7 mW, estimate | `closure.rst`, 9600272 |
+| SLVT share | at most 25% | 13.1% engine, 9.2% top, 12.6% over all | `release_1_1.rst`, f3af613 |
+| Static IR drop | 0.5% engine, 2.5% top | engine 0.24%; top 1.84%, estimates | `release_1_1.rst`, f3af613 |
+| Engine clock | registers within 30 ps at SS (aim) | 21.0 ps outside the lead and lag groups; link registers +2.1 ps at SS and **-2.9 ps at FF against 0 to 30 ps (open)** | `engine_clock.rst`, f3af613 |
+| Top clock | registers within 40 ps at SS | 34.8 ps outside the task, SRAM, credit and link groups; link groups lead their engine by 17.2 to 36.9 ps at SS and FF | `link_budget.rst`, f3af613 |
+| DRC and LVS | clean | 0 violations on the windows the deck ran (61 of 304 engine, 336 of 1,680 top); LVS passes | `release_1_1.rst`, f3af613 |
+| Power, workload at TT | none set | 278.4 mW, estimate | `release_1_1.rst`, f3af613 |
 
 ## Closed and open
 
 Closed: the specification, interface, design review and integration notes; the reference model;
 the full RTL at full size with two lanes, frozen; the testbench (twelve runs, every word checked
 against the model, every case of the requirements' reset paragraph, full line coverage) with
-mutants above the bars and formal proofs for the survivors that no test can kill; constraints by
-mode for both levels; both levels through placement, the top's designed clock structure,
-routing, a routed ECO stage and GDS; SIGNOFF PASS at each level from one clean rebuild; the own
-scan shift, reset, flat timing, shift timing and figures checks; the hand-off views.
+mutants above the bars and formal proofs for the survivors that no test can kill and for the two
+reads past an array's end; constraints by mode for both levels; both levels through placement,
+clock stages designed from each floorplan, routing, a routed ECO stage and GDS; SIGNOFF PASS at
+each level from one clean rebuild; flat timing at every engine pin; the own scan shift, reset,
+flat timing, shift timing and figures checks, with the placed cells counted by class; the
+hand-off views.
 
 Open, as listed in `signoff/pending` and the run records:
 
-- Flat timing at SS: six `out_data` pins of `u_engine2` have 3.5 ps less hold slack flat than
-  alone (+199.3 against +202.8 ps). That engine's link capture group ended only 4 ps ahead of
-  the top's mean, because each delay step of the top's clock stage is 24 ps. Three attempts are
-  recorded; FF passes at every pin.
-- The top's register spread outside the link groups is 39.8 ps against the 40 ps aimed at.
+- The engine's link registers arrive 2.9 ps before its other registers at FF (+2.1 ps after them
+  at SS), against the figures check's 0 to 30 ps at both corners. The clock stage aims them 15 ps
+  late at SS on global routes, and routed they come out earlier. One attempt; flat timing passes
+  at every link pin, so the lag only saves hold padding.
+- Placed cells over all levels are 154,933 against the requirements' about 118,000; the
+  synthesized netlists are already 127,452 with two lanes. The engine's repair cells rose in the
+  clean rebuild (record `repair.rst`).
 - Surviving mutants that no test can kill are listed with their proofs in the testbench guide
   in `tests/`.
 
@@ -98,12 +102,13 @@ and reset simulations, each also on a bad input. Other targets:
     python3 scripts/bump_sources.py --output signoff/bvh_builder.bumps.toml   # regenerate the feed points
     python3 model/bvh_model.py                  # throughput estimate of the model
 
-`make signoff` runs outside CI. From a clean checkout of commit 9600272 it took 58 minutes on
-eight threads and passed all eleven steps: both levels rebuilt from RTL, SIGNOFF PASS at both,
-and every own check, with the flat-timing item of `signoff/pending` open. It keeps going past a
-failing step and fails at the end if any step did. The layouts repeat exactly at a fixed thread
-count; the figures above are from eight threads. CI took 18 minutes on four threads from a clean
-checkout of commit 847094d, beside other runs.
+`make signoff` runs outside CI. From a clean checkout of commit f3af613 it took 52 minutes on
+eight threads: both levels rebuilt from RTL, SIGNOFF PASS at both, and every own check but the
+figures step, which failed on the engine's link lag at FF and passed with that item listed once
+the cell count was fixed (record `release_1_1.rst`). It keeps going past a failing step and fails
+at the end if any step did. The layouts repeat exactly at a fixed thread count; the figures above
+are from eight threads. CI took 16 minutes on four threads from a clean checkout of commit
+f3af613, beside other runs.
 
 `make handoff` builds every view for chip integration into `build/handoff/` from the routed
 databases, lists each file with the command that made it, and reads each view back (the
