@@ -136,6 +136,6 @@ record in ``runs/signoff.csv``:
    SIGNOFF PASS bvh_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Commits after 8b68596 add only the run records, the README, the integration notes and these
-excerpts. Release 1.1 is named by its commit in the README. Both levels reached SIGNOFF PASS in
+excerpts. Release 1.1 is commit 8b68596. Both levels reached SIGNOFF PASS in
 the release runs, and flat timing passed at every engine pin, but the design as a whole is not
 signed off, because the engine's link lag at FF stands open in ``signoff/pending``.
