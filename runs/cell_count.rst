@@ -59,8 +59,8 @@ Hold buffers by what they protect, 1.0:
    gate inputs and mixed sinks                           141     27
    ===================================================== ======= =====
 
-The table of the job that asked for this count traced by a different rule and read 1,025 hold
-buffers on the engine's link outputs and 267 at the top's output ports. Traced through buffers and
+An earlier count by instance name, traced by a different rule, read 1,025 hold buffers on the
+engine's link outputs and 267 at the top's output ports. Traced through buffers and
 inverters to the sinks, the link outputs have 276 and the SRAM pins 1,411: a trace that stops at
 the first inverter reproduces the first figures, because it reads the SRAM pins as output ports.
 The engine's padding is therefore mostly at its SRAMs' write pins, which hold for 50 ps after the

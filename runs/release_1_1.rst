@@ -85,7 +85,7 @@ derivation. The thinnest input was ``u_engine2/load_valid`` at FF, +0.2 ps more 
    placed cells                              33,635      20,393    154,933
    ========================================= =========== ========= ==========
 
-The aims of the job were met for hold buffers (at most 12,500), placed cells (at most 156,000)
+The release's own aims were met for hold buffers (at most 12,500), placed cells (at most 156,000)
 and the SLVT share (no higher than 18.4%). Placed cells stay 31% over the requirements' about
 118,000, and 8% over it already in synthesis with two lanes; nothing was cut or padded. The
 engine's repair cells rose (record *Setup and slew repair*).

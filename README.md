@@ -126,13 +126,13 @@ convenience, but the commit is what identifies the release.
 
 | Release | Commit | Verdicts | What changed | Open |
 |---|---|---|---|---|
-| 1.1 | 8b68596 (layouts of f3af613, release runs at 8b68596; run records in b6895e9) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; the engine's link lag at FF misses the figures check's bound, so the design is not signed off as a whole | engine clock stage by floorplan group, link groups trimmed against their engine, link output minimum -64 ps from flat timing, port registers and SRAMs clocked ahead, no slew repair at the top's global route, placed cells counted by class: 154,933 placed, 9,307 hold buffers | the engine's link registers 2.9 ps before its other registers at FF (`signoff/pending`) |
+| 1.1 | 8b68596 (layouts of f3af613, release runs at 8b68596) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; the engine's link lag at FF misses the figures check's bound, so the design is not signed off as a whole | engine clock stage by floorplan group, link groups trimmed against their engine, link output minimum -64 ps from flat timing, port registers and SRAMs clocked ahead, no slew repair at the top's global route, placed cells counted by class: 154,933 placed, 9,307 hold buffers | the engine's link registers 2.9 ps before its other registers at FF (`signoff/pending`) |
 | 1.0 | 6327607 (layouts of 9600272, release runs at 32620e1) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing misses the engine's hold budget at six pins at SS, so the design is not signed off as a whole | first release: full RTL, both levels to GDS, the top's clock stage, the routed ECO stage, hand-off views | flat hold at six `out_data` pins of `u_engine2` at SS, 3.5 ps short of the budget (`signoff/pending`) |
 
 For release 1.1, `signoff run --release` judged the layouts of the clean rebuild of commit
 f3af613 at commit 8b68596, in that rebuild's folder, after `make handoff` had built and read back
-every view there (record `release_1_1.rst`). Release 1.1 is that commit; commit b6895e9 and those
-before it back to 8b68596 add only run records, this README, the integration notes and excerpts.
+every view there (record `release_1_1.rst`). Release 1.1 is that commit; the commits after it add only run
+records, this README, the integration notes and excerpts.
 
 For release 1.0, `signoff run --release` judged the layouts of the clean rebuild of commit
 9600272 at commit 32620e1, with the limits compared with their locked copies and the figures
