@@ -184,3 +184,71 @@ proc gate_arrivals {corner} {
   }
   return $found
 }
+
+# A buffer of a group's tree, below the group's root and the runs above it
+proc tree_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] &&
+    ![regexp {^clock_(root|run|trunk|engine|sram)_} [$inst getName]]}]
+}
+# Remove a tree buffer that a move left without loads, and so on up the tree
+proc remove_unloaded {inst} {
+  while {[tree_buffer $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+      $iterm isOutputSignal}] 1]] + [llength [$output getBTerms]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "clock tree: [$inst getName] drives nothing after the moves and is removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# Size a tree buffer by steps, up for negative steps, keeping its threshold voltage, and never
+# below BUFx4, so that the clock slew behind it stays sharp; return 0 if it can't be
+set buffer_sizes {x12f x10 x8 x6f x5 x4f x4}
+proc size_buffer {inst steps} {
+  if {![regexp {^BUF(x[0-9a-z]+)_(.*)$} [[$inst getMaster] getName] -> size flavor]} {
+    return 0
+  }
+  set index [expr {[lsearch $::buffer_sizes $size] + $steps}]
+  if {[lsearch $::buffer_sizes $size] < 0 || $index < 0 || $index >= [llength $::buffer_sizes]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUF[lindex $::buffer_sizes $index]_$flavor]
+  return 1
+}
+
+# Move a leaf buffer of plain registers one level up its tree, onto the net that feeds the
+# buffer before it, where that net is driven by a buffer too; return 1 if it was moved. A leaf
+# behind a clock gate stays, since the gate's output has the drive for the tree's head only.
+proc move_leaf_up {leaf} {
+  set input [$leaf findITerm A]
+  set feeder [[[$input getNet] getFirstOutput] getInst]
+  if {![tree_buffer $feeder]} {
+    return 0
+  }
+  set source [[[$feeder findITerm A] getNet] getFirstOutput]
+  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+    return 0
+  }
+  for {set inst $feeder} {![string match clock_root_* [$inst getName]]} {} {
+    set driver [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  $input disconnect
+  $input connect [[$feeder findITerm A] getNet]
+  remove_unloaded $feeder
+  return 1
+}

@@ -426,48 +426,136 @@ foreach group $groups {
   puts [format "clock tree: %s leads its engine by %.1f ps at SS and %.1f ps at FF" $group {*}[link_leads $means $group]]
 }
 
-# Delay each clock gate whose registers its group's tree clocks a step or more ahead of the
-# group, with one small buffer in front of the gate at a time. The tree builder balances a
-# group's gates as sinks, so a gate that drives few registers leaves them early.
-for {set step 0} {$step < 3} {incr step} {
+# Balance each clock gate's registers against the mean of its group as it stands here. The
+# tree builder balances a group's gates as sinks and sees the trees behind them only coarsely,
+# while the trees behind the output merge's slot gates, 32 registers each, take 78 to 112 ps
+# at SS: in the east strip the gates' registers came out from 17 ps before to 24 ps after the
+# strip's mean, and set the top's spread. A gate a step or more late moves one level up its
+# group's tree, onto the net that feeds its buffer; one a step or more early gets a small buffer
+# in front of it; and one more than the trim off its mean has the buffer at the head of the
+# tree behind it sized one step, up when late and down when early. The group's root and the
+# runs above it stay as they are, and the reference does not follow the gates, so that the
+# rounds do not drift.
+estimate_parasitics -global_routing
+set gate_reference [clock_group_means slow $views]
+set gate_trim_ps 3.0
+for {set step 0} {$step < 5} {incr step} {
   estimate_parasitics -global_routing
-  set means [clock_group_means slow $views]
+  set moved 0
+  set sized 0
   set early_gates {}
+  global_route -start_incremental
   dict for {gate mean} [gate_arrivals slow] {
-    set group [register_group [$block findInst $gate] CLK]
-    if {[dict exists $means $group] && [regexp {^(west|east|channel)} $group] &&
-        $mean < [dict get $means $group] - $step_ps} {
+    set inst [$block findInst $gate]
+    set group [register_group $inst CLK]
+    if {![dict exists $gate_reference $group] || ![regexp {^(west|east|channel)} $group]} {
+      continue
+    }
+    set offset [expr {$mean - [dict get $gate_reference $group]}]
+    set clock_pin [$inst findITerm CLK]
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    set heads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    set head [expr {[llength $heads] == 1 && [tree_buffer [lindex $heads 0]] ? [lindex $heads 0] : "NULL"}]
+    if {$offset >= $step_ps && [tree_buffer $driver]} {
+      set parent [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      remove_unloaded $driver
+      incr moved
+    } elseif {$offset <= -$step_ps} {
       lappend early_gates $gate
+    } elseif {abs($offset) > $gate_trim_ps && $head ne "NULL"} {
+      incr sized [size_buffer $head [expr {$offset > 0 ? -1 : 1}]]
     }
   }
-  if {![llength $early_gates]} {
-    break
-  }
-  puts "clock tree: [llength $early_gates] clock gates delayed"
-  global_route -start_incremental
   foreach gate $early_gates {
     insert_buffer -buffer_cell $branch_delay_cell -load_pins [get_pins $gate/CLK] \
       -buffer_name clock_gate_delay -net_name clock_gate_delay
   }
   detailed_placement
   global_route -end_incremental
+  puts "clock tree: clock gates balanced, $moved moved up, [llength $early_gates] delayed, $sized trimmed"
+  if {!$moved && !$sized && ![llength $early_gates]} {
+    break
+  }
+}
+
+# Size the buffer of each leaf of the top's groups one step at a time, up when its registers
+# arrive more than the trim after their group's mean as it stood before the gates were
+# balanced, and down when they arrive more than the trim before it; a leaf of plain registers
+# a step late whose buffer is the largest already moves up a level. The tree builder leaves
+# whole leaves off their group, within the gated trees too: one gate's 33 registers came out
+# over 26 ps, and a leaf of plain registers on the east strip's root 26 ps after the strip's
+# mean.
+
+for {set step 0} {$step < 6} {incr step} {
+  estimate_parasitics -global_routing
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
+    if {![dict exists $gate_reference $group] || ![regexp {^(west|east|channel)} $group]} {
+      continue
+    }
+    lassign [pin_arrival $pin slow] early late
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] \
+      [expr {($early + $late) / 2 - [dict get $gate_reference $group]}]
+  }
+  set sized 0
+  global_route -start_incremental
+  dict for {net offsets} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {[$block findNet $net] eq "NULL"} {
+      continue
+    }
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    if {abs($offset) <= $gate_trim_ps || ![tree_buffer $driver] ||
+        ![regexp {^BUF(x[0-9a-z]+)_} [[$driver getMaster] getName] -> size]} {
+      continue
+    }
+    if {$offset >= $step_ps && $size eq [lindex $buffer_sizes 0] && [move_leaf_up $driver]} {
+      puts [format "clock tree: leaf %s, %d registers %.1f ps after their group, moved up a level" $net \
+        [llength $offsets] $offset]
+      incr sized
+    } elseif {$offset > 0} {
+      incr sized [size_buffer $driver -1]
+    } else {
+      incr sized [size_buffer $driver 1]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  puts "clock tree: $sized leaf buffers sized or moved"
+  if {!$sized} {
+    break
+  }
 }
 
 # Delay the registers that their group's tree clocks far ahead of the group, such as a few
 # registers on a root beside gated branches, with one small buffer in front of them on their
-# leaf net at a time
+# leaf net at a time. A link capture group already leads the top's mean by its lead, and
+# sign-off holds each port register within 50 ps of that mean, so its registers are held to
+# one step of their group's mean as it stood before this loop: one capture register on a leaf
+# of its own beside the root came
+# out 18 ps ahead of its group on the global routes and 30 ps ahead routed, 67 ps ahead of the
+# top's mean.
+estimate_parasitics -global_routing
+set group_means [clock_group_means slow $views]
 for {set step 0} {$step < 6} {incr step} {
   estimate_parasitics -global_routing
-  set means [clock_group_means slow $views]
   set early_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
-    if {![dict exists $means $group] || [string match link* $group]} {
+    if {![dict exists $group_means $group]} {
       continue
     }
+    set allowed [expr {[string match link* $group] ? $step_ps : 2 * $step_ps}]
     lassign [pin_arrival $pin slow] early late
-    if {($early + $late) / 2 < [dict get $means $group] - 2 * $step_ps} {
+    if {($early + $late) / 2 < [dict get $group_means $group] - $allowed} {
       dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }

@@ -53,3 +53,6 @@ $(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_builder/clock_r
 # The engine's clock groups, which the figures check reads beside the top's
 build/bvh_engine/reports/clock_final_groups.txt:
 	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc $@
+
+# The routed ECO stage trims the top's clock groups first
+$(OUT)/eco.odb: flow/bvh_builder/eco_clock.tcl

@@ -211,9 +211,12 @@ proc corner_means {} {
 }
 
 # Delay the groups, step by step, until each is clocked with the latest of them at the slow
-# corner, and then trim each by a smaller root cell. The target stays that of the first
-# reading, so that a group which ends a step late does not pull the others after it. The
-# link registers get a lag of their own, and the SRAMs and their data path a lead.
+# corner, and then trim each by a smaller root cell. The balanced groups' target stays that of
+# the first reading, so that a group which ends a step late does not pull the others after it.
+# The link registers get a lag of their own, and the SRAMs and their data path a lead, each
+# measured from the balanced groups' mean at the same reading, as the figures check measures
+# them: measured from the first reading's target, the link group once ended 4 ps behind the
+# others in place of 15, because the band's groups had come out later than the target.
 set step_ps 18.0
 set trim_ps 2.0
 set root_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -225,20 +228,41 @@ set balanced [lsearch -all -inline -not -regexp $groups {^(link|srams|data.*)$}]
 set means [dict get [corner_means] slow]
 set target [tcl::mathfunc::max {*}[lmap group $balanced {dict get $means $group}]]
 puts [format "clock tree: groups balanced to %.1f ps at the slow corner" $target]
+
+# Mean of the balanced groups, weighted by their registers, those behind clock gates included
+dict for {group arrivals} [engine_clock_groups slow] {
+  set registers($group) [llength $arrivals]
+}
+proc balanced_mean {means} {
+  set sum 0.0
+  set count 0
+  foreach group $::balanced {
+    set sum [expr {$sum + $::registers($group) * [dict get $means $group]}]
+    incr count $::registers($group)
+  }
+  return [expr {$sum / $count}]
+}
 proc group_gap {group means} {
-  set aim $::target
   if {$group eq "link"} {
-    set aim [expr {$::target + $::link_lag_ps}]
+    set aim [expr {[balanced_mean $means] + $::link_lag_ps}]
   } elseif {$group eq "srams"} {
-    set aim [expr {$::target - $::sram_lead_ps}]
+    set aim [expr {[balanced_mean $means] - $::sram_lead_ps}]
   } elseif {[string match data* $group]} {
-    set aim [expr {$::target - $::data_lead_ps}]
+    set aim [expr {[balanced_mean $means] - $::data_lead_ps}]
+  } else {
+    set aim $::target
   }
   return [expr {$aim - [dict get $means $group]}]
 }
+# A balanced group takes a step only when it is short of the target by three quarters of one,
+# since the target is the latest group and a step too many widens the spread. A group with a
+# lead or a lag is held to a window instead, and takes the step that brings it nearest its aim.
+proc step_due {group} {
+  return [expr {$group in $::balanced ? 0.75 * $::step_ps : 0.5 * $::step_ps}]
+}
 for {set step 0} {$step < 20} {incr step} {
   set late [lmap group $groups {
-    if {[group_gap $group $means] < 0.75 * $step_ps} continue
+    if {[group_gap $group $means] < [step_due $group]} continue
     root_name $group
   }]
   if {![llength $late]} {
@@ -247,13 +271,22 @@ for {set step 0} {$step < 20} {incr step} {
   delay_roots $late
   set means [dict get [corner_means] slow]
 }
+
+# A smaller root cell slows its group, but not by the same amount at each size: a smaller
+# cell also loads the delay buffers before it less. Each group therefore keeps the size that
+# came closest to its aim of those tried.
+proc root_cell {group} {
+  return [[[ord::get_db_block] findInst [root_name $group]] getMaster]
+}
+foreach group $groups {
+  set best($group) [list [expr {abs([group_gap $group $means])}] [[root_cell $group] getName]]
+}
 for {set step 0} {$step < [llength $root_cells]} {incr step} {
   set trimmed 0
   foreach group $groups {
-    set root [$block findInst [root_name $group]]
-    set size [lsearch $root_cells [[$root getMaster] getName]]
+    set size [lsearch $root_cells [[root_cell $group] getName]]
     if {[group_gap $group $means] > $trim_ps && $size + 1 < [llength $root_cells]} {
-      $root swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size + 1}]]]
+      [$block findInst [root_name $group]] swapMaster [[ord::get_db] findMaster [lindex $root_cells [expr {$size + 1}]]]
       incr trimmed
     }
   }
@@ -261,7 +294,27 @@ for {set step 0} {$step < [llength $root_cells]} {incr step} {
     break
   }
   set means [dict get [corner_means] slow]
+  foreach group $groups {
+    set gap [expr {abs([group_gap $group $means])}]
+    if {$gap < [lindex $best($group) 0]} {
+      set best($group) [list $gap [[root_cell $group] getName]]
+    }
+  }
 }
+set swapped 0
+foreach group $groups {
+  set cell [lindex $best($group) 1]
+  if {[[root_cell $group] getName] ne $cell} {
+    puts "clock tree: root of group $group back to $cell, [format %.1f [lindex $best($group) 0]] ps from its aim"
+    [$block findInst [root_name $group]] swapMaster [[ord::get_db] findMaster $cell]
+    incr swapped
+  }
+}
+if {$swapped} {
+  set means [dict get [corner_means] slow]
+}
+puts [format "clock tree: link group %+.1f ps behind the balanced groups at the slow corner, aim %+.1f" \
+  [expr {-[group_gap link $means] + $link_lag_ps}] $link_lag_ps]
 
 # Delay the registers that their group's tree clocks far ahead of the group, such as a few
 # registers on a root beside gated branches, with one small buffer in front of them on their

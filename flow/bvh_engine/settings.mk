@@ -14,9 +14,12 @@ BLOCK_TYPICAL_LIBS :=
 BLOCK_FAST_LIBS :=
 BLOCK_GDS :=
 
-# Clock stage: lag of the link output registers behind the other groups at SS, in ps. It
-# takes the same time off the hold padding that the link outputs' hold budget asks for.
-ENGINE_LINK_LAG := 15
+# Clock stage: lag of the link output registers behind the other groups at SS on the global
+# routes, in ps. It takes the same time off the hold padding that the link outputs' hold budget
+# asks for. The lag is made of delay buffers, which are about 0.57 times as slow at FF, and
+# routed it came out 2 to 3 ps smaller than on the global routes: 20 ps puts it near 17 ps at
+# SS and 10 ps at FF, inside the figures check's 0 to 30 ps at both corners.
+ENGINE_LINK_LAG := 20
 export ENGINE_LINK_LAG
 
 # Clock stage: leads ahead of the other registers at SS, in ps. The registers on the SRAMs'

@@ -47,7 +47,13 @@ proc read_extraction {name} {
   read_spef -corner fast $spef
 }
 
-# Time the routed layout as detailed routing left it
+# A level's own trim of its clock groups on the routed layout, ahead of the repair
+set clock_trim [file join flow $::env(LEVEL) eco_clock.tcl]
+if {[file exists $clock_trim]} {
+  source $clock_trim
+}
+
+# Time the routed layout as detailed routing left it, after any trim
 read_extraction eco_before
 set before [eco_figures before]
 report_corners eco_before
