@@ -430,13 +430,20 @@ its own tree from a root:
 
 The groups are balanced on global routes, because the placement estimate takes the trunk's long
 runs for up to 20 ps slower than they come out routed. Delay buffers in front of a root set a
-group to within a step of its aim, and a smaller root cell trims it. The groups clocked together
-aim at the latest of them at SS. The data lead is 30 ps at SS, so that the load bus's 20 ps
-input minimum needs little hold padding, and the SRAM lead is 70 ps, which keeps the SRAMs 40 ps
-ahead of their write data, because every SRAM input holds for 50 ps after the clock at every
-corner (55 ps with the derate). The link lag is 15 ps, and it takes the same time off the hold
-padding of the link outputs. A scan chain's last flop stays with its band group, because an early
-one leaves the scan output too little room between its budgets.
+group to within a step of its aim, and a smaller root cell trims it; each root keeps the size
+that came nearest its aim, since a smaller cell also loads the delay buffers before it less. The
+groups clocked together aim at the latest of them at SS. The leads and the lag are measured from
+the mean of the groups clocked together, weighted by their registers, at each reading, as the
+figures check measures them, and a group with a lead or a lag takes the delay step that brings
+it nearest its aim. The data lead is 30 ps at SS, so that the load bus's 20 ps input minimum
+needs little hold padding, and the SRAM lead is 70 ps, which keeps the SRAMs 40 ps ahead of their
+write data, because every SRAM input holds for 50 ps after the clock at every corner (55 ps with
+the derate); the SRAMs' path is the shortest that the trunk allows, so their lead comes out near
+50 ps. The link lag is 20 ps at SS on the global routes, and it takes the same time off the hold
+padding of the link outputs. It is made of delay buffers, which are about 0.57 times as slow at
+FF, and routed it comes out 2 to 3 ps smaller, so it lands near 20 ps at SS and 8 ps at FF. A
+scan chain's last flop stays with its band group, because an early one leaves the scan output
+too little room between its budgets.
 
 Sign-off holds the port registers within 50 ps of the mean at every corner, so the data lead and
 the link lag stay well inside that. The figures check reads the groups of the routed engine at
@@ -480,9 +487,16 @@ its strip.
 
 The groups are balanced on global routes with delay buffers in front of their roots and a
 smaller root cell for the last few picoseconds. The strip and channel groups aim at the latest
-of them at SS. A clock gate whose registers come out a step (12 ps) or more ahead of its group
-gets a delay buffer of its own, and registers two steps ahead of their group get one on their
-leaf net. The task group's lead takes that much off the hold padding of the 0 ps input minimum
+of them at SS. Inside those groups, the tree builder balances a clock gate as a sink and sees the
+tree behind it only coarsely (78 to 112 ps behind the output merge's slot gates at SS), so each
+gate is then balanced against its group's mean: a gate whose registers come out a step (12 ps)
+or more late moves one level up its group's tree, one a step or more early gets a delay buffer of
+its own, and one more than 3 ps off has the buffer at the head of the tree behind it sized one
+step. Then each leaf buffer of those groups is sized one step a round toward its group's mean,
+never below BUFx4, and a late leaf of plain registers whose buffer is the largest already moves
+up a level; a buffer that a move leaves without loads is removed. Registers two steps ahead of
+their group get a delay buffer on their leaf net, and a link group's registers one step ahead of
+theirs, since a link group already leads the top's mean by its lead. The task group's lead takes that much off the hold padding of the 0 ps input minimum
 and stays inside the 50 ps that sign-off allows a port register. The SRAMs' lead covers their
 50 ps input hold. The credit registers stand next to the engine pins with almost no wire between,
 so their clock alone holds the engine's 20 ps input minimum flat; clocked early in the east strip,
@@ -495,6 +509,17 @@ and the engines about 22 ps earlier, so the branch and the groups measured again
 are set with an allowance of 21 ps. Each link group is delayed until it leads its engine's
 registers by 35 ps at the weaker corner on the global routes and by no more than 45 ps at SS,
 because routed, a group's lead came out up to 23 ps below that figure.
+
+Routed and extracted, the top's groups come out earlier than the global routes say by different
+amounts: in one run the channel east group 50 ps and the west strip 23 ps. The routed ECO stage
+therefore trims the strip and channel groups first, on the extracted routes at SS: a group a
+delay step (18 ps) or more ahead of the latest of them gets delay buffers in front of its root,
+and in up to three rounds each leaf whose registers arrive more than 10 ps after the mean of the
+top's registers outside the link groups has its buffer sized up (or, for plain registers at the
+largest size, moved up a level), each leaf more than 14 ps before it sized down, and each clock
+gate whose registers are more than 10 ps late has the head of its tree sized up or moves up a
+level. The changed nets are routed again, and the stage's hold and setup repair then reads the
+trimmed layout.
 
 The figures check reads the groups of the routed top. The top's registers outside the task,
 SRAM, credit and link groups must arrive within 40 ps of each other at SS. Each link group must
