@@ -10,12 +10,12 @@ scan enter on its south edge. The behaviour and the ports are given in
 *Gordonia-BVH specification* and *Gordonia-BVH interface*, and the files that you receive are
 described in *Hand-off views*.
 
-The clock insertion figures on this page come from the clean rebuild of release 1.1 (commit
-f3af613), which ran ``make signoff`` on a fresh checkout. The other measured figures, such as the
+The clock insertion figures on this page come from the clean rebuild of release 1.1.1 (commit
+0d5c744), which ran ``make signoff`` on a fresh checkout. The other measured figures, such as the
 port slack, the chain lengths, the IR drop and the power, come from the clean rebuild of release
-1.0 (commit 9600272) and are kept in tables whose caption names that commit; release 1.1's own
-figures for them are in its release record in ``runs/``. Figures that rest on the typical-only
-SRAM model are marked as estimates.
+1.0 (commit 9600272) and are kept in tables whose caption names that commit; the later releases'
+own figures for them are in their release records in ``runs/``. Figures that rest on the
+typical-only SRAM model are marked as estimates.
 
 Placement on the die
 --------------------
@@ -70,8 +70,10 @@ tree. Mode func runs ``clk`` at 1.0 GHz and mode shift at 100 MHz. There is no g
 The top's groups are balanced to each other with delay buffers in front of their roots. Each
 engine branch is set so that the engine's registers, at the end of the engine's own tree, see
 the clock with the top's registers on the mean of the slow and fast corners. The link capture
-groups are clocked up to 30 ps ahead of the top's mean at SS, because the engine's output
-registers are among its earliest (*Gordonia-BVH specification*, section Top clock).
+groups are clocked up to 40 ps ahead of the top's mean at SS (sign-off allows a port register
+50 ps), because they must lead the engines' output registers (*Gordonia-BVH specification*,
+section Top clock). The routed ECO stage trims the top's groups on the extracted routes before
+its repair, so the figures below are those of the routed, extracted top.
 
 The port budgets below count from the mean clock arrival at the builder's own registers, so that
 is the insertion delay to budget for. Balance your tree so that the presort unit's and the
@@ -79,33 +81,34 @@ memory writer's registers see the clock at that time. The builder's port registe
 that mean (second row below). The wider spread of its other registers, and the early link
 capture groups, stay inside the block.
 
-.. table:: Clock insertion delay from ``clk``, clean rebuild of commit f3af613
+.. table:: Clock insertion delay from ``clk``, clean rebuild of commit 0d5c744
 
    ==================================== ================= ================= ================= ===========
    Registers                            SS                TT                FF                Run
    ==================================== ================= ================= ================= ===========
-   every top register, mean             428.7 ps          330.4 ps          275.6 ps          top
+   every top register, mean             466.2 ps          359.0 ps          298.5 ps          top
                                                                                               sign-off
-   the top's 530 port registers,        30.8 ps           32.1 ps           34.5 ps           top
+   the top's 530 port registers,        31.9 ps           23.4 ps           19.5 ps           top
    farthest from that mean                                                                    sign-off
-   every top register, mean             423.5 ps                            269.8 ps          top flow
-   every top register and SRAM          369.6 to 493.9 ps                   224.2 to 289.5 ps top flow
-   the four link capture groups, mean   388.0 to 406.6 ps                   230.7 to 245.5 ps top flow
+   every top register, mean             458.5 ps                            290.3 ps          top flow
+   every top register and SRAM          401.4 to 506.0 ps                   244.8 to 311.4 ps top flow
+   the four link capture groups, mean   420.5 to 427.2 ps                   251.2 to 260.4 ps top flow
    of each
-   the engines' clock pins              216.0 to 217.1 ps                   133.1 to 133.8 ps top flow
-   the engines' registers               423.8 to 425.0 ps                   263.4 to 264.2 ps top flow
-   one engine alone, from its ``clk``   229.3 ps          172.2 ps          140.0 ps          engine
+   the engines' clock pins              239.6 to 247.9 ps                   145.5 to 150.3 ps top flow
+   the engines' registers               454.7 to 467.1 ps                   277.8 to 284.6 ps top flow
+   one engine alone, from its ``clk``   231.2 ps          173.8 ps          141.4 ps          engine
    pin to its registers, mean                                                                 sign-off
    ==================================== ================= ================= ================= ===========
 
 The SRAMs and the task group are clocked ahead of the other registers, and the registers that
 drive the engines' credit inputs after them, on purpose (*Gordonia-BVH specification*, section
-Top clock); the farthest port register from the mean is a link capture register.
+Top clock); the farthest port register from the mean is one of the task stream's port registers
+(``u_dispatcher.beat_data[268]``).
 
 The sign-off rows come from the whole sign-off runs of both levels and the flow rows from the
 top's clock report of its final stage. Both means count every register of the level. The flow
 reads each register midway between its early and late arrival on its own extraction, and each
-engine's registers at the insertion of the engine's timing view, so its mean is 5.2 ps below
+engine's registers at the insertion of the engine's timing view, so its mean is 7.7 ps below
 sign-off's at SS. Budget the sign-off figure.
 
 Reset
@@ -375,16 +378,19 @@ What sign-off checks only in part
 Open items
 ----------
 
-In the clean rebuild of release 1.1 (commit f3af613) the whole sign-off runs of the engine and of
-the top both ended SIGNOFF PASS, and flat timing passed at every engine pin, setup and hold, at
-SS and FF, in both modes. The engine's link output hold minimum is -64 ps in this release, and
-the engine's views were written from it. The workload run measures 110.1 million primitives per
-second with the two lanes that the builder has, against the goal of at least 105 million
-(*Gordonia-BVH specification*, section Engine passes). The design as a whole is not signed off,
-because one figure of the own checks misses its bound (first item below). These items remain
-open or thin:
+In the clean rebuild of release 1.1.1 (commit 0d5c744) the whole sign-off runs of the engine and
+of the top both ended SIGNOFF PASS, flat timing passed at every engine pin, setup and hold, at SS
+and FF, in both modes, and every own check passed; the release runs at commit 3d5c38f passed at
+both levels. The engine's link output hold minimum is -64 ps, as in release 1.1, and the engine's
+views were written from it. The workload run measures 110.1 million primitives per second with
+the two lanes that the builder has, against the goal of at least 105 million
+(*Gordonia-BVH specification*, section Engine passes). These items remain open or thin:
 
-* The engine's link registers are clocked 2.9 ps before its other registers at FF, against the
-  figures check's 0 to 30 ps after them. Flat timing passes at every link pin.
-* The top's hold at FF passes with +7.0 ps and the engine's with +7.7 ps, and the engine's
-  ``load_valid`` input of ``u_engine2`` holds only 0.2 ps more flat than the engine alone at FF.
+* The top's clock insertion is about 37 ps later at SS than in release 1.1 (table above): budget
+  the new figure. The port budgets count from the mean clock arrival, so they do not move with it.
+* The top's hold at FF passes with +7.8 ps and the engine's with +8.7 ps. Flat, the engine's
+  ``load_valid`` input of ``u_engine2`` holds 4.9 ps more than the engine alone at FF, the least
+  over all engine pins.
+* The task group's earliest register leads the top's mean by 46.1 ps at SS in the flow's clock
+  report, which the figures check holds to 50 ps; sign-off reads its farthest port register
+  31.9 ps from its own mean, against its limit of 50 ps.

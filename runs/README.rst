@@ -41,6 +41,10 @@ estimates.
    rebuild, 1.1                    off, PASS                                                               54.2%
    top, clean rebuild,   f3af613   routed, signed   +183.8    0        +7.0      not recorded      0       3,837 um2 own,   ``release_1_1.rst``
    1.1                             off, PASS                                                               75.8%
+   engine, clean         0d5c744   routed, signed   +29.9     0        +8.7      not recorded      0       5,194 um2 cells, ``release_1_1_1.rst``
+   rebuild, 1.1.1                  off, PASS                                                               54.3%
+   top, clean rebuild,   0d5c744   routed, signed   +142.7    0        +7.8      not recorded      0       3,957 um2 own,   ``release_1_1_1.rst``
+   1.1.1                           off, PASS                                                               75.9%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -72,7 +76,11 @@ Records
 * ``repair.rst``: where the setup and slew repairs sit, and the slew repair left out.
 * ``release_1_1.rst``: the clean rebuild, hand-off and release runs of 1.1, with the rest of its
   work.
+* ``clock_balance.rst``: the engine's link lag aimed from the mean that the figures check
+  measures, the top's clock gates and leaves balanced against their group, and the top's clock
+  trim on the routed layout.
+* ``release_1_1_1.rst``: the clean rebuild, hand-off and release runs of 1.1.1.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
-9600272), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
+0d5c744), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.

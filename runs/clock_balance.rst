@@ -162,10 +162,9 @@ Costs
 
 The top's insertion came out about 40 ps later than in 1.1 (mean of its registers 464 ps against
 424 ps at SS, routed): at the first reading of this placement the channel east group's tree is
-9 levels deep and 27 buffers (1.1: 6 levels, 14 buffers), and 504 ps against 417 ps, and the
-other groups are balanced to it. The task stream's port registers, whose input minimum is 0 ps,
-then take more hold padding: hold buffers at ``u_dispatcher.beat_data`` rose from 1,541 to 2,108
-and at ``node_data`` from 127 to 255, and the top's hold buffers from 3,247 to 4,467 on the
-working run. Placed cells over all levels came out 156,552 on the working run, against the aim
-of at most 156,000 that 1.1 met (154,933): that aim is missed by this release, on one attempt.
-The tree depth that the tree builder chose was not changed.
+9 levels deep and 27 buffers (1.1: 6 levels, 14 buffers), 504 ps against 417 ps, and the other
+groups are balanced to it. The top's hold buffers rose from 3,247 to 4,850 in the clean rebuild,
+most of them at the task stream's port registers, and placed cells over all levels came out
+156,552 against the aim of at most 156,000 that 1.1 met (154,933). The release record
+(*Release 1.1.1*) gives the two attempts made at that aim; one of them brought the insertion back
+to 1.1's and kept the hold buffers, so the later insertion is not their cause.

@@ -81,3 +81,7 @@ still asks for a buffer on many bits. The rest moved onto ``write_data_q`` (26) 
 write pins, which the SRAM lead covers.
 
 The clean rebuild's figures are in the release record (*Release 1.1*).
+
+The link lag came out +2.1 ps at SS and -2.9 ps at FF in that clean rebuild; release 1.1.1 aims it
+again from the mean that the figures check measures (record *Clock balance on what the layout
+measures*).
