@@ -166,5 +166,6 @@ The top's insertion came out about 40 ps later than in 1.1 (mean of its register
 groups are balanced to it. The top's hold buffers rose from 3,247 to 4,850 in the clean rebuild,
 most of them at the task stream's port registers, and placed cells over all levels came out
 156,552 against the aim of at most 156,000 that 1.1 met (154,933). The release record
-(*Release 1.1.1*) gives the two attempts made at that aim; one of them brought the insertion back
-to 1.1's and kept the hold buffers, so the later insertion is not their cause.
+(*Release 1.1.1*) gives the three attempts made at that aim and its cause: one attempt brought the
+insertion back to 1.1's and kept the hold buffers, and the task group's lead at FF at the clock
+stage, where hold is repaired, came out 12.9 ps against 15.8 ps in 1.1.

@@ -105,24 +105,36 @@ stream's port registers, 1,541 to 2,579), ``node_data`` (127 to 316), ``u_stagin
 Aims of the release that this rebuild misses: placed cells over all levels are 156,552 against
 at most 156,000 (1.1 met it with 154,933), because the top's hold buffers rose by 1,603, most of
 them at the task stream's port registers. Hold buffers over all levels stay within the aim of
-12,500, and the SLVT share within 1.0's 18.4%. The cause was not found:
+12,500, and the SLVT share within 1.0's 18.4%. The aim stands in ``signoff/pending`` after three
+attempts, each on the same placement in a working run:
 
 - The top's clock came out about 37 ps later at SS than in 1.1 (sign-off's mean of the top's
   registers 466.2 against 428.7 ps): at its first reading the clock stage found the channel east
   group 504 ps and the east strip 498 ps (1.1: 417 and 476), from trees behind the slot gates
   that the tree builder made of small buffers (channel east 9 levels and 27 buffers, against 6
-  and 14), and balanced the other groups to them. But the port budgets count from the mean clock
-  arrival, and routed the task group leads that mean by 34.6 ps at SS (1.1: 35.9 ps), so the
-  later clock does not by itself ask for more padding.
-- Attempt, working run: before the target is set, every clock gate of a group a step later than
-  the others' mean moves up a level. The gates then loaded their parents' nets, the groups came
-  no earlier, and the target rose to 537 ps. Not taken.
-- Attempt, working run: the trees behind the clock gates built of BUFx8 and BUFx12f only. The
-  channel east group came out at 415 ps at the first reading, the target at 474 ps and the top's
-  insertion at 425 ps at SS, as in 1.1; but the top kept 4,852 hold buffers, and the repair on the
-  global routes then put 2,418 buffers on the scan outputs' paths for its 150 ps margin (42 in
-  the release), 24,425 cells at the top. Not taken. It shows that the later insertion is not what
-  added the hold buffers.
+  and 14), and balanced the other groups to them.
+- Attempt 1: before the target is set, every clock gate of a group a step later than the others'
+  mean moves up a level. The gates then loaded their parents' nets, the groups came no earlier,
+  and the target rose to 537 ps. Not taken.
+- Attempt 2: the trees behind the clock gates built of BUFx8 and BUFx12f only. The channel east
+  group came out at 415 ps at the first reading, the target at 474 ps and the top's insertion at
+  425 ps at SS, as in 1.1; but the top kept 4,852 hold buffers, and the repair on the global
+  routes then put 2,418 buffers on the scan outputs' paths for its 150 ps margin (42 in the
+  release), 24,425 cells at the top. Not taken. The later insertion is not what added the hold
+  buffers: the port budgets count from the mean clock arrival.
+- The cause, read from the clock stage's group report, where hold is repaired: the task group
+  (the task stream's port registers and the staging write data) led the mean of all the top's
+  registers by 12.9 ps at FF, against 15.8 ps in 1.1 (27.8 and 29.6 ps at SS). The lead is aimed
+  at SS, and at FF it is what the delay cells and the wires leave of it.
+- Attempt 3: the task lead aimed at 38 ps in place of 30. The group came out only 2.3 ps earlier
+  at the clock stage (the delay steps and the root trims are that coarse), 13.6 ps ahead of the
+  mean at FF; the top took 4,557 hold buffers (293 fewer) and 21,845 cells, 156,237 over all
+  levels, still over the aim. Its earliest register stood 47.6 ps ahead of the mean at SS
+  routed, against the figures check's 50, because the group spreads over about 20 ps. Not taken.
+
+What limits it: the task group's lead is set at SS and bounded by its earliest register; a next
+attempt would balance the task group's own tree (its leaves, as the strips' are) so that its mean
+can move ahead, and aim its lead at FF.
 
 The engine's SLVT share rose from 13.1% to 19.2% in the repair stage and was not traced beyond
 the link registers' fanout, which holds none.
@@ -150,7 +162,7 @@ folder, with the limits compared with their locked copies and the figures with t
    SIGNOFF PASS bvh_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.1.1 is commit 3d5c38f. Commits after it add only run records, the README, the
-integration notes and excerpts.
+integration notes, excerpts and the pending row of the placed-cell aim.
 
 CI
 --

@@ -62,16 +62,18 @@ clock stages designed from each floorplan and balanced on what the layout measur
 routed ECO stage with the top's clock trim, and GDS; SIGNOFF PASS at each level from one clean
 rebuild, and in the release runs; flat timing at every engine pin; the own scan shift, reset,
 flat timing, shift timing and figures checks, with the placed cells counted by class; the
-hand-off views. `signoff/pending` lists nothing.
+hand-off views. `signoff/pending` lists one aim, below.
 
 Open, as the run records say:
 
 - Placed cells over all levels are 156,552, against the requirements' about 118,000 and the
   release's own aim of at most 156,000, which release 1.1 met with 154,933; the synthesized
-  netlists are already 127,452 with two lanes. The top's hold buffers rose from 3,247 to 4,850,
-  most of them at the task stream's port registers. The cause is not found: the top's clock came
-  out about 37 ps later at SS, but a working run with the top's clock back at 1.1's insertion kept
-  the same hold buffers. Two attempts, neither taken (record `release_1_1_1.rst`).
+  netlists are already 127,452 with two lanes. Listed in `signoff/pending` after three attempts
+  (best 156,237 in a working run). The top's hold buffers rose from 3,247 to 4,850, most of them
+  at the task stream's port registers: at the clock stage, where hold is repaired, the task group
+  led the mean clock arrival by 12.9 ps at FF against 15.8 ps in 1.1, and its lead is bounded by
+  its earliest register, 46 ps ahead of the mean at SS against the figures check's 50 (record
+  `release_1_1_1.rst`).
 - The engine's SLVT share rose from 13.1% to 19.2% in its repair stage; 17.8% over all levels,
   against the limit of 25% and 1.0's 18.4%. Not traced beyond the link registers' fanout.
 - The top's hold at FF passes with +7.8 ps and the engine's with +8.7 ps; the task group's
@@ -131,7 +133,7 @@ convenience, but the commit is what identifies the release.
 
 | Release | Commit | Verdicts | What changed | Open |
 |---|---|---|---|---|
-| 1.1.1 | 3d5c38f (layouts of 0d5c744, release runs at 3d5c38f) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes, so the design is signed off as a whole | clock stages balanced on what the layout measures: the engine's link lag aimed from the figures check's mean (+20.0 / +7.6 ps at SS / FF), the top's clock gates and leaves balanced against their group, the top's clock groups trimmed on the routed layout (spread 26.7 ps): 156,552 placed, 10,854 hold buffers | placed cells over the aim of 156,000 (1.1: 154,933): top hold buffers 4,850 (1.1: 3,247), cause not found |
+| 1.1.1 | 3d5c38f (layouts of 0d5c744, release runs at 3d5c38f) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes, so the design is signed off as a whole | clock stages balanced on what the layout measures: the engine's link lag aimed from the figures check's mean (+20.0 / +7.6 ps at SS / FF), the top's clock gates and leaves balanced against their group, the top's clock groups trimmed on the routed layout (spread 26.7 ps): 156,552 placed, 10,854 hold buffers | placed cells over the aim of 156,000 (1.1: 154,933): top hold buffers 4,850 (1.1: 3,247), in `signoff/pending` |
 | 1.1 | 8b68596 (layouts of f3af613, release runs at 8b68596) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; the engine's link lag at FF misses the figures check's bound, so the design is not signed off as a whole | engine clock stage by floorplan group, link groups trimmed against their engine, link output minimum -64 ps from flat timing, port registers and SRAMs clocked ahead, no slew repair at the top's global route, placed cells counted by class: 154,933 placed, 9,307 hold buffers | the engine's link registers 2.9 ps before its other registers at FF (then listed in `signoff/pending`) |
 | 1.0 | 6327607 (layouts of 9600272, release runs at 32620e1) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing misses the engine's hold budget at six pins at SS, so the design is not signed off as a whole | first release: full RTL, both levels to GDS, the top's clock stage, the routed ECO stage, hand-off views | flat hold at six `out_data` pins of `u_engine2` at SS, 3.5 ps short of the budget (`signoff/pending`) |
 
@@ -139,7 +141,7 @@ For release 1.1.1, `signoff run --release` judged the layouts of the clean rebui
 0d5c744 at commit 3d5c38f, which adds that rebuild's sign-off record and documents only, in that
 rebuild's folder, after `make handoff` had built and read back every view there (record
 `release_1_1_1.rst`). Release 1.1.1 is that commit; the commits after it add only run records,
-this README, the integration notes and excerpts.
+this README, the integration notes, excerpts and the pending row of the placed-cell aim.
 
 For release 1.1, `signoff run --release` judged the layouts of the clean rebuild of commit
 f3af613 at commit 8b68596, in that rebuild's folder, after `make handoff` had built and read back
