@@ -25,7 +25,7 @@ export ECO_HOLD_OPTIONS
 define synthesize
 	@mkdir -p $(dir $@)
 	TOP=$(TOP) NETLIST=$@ SYNTH_REPORTS=$(basename $@)_reports SYNTH_STAGES=$(basename $@)_stages \
-	  THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" SDC=$(SDC) \
+	  THREADS=$(BUILD_THREADS) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" SDC=$(SDC) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(basename $@).log
 	test -s $@
 endef
@@ -33,7 +33,7 @@ endef
 # Run one layout stage, whose script reads the last stage's database
 define run_stage
 	@mkdir -p $(OUT)/logs
-	$(PNR) -threads $(THREADS) -no_init -no_splash -log $(OUT)/logs/$(1).log -exit $(2)
+	$(PNR) -threads $(BUILD_THREADS) -no_init -no_splash -log $(OUT)/logs/$(1).log -exit $(2)
 endef
 
 # Run one testbench run in four states, from the project's root
