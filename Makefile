@@ -21,7 +21,7 @@ FLOORPLAN_SETTINGS ?= flow/$(LEVEL)/floorplan.toml
 PLAN_SCRIPT ?= flow/common/plan.py
 EQUIV_DIR := $(OUT)/equivalence
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
-export LEVEL TOP THREADS NETLIST SDC PLAN SIGNAL_LAYERS PLACE_DENSITY
+export LEVEL TOP THREADS NETLIST SDC PLAN SIGNAL_LAYERS PLACE_DENSITY SPARE_CLUSTERS
 export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS MACROS
 
 # Share of the instances that hold repair may add as buffers, in percent
@@ -29,7 +29,7 @@ HOLD_BUFFER_PERCENT ?= 20
 export HOLD_BUFFER_PERCENT HOLD_MARGIN
 export OUT_DIR := $(OUT)
 
-.PHONY: synth floorplan place image routed-image equiv early clean
+.PHONY: synth floorplan place image routed-image spare-image equiv early clean
 .PHONY: clock_tree timing_repair global_route detail_route route gds level-signoff signoff
 
 synth: $(NETLIST)
@@ -66,7 +66,8 @@ $(OUT)/scan_swap.odb: $(OUT)/taps.odb
 $(OUT)/port_registers.odb: $(OUT)/scan_swap.odb
 $(OUT)/global_place.odb: $(OUT)/port_registers.odb $(SDC)
 $(OUT)/scan_stitch.odb: $(OUT)/global_place.odb
-$(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb
+$(OUT)/spares.odb: $(OUT)/scan_stitch.odb
+$(OUT)/detail_place.odb: $(OUT)/spares.odb
 $(OUT)/clock_tree.odb: $(OUT)/detail_place.odb flow/common/corners.tcl
 $(OUT)/timing_repair.odb: $(OUT)/clock_tree.odb flow/common/corners.tcl
 $(OUT)/global_route.odb: $(OUT)/timing_repair.odb flow/common/corners.tcl
@@ -102,6 +103,12 @@ $(OUT)/routed.png: $(OUT)/final.def flow/common/image.tcl
 	IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) $(draw_layout)
 $(OUT)/small.png: $(OUT)/final.def flow/common/image.tcl
 	IMAGE_RESOLUTION=0.95 $(draw_layout)
+
+# Routed picture with the spare clusters marked
+spare-image: $(OUT)/spares.png
+$(OUT)/spares.png: $(OUT)/final.def flow/common/spare_image.py
+	klayout -zz -r flow/common/spare_image.py -rd tech=$(LAYER_MAP_TECH) -rd def_file=$< \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS))" -rd output=$@ -rd width=1200
 
 equiv: $(OUT)/detail_place.v
 	$(prove_equal)

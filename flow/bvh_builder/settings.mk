@@ -37,6 +37,10 @@ TASK_LEAD := 30
 SRAM_LEAD := 40
 export TASK_LEAD SRAM_LEAD
 
+# Spare cell clusters of 14 cells each, about 1% of the level's 22,160 placed cells in
+# release 1.1.1, on a square grid over the rows that hold logic
+SPARE_CLUSTERS := 16
+
 # Hold repair margin in ps, as in the engine. A margin of 4 ps saved only about 60 hold buffers
 # at the top.
 HOLD_MARGIN := 8

@@ -30,6 +30,10 @@ ENGINE_DATA_LEAD := 30
 ENGINE_SRAM_LEAD := 70
 export ENGINE_DATA_LEAD ENGINE_SRAM_LEAD
 
+# Spare cell clusters of 14 cells each, about 1% of the level's 33,598 placed cells in
+# release 1.1.1, on a square grid over the rows that hold logic
+SPARE_CLUSTERS := 24
+
 # Hold repair margin in ps. Flat timing of the top reads hold 4 to 6 ps worse inside a block
 # than the block's own timing does.
 HOLD_MARGIN := 8

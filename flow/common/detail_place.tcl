@@ -2,7 +2,7 @@
 
 source flow/common/load.tcl
 source $::env(PLAN)
-load_stage scan_stitch
+load_stage spares
 read_constraints
 check_constraints
 estimate_parasitics -placement

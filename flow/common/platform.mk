@@ -40,6 +40,10 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 export PLATFORM_DIR SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SITE TAP_CELL SCAN_FLOP TREE_BUFFER PORT_BUFFER FILL_CELLS
 
+# Synthesis and layout run at this thread count whatever THREADS says, because the placer and
+# router give the same layout again only at the same count. Release digests rest on it.
+override BUILD_THREADS := 8
+
 # Taps 25 um apart in each row, as the platform places them
 TAP_DISTANCE := 25
 export TAP_DISTANCE

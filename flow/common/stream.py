@@ -57,5 +57,8 @@ for cell in result.each_cell():
 if missing:
     sys.exit(f"stream: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-result.write(settings["output"])
+# Write no time stamps, so that a rebuild gives the same bytes and its digest can be compared
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(settings["output"], options)
 print(f"stream: wrote {settings['output']}")
