@@ -180,3 +180,44 @@ work began.
                                                     the spread. The engine's ``load_data_q`` is
                                                     treated alike (data groups).
    ==== =========================================== ============================================ ==========================================
+
+Release 1.2 and 1.2.1 plan
+--------------------------
+
+The plan of release 1.2 (spare cells at both levels) and release 1.2.1 (the first metal-only ECO,
+the engine index in the end-of-task word) was reviewed by reading alone, given the requirements,
+the plan, the interface and the output merge. Three serious and three minor faults were taken
+into the plan before the work began.
+
+.. table:: Review of the release 1.2 and 1.2.1 plan
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   E1   The ECO reconnects about eight nets beside  Only the changed nets are routed, with every The ECO's sign-off configuration:
+        ``word_data`` in the east strip, where the  other net held as a special net. The         ``nets_rerouted`` bounded by its own
+        link capture groups lead their engines by   changed layers are named and every other     target, the [frozen] layers list. Flat
+        17.4 to 46.6 ps and FF hold is +7.8 ps. An  layer is held by the [frozen] layers list.   timing and the figures check on the ECO
+        incremental detailed route moves            Flat timing and the top's clock figures are  database, at SS and FF.
+        neighbouring wires and clock trunks, which  repeated at SS and FF after the ECO.
+        the [frozen] clock tree item does not see.
+   E2   A spare flop clocked from the nearest leaf  Spare flops join the ungated ``clk`` net     ``make figures`` on release 1.2: the
+        either can't hold state (a merge slot       before the clock stage and stay out of       spread and group bounds with the spare
+        gate) or widens the top's spread past 40 ps every gated, lead or lag group.              flops in, and each spare flop's leaf.
+        (a link capture group).
+   E3   The ECO runs on a rebuilt database, which   The build runs at one fixed thread count,    The ECO stage's digest check, and its bad
+        differs from the released one if it was     the release records digests of both levels'  base in ``make checks-bad-inputs``.
+        built at another thread count, while the    final DEF and GDS, and the ECO stops before
+        [frozen] base layers still pass.            any edit on a difference.
+   E4   The database refuses to connect a pin of a  The ECO lifts dont_touch on the spares that  The ECO stage's log.
+        dont_touch instance, so the ECO stops at    it uses and sets it again after the edit.
+        its first connection.
+   E5   Bits 95:94 belong to maximum z in a node    The merge selects by kind, and each cluster  The patched testbench's word-by-word check
+        word and to the fourth ID in a reference    holds three inverters and AO21, AOI21, OA21  of node and reference words, and the
+        word, so an index ORed in without the kind  and OAI21 gates.                             mutant without the kind decode.
+        corrupts them.
+   E6   The engine that takes a task depends on     The index is the engine that received the    The patched testbench on every run, and
+        credits, the round robin and the writer's   task's load header, recorded by the          the mutant with a wrong index.
+        ``node_ready``, so a model can't predict    testbench from each engine's load bus by
+        it and a word check against it fails.       the header's node base.
+   ==== =========================================== ============================================ ==========================================

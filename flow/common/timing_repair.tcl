@@ -13,9 +13,12 @@ set_clock_wires
 estimate_parasitics -placement
 report_corners timing_repair_before
 
-# Repair slew and load on the new clock and scan nets, then setup at the slow corner
+# Repair slew and load on the new clock and scan nets, then setup at the slow corner. Pin
+# swaps are left out, because with them the repair rebuilds whole cones of synthesized logic
+# whenever a fraction of a picosecond favours it, and swapped about 600 synthesized cells for
+# 780 repair cells in the engine.
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 
 # Repair hold at both corners with the level's margin
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
