@@ -209,6 +209,8 @@ FIGURES_ENGINE_VIEWS ?= build/bvh_engine/views
 FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
 FIGURES_CLOCK_GROUPS ?= build/bvh_builder/reports/clock_final_groups.txt
 FIGURES_ENGINE_CLOCK_GROUPS ?= build/bvh_engine/reports/clock_final_groups.txt
+FIGURES_SPARE_CLOCKS ?= build/bvh_builder/reports/clock_final_spares.txt
+FIGURES_ENGINE_SPARE_CLOCKS ?= build/bvh_engine/reports/clock_final_spares.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
 MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
 SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) $(MODEL_ARGS) \
@@ -258,9 +260,10 @@ shift-timing:
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/shift_timing
 
 # Measure the targets that sign-off leaves out
-figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS)
+figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_CLOCKS) $(FIGURES_ENGINE_SPARE_CLOCKS)
 	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
-	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(CHECKS_OUT)/figures
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --spare-clocks $(FIGURES_SPARE_CLOCKS) \
+	  --engine-spare-clocks $(FIGURES_ENGINE_SPARE_CLOCKS) --out $(CHECKS_OUT)/figures
 	$(CELL_COUNT) --engine-netlist $(ENGINE_NETLIST) --engine-def $(ENGINE_NETLIST:.v=.def) \
 	  --top-def $(patsubst %.v,%.def,$(call latest_netlist,bvh_builder)) --out $(CHECKS_OUT)/figures/cell_count
 
@@ -268,8 +271,10 @@ figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS)
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
 # parasitics, a channel report with an unknown line, clock group reports with a late link
 # capture group, a link capture group behind its engine and early engine link registers, a
-# scan flop whose clock is tied low, scan output delays counted from a data pin and a netlist
-# with one cell renamed out of every class
+# scan flop whose clock is tied low, scan output delays counted from a data pin, a netlist
+# with one cell renamed out of every class, a netlist with one spare cell of the wrong cell and
+# a layout with one spare flop behind a clock gate. The last is timed on the level's own
+# parasitics, since the moved pin leaves its net open for extraction.
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -321,7 +326,15 @@ checks-bad-inputs:
 	grep -q "FAIL: .* reference pin .* has no arrival of clock clk" $(BAD)/flat_reference.log
 	python3 scripts/bad_inputs.py rename-cell --netlist $(ENGINE_NETLIST) --out $(BAD)/renamed_cell.v
 	! $(CELL_COUNT) --engine-netlist $(BAD)/renamed_cell.v --out $(BAD)/cell_count > $(BAD)/cell_count.log
-	grep -q "FAIL cell_count_bvh_engine_classes: .* in no class: spare_cell" $(BAD)/cell_count.log
+	grep -q "FAIL cell_count_bvh_engine_classes: .* in no class: stray_buffer" $(BAD)/cell_count.log
+	python3 scripts/bad_inputs.py wrong-spare --netlist $(ENGINE_NETLIST) --out $(BAD)/wrong_spare.v
+	! $(CELL_COUNT) --engine-netlist $(BAD)/wrong_spare.v --out $(BAD)/cell_count_spare > $(BAD)/cell_count_spare.log
+	grep -q "FAIL cell_count_bvh_engine_spare_rule: .* spare_[0-9]*_[0-9]*_nand2: cell NOR2x1" $(BAD)/cell_count_spare.log
+	python3 scripts/bad_inputs.py gated-spare --def build/bvh_engine/final.def --out $(BAD)/gated_spare.def
+	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --engine-layout $(BAD)/gated_spare.def \
+	  --engine-spef build/bvh_engine/final.spef --out $(BAD)/figures_spare > $(BAD)/figures_spare.log
+	grep -q "FAIL figures_bvh_engine_spare_clocks: .* behind clock gate" $(BAD)/figures_spare.log
 	@echo "every own check fails on its bad input, as it must"
 
 # Own checks in CI: the scan shift through the placed engine's chains and the four-state reset

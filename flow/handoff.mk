@@ -141,12 +141,29 @@ $(HANDOFF_TOP)/bvh_builder_floorplan.png: $(HANDOFF_PICTURE) $(HANDOFF_WORK)/bvh
 	  IMAGE_RESOLUTION=$(HANDOFF_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash \
 	  -exit flow/common/image.tcl$(comma) then $(HANDOFF_LABELS))
 
+# Spare cells of each level for a later metal fix, from its final DEF. The engine's listing
+# covers its master and gives where the top places each instance.
+HANDOFF_SPARES := $(HANDOFF_ENGINE)/bvh_engine_spares.txt $(HANDOFF_TOP)/bvh_builder_spares.txt
+HANDOFF_ENGINE_SPARE_LISTING = python3 scripts/spare_listing.py --level bvh_engine \
+  --def $(HANDOFF_WORK)/bvh_engine/final.def --top-def $(HANDOFF_WORK)/bvh_builder/final.def \
+  --output $(HANDOFF_ENGINE)/bvh_engine_spares.txt
+$(HANDOFF_ENGINE)/bvh_engine_spares.txt: $(HANDOFF_WORK)/bvh_engine/final.def $(HANDOFF_WORK)/bvh_builder/final.def \
+  scripts/spare_listing.py scripts/spares.py
+	$(HANDOFF_ENGINE_SPARE_LISTING)
+	$(call handoff_note,$@,$(HANDOFF_ENGINE_SPARE_LISTING))
+
+HANDOFF_TOP_SPARE_LISTING = python3 scripts/spare_listing.py --level bvh_builder \
+  --def $(HANDOFF_WORK)/bvh_builder/final.def --output $(HANDOFF_TOP)/bvh_builder_spares.txt
+$(HANDOFF_TOP)/bvh_builder_spares.txt: $(HANDOFF_WORK)/bvh_builder/final.def scripts/spare_listing.py scripts/spares.py
+	$(HANDOFF_TOP_SPARE_LISTING)
+	$(call handoff_note,$@,$(HANDOFF_TOP_SPARE_LISTING))
+
 # Every hand-off file
 HANDOFF_FILES := $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_ENGINE)/bvh_engine.gds \
   $(HANDOFF_ENGINE_SDCS) $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP)/bvh_builder.lef $(HANDOFF_TOP)/bvh_builder.v \
   $(HANDOFF_TOP)/bvh_builder_model.sdc $(HANDOFF_TOP_SDCS) \
   $(HANDOFF_TOP)/bvh_builder.def $(HANDOFF_TOP)/bvh_builder.gds $(HANDOFF_TOP)/bvh_builder.bumps.toml \
-  $(HANDOFF_TOP)/bvh_builder_parasitics.txt $(HANDOFF_TOP)/bvh_builder_floorplan.png
+  $(HANDOFF_TOP)/bvh_builder_parasitics.txt $(HANDOFF_TOP)/bvh_builder_floorplan.png $(HANDOFF_SPARES)
 handoff-views: $(HANDOFF_FILES)
 
 # Read every view back once: the abstracts against the pin order and the routed top, the

@@ -193,6 +193,49 @@ def rename_cell(args):
     print(f"wrote {args.out}: instance {found[2]} renamed to {args.name}")
 
 
+def wrong_spare(args):
+    # Give one spare NAND2 the NOR2 cell, which has the same pins, in a copy of the netlist. A
+    # netlist without spares gets a hold buffer renamed to a spare NAND2 instead.
+    text = Path(args.netlist).read_text()
+    found = re.search(r"^(\s*)NAND2x1_ASAP7_75t_L(\s+spare_\d\d_\d\d_nand2\s*\()", text, re.M)
+    if found:
+        changed = text[:found.start()] + f"{found[1]}NOR2x1_ASAP7_75t_L{found[2]}" + text[found.end():]
+        what = f"{found[2].strip(' (')} is a NOR2x1_ASAP7_75t_L"
+    else:
+        found = re.search(r"^(\s*[A-Za-z_]\w*\s+)(hold\d+)(\s*\()", text, re.M)
+        if not found:
+            sys.exit(f"{args.netlist} has neither a spare NAND2 nor a hold buffer")
+        changed = text[:found.start(2)] + "spare_00_00_nand2" + text[found.end(2):]
+        what = f"hold buffer {found[2]} is named spare_00_00_nand2"
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(changed)
+    print(f"wrote {args.out}: {what}")
+
+
+def gated_spare(args):
+    # Move the clock pin of one spare flop onto the output net of a clock gate, in a copy of a DEF
+    text = Path(args.def_file).read_text()
+    nets = re.search(r"^NETS\s+\d+\s*;\s*$", text, re.M)
+    if not nets:
+        sys.exit(f"{args.def_file} has no NETS section")
+    pin = re.compile(r"\(\s*(spare_\d\d_\d\d_dff)\s+CLK\s*\)\s*")
+    found = pin.search(text, nets.end())
+    if not found:
+        sys.exit(f"{args.def_file} has no spare flop on a net")
+    flop = found[1]
+    text = text[:found.start()] + text[found.end():]
+    gates = set(re.findall(r"^\s*-\s+(\S+)\s+ICG\w+", text[:nets.start()], re.M))
+    for net in re.finditer(r"^(\s*-\s+\S+\s+)((?:\(\s*\S+\s+\S+\s*\)\s*)+)", text[nets.end():], re.M):
+        if any(f"( {gate} GCLK )" in net[2] for gate in gates):
+            at = nets.end() + net.end(1)
+            text = text[:at] + f"( {flop} CLK ) " + text[at:]
+            Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+            Path(args.out).write_text(text)
+            print(f"wrote {args.out}: the clock pin of {flop} moved onto the gated net {net[1].strip(' -')}")
+            return
+    sys.exit(f"{args.def_file} has no net driven by a clock gate")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -259,9 +302,19 @@ def main():
     rename = commands.add_parser("rename-cell", help="netlist with one instance renamed")
     rename.add_argument("--netlist", required=True)
     rename.add_argument("--pattern", default=r"hold\d+", help="regular expression of the instance to rename")
-    rename.add_argument("--name", default="spare_cell")
+    rename.add_argument("--name", default="stray_buffer")
     rename.add_argument("--out", required=True)
     rename.set_defaults(run=rename_cell)
+
+    wrong = commands.add_parser("wrong-spare", help="netlist with one spare cell of the wrong cell")
+    wrong.add_argument("--netlist", required=True)
+    wrong.add_argument("--out", required=True)
+    wrong.set_defaults(run=wrong_spare)
+
+    gated = commands.add_parser("gated-spare", help="routed DEF with one spare flop on a gated clock net")
+    gated.add_argument("--def", dest="def_file", required=True)
+    gated.add_argument("--out", required=True)
+    gated.set_defaults(run=gated_spare)
 
     args = parser.parse_args()
     args.run(args)

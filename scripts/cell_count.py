@@ -10,10 +10,15 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import defread  # noqa: E402
+import spares  # noqa: E402
 from checklib import Checker, CheckFailed, main_wrapper, need_file, progress  # noqa: E402
 
 # Figure of the requirements (Gordonia-BVH hand-off), cells as placed over all levels
 REQUIRED_CELLS = 118000
+
+# Release 1.1's own aim for the cells placed over all levels, which spare cells do not count
+# against, since they were added after it was set
+PLACED_AIM = 156000
 
 # Classes in the order of the table. Tie cells are known by their master, synthesized cells
 # by a name that the synthesized netlist holds too (sizing and the scan swap keep the name),
@@ -27,6 +32,7 @@ CLASSES = [
     ("scan_enable", "scan enable tree (scan_en_buffer*)"),
     ("port_buffer", "port buffers (*_port_buffer, input*, output*)"),
     ("tie", "tie cells (TIEHI, TIELO)"),
+    ("spare", "spare cells (spare_<row>_<column>_<role>)"),
 ]
 NAME_PATTERNS = [
     ("hold", r"hold\d+"),
@@ -399,6 +405,8 @@ def hold_breakdown(level, hold_cells):
 
 
 def classify(name, master, synthesized, level):
+    if spares.looks_like(name):
+        return "spare" if spares.judge(name, master)[2] is None else None
     if TIE_MASTER.match(master):
         return "tie"
     if name in synthesized:
@@ -437,7 +445,78 @@ def driven_by_port(level, name):
     return False
 
 
-def count_level(checker, title, netlist_path, synth_path, def_path, directions, classes, module, partition):
+def spare_state(level, name, cluster, role):
+    """Tied, in use or broken, with the pins that differ from a tied spare."""
+    master, pins = level.netlist.cells[name]
+    tie = spares.tie_net(cluster)
+    used = []
+    broken = []
+    connected = {pin: [level.net(net) for net in nets] for pin, nets in pins}
+    for pin, direction in level.directions[master].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        nets = connected.get(pin, [])
+        net = nets[0] if nets else None
+        if direction == "OUTPUT":
+            if role == spares.TIE_ROLE:
+                if net != tie:
+                    broken.append(f"{pin} drives {net or 'nothing'}, not {tie}")
+                elif any(not sink.startswith(f"{cluster}_") for sink, _ in level.sinks[tie]):
+                    used.append(f"{tie} reaches other cells")
+            elif net is not None:
+                used.append(f"{pin} drives {net}")
+        elif role == spares.FLOP_ROLE and pin == "CLK":
+            if net is None or net == tie:
+                broken.append(f"CLK on {net or 'no net'}")
+        elif net is None:
+            broken.append(f"{pin} is not connected")
+        elif net != tie:
+            used.append(f"{pin} on {net}")
+    if broken:
+        return "broken", broken
+    return ("in use" if used else "tied"), used
+
+
+def spare_items(checker, title, level, members, required):
+    """Clusters, cells and ties of the spare cells of a level against the naming rule."""
+    names = members["spare"]
+    clusters = defaultdict(set)
+    for name in names:
+        cluster, role, _ = spares.judge(name, level.netlist.cells[name][0])
+        clusters[cluster].add(role)
+    malformed = sorted(f"{name}: {spares.judge(name, master)[2]}" for name, (master, _) in level.netlist.cells.items()
+                       if spares.looks_like(name) and spares.judge(name, master)[2])
+    incomplete = sorted(f"{cluster} lacks {' '.join(sorted(set(spares.ROLES) - roles))}"
+                        for cluster, roles in clusters.items() if roles != set(spares.ROLES))
+    states = defaultdict(list)
+    for name in sorted(names):
+        cluster, role, _ = spares.judge(name, level.netlist.cells[name][0])
+        state, pins = spare_state(level, name, cluster, role)
+        states[state].append(f"{name} ({', '.join(pins)})" if pins else name)
+
+    # Report the spares, zero included
+    flops = sum(1 for name in names if name.endswith(f"_{spares.FLOP_ROLE}"))
+    print(f"FIGURE {title}_spares {len(names)} cells in {len(clusters)} clusters, {flops} flops; "
+          f"{len(states['tied'])} tied, {len(states['in use'])} in use, {len(states['broken'])} broken")
+    for entry in states["in use"]:
+        print(f"FIGURE {title}_spare_in_use {entry}")
+    if names:
+        detail = f"{len(names)} spare cells in {len(clusters)} clusters"
+    elif required:
+        detail = "no spare cell in this level (--spares optional reads a layout from before release 1.2)"
+    else:
+        detail = "no spare cell in this level, which --spares optional allows"
+    checker.item(f"{title}_spares_present", bool(names) or not required, detail)
+    problems = malformed + incomplete + [f"{entry} broken" for entry in states["broken"]]
+    checker.item(f"{title}_spare_rule", not problems,
+                 f"{len(names)} spare cells of {len(spares.ROLES)} roles a cluster, {len(malformed)} spare-like "
+                 f"instances off the rule, {len(incomplete)} clusters incomplete, {len(states['broken'])} spares "
+                 "with a pin neither tied nor in use"
+                 + (f": {'; '.join(problems[:5])}" + (" ..." if len(problems) > 5 else "") if problems else ""))
+
+
+def count_level(checker, title, netlist_path, synth_path, def_path, directions, classes, module, partition,
+                spares_required):
     progress(f"reading the routed netlist of {title} from {netlist_path}")
     netlist = read_netlist(netlist_path, module)
     progress(f"{title}: {len(netlist.cells)} instances, {len(netlist.ports)} ports")
@@ -457,7 +536,7 @@ def count_level(checker, title, netlist_path, synth_path, def_path, directions, 
             continue
         key = classify(name, master, synthesized, level)
         if key is None:
-            unknown.append(f"{name} ({master})")
+            unknown.append(f"{name} ({master}{', off the spare rule' if spares.looks_like(name) else ''})")
             continue
         counts[key] += 1
         members[key].append(name)
@@ -484,6 +563,9 @@ def count_level(checker, title, netlist_path, synth_path, def_path, directions, 
                      + (f"; only in the layout: {', '.join(missing[:3])}" if missing else "")
                      + (f"; only in the netlist: {', '.join(extra[:3])}" if extra else "")
                      + f" (left out: {sum(left_out.values())} fill, decap, tap and block instances)")
+
+    # Hold the spare cells to their naming rule
+    spare_items(checker, title, level, members, spares_required)
 
     # Trace each hold buffer to what it protects
     progress(f"{title}: tracing {counts['hold']} hold buffers to their sinks")
@@ -535,6 +617,8 @@ def main():
     parser.add_argument("--engine", default="bvh_engine")
     parser.add_argument("--top", default="bvh_builder")
     parser.add_argument("--groups", type=int, default=12, help="hold buffer groups printed per level")
+    parser.add_argument("--spares", choices=("required", "optional"), default="required",
+                        help="whether a level without spare cells fails, optional for layouts before release 1.2")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -549,10 +633,11 @@ def main():
     classes = {master: size[2] for master, size in defread.read_lef_sizes(lefs).items()}
 
     # Count each level
+    required = args.spares == "required"
     engine = count_level(checker, args.engine, args.engine_netlist, args.engine_synth, args.engine_def, directions,
-                         classes, args.engine, args.engine)
+                         classes, args.engine, args.engine, required)
     top = count_level(checker, args.top, args.top_netlist, args.top_synth, args.top_def, directions, classes,
-                      args.top, args.engine)
+                      args.top, args.engine, required)
     copies = top["blocks"].get(args.engine, 0)
     if not copies:
         raise CheckFailed(f"{args.top_netlist} holds no instance of {args.engine}")
@@ -566,6 +651,10 @@ def main():
         rows.append((key, label, engine_count, top_count, top_count + copies * engine_count))
     all_levels = top["total"] + copies * engine["total"]
     rows.append(("total", "placed cells", engine["total"], top["total"], all_levels))
+    engine_plain = engine["total"] - engine["counts"]["spare"]
+    top_plain = top["total"] - top["counts"]["spare"]
+    without_spares = top_plain + copies * engine_plain
+    rows.append(("total_without_spares", "placed cells without spares", engine_plain, top_plain, without_spares))
     print(f"\n{'class':<62} {'each engine':>12} {'top own':>10} {'all levels':>11}")
     for key, label, engine_count, top_count, total in rows:
         print(f"{label:<62} {engine_count:>12,} {top_count:>10,} {total:>11,}")
@@ -574,6 +663,13 @@ def main():
           f"{sum(count for master, count in top['blocks'].items() if master != args.engine)} in the top)")
     print(f"FIGURE cells_all_levels {all_levels} placed, {all_levels / REQUIRED_CELLS:.0%} of the requirements' "
           f"about {REQUIRED_CELLS:,} as placed")
+    spare_total = all_levels - without_spares
+    print(f"FIGURE cells_all_levels_spares {spare_total} spare cells ({engine['counts']['spare']} in each engine, "
+          f"{top['counts']['spare']} in the top)")
+    margin = without_spares - PLACED_AIM
+    print(f"FIGURE cells_all_levels_without_spares {without_spares} placed, "
+          + (f"{margin:,} over" if margin > 0 else f"{-margin:,} within")
+          + f" release 1.1's aim of at most {PLACED_AIM:,}, which is judged without spares")
 
     # Hold buffers by what they protect
     for title, level in ((args.engine, engine), (args.top, top)):
@@ -593,6 +689,7 @@ def main():
             writer.writerow([key, engine_count, top_count, total])
         writer.writerow(["engine_copies", "", "", copies])
         writer.writerow(["required_all_levels", "", "", REQUIRED_CELLS])
+        writer.writerow(["aim_all_levels_without_spares", "", "", PLACED_AIM])
     holds = out / "hold_buffers.csv"
     with open(holds, "w", newline="") as handle:
         handle.write(note + "\n")

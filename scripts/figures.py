@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spares  # noqa: E402
 from cell_models import build_models  # noqa: E402
 from checklib import (Checker, CheckFailed, design_files, main_wrapper, need_file, progress, run_tool,  # noqa: E402
                       stimulus_beats)
@@ -26,8 +27,16 @@ ENGINE_LINK_LAG_LIMIT_PS = 30.0
 ENGINE_SRAM_LEAD_LIMIT_PS = 80.0
 ENGINE_DATA_LEAD_LIMIT_PS = 40.0
 LINK_CAPTURE_LEAD_MIN_PS = 10.0
+SPARE_BOUND_TOLERANCE_PS = 2.0
 TOP_SRAM_LEAD_LIMIT_PS = 100.0
 LEVEL_SCRIPT = Path(__file__).resolve().parent / "level_figures.tcl"
+
+# Clock groups that are balanced against each other, with neither a lead nor a lag, and so
+# the only groups that may clock a spare flop
+BALANCED_GROUPS = {
+    "bvh_engine": re.compile(r"west|east|channel\d+"),
+    "bvh_builder": re.compile(r"west|east|channel (west|east)"),
+}
 
 
 def level_figures(args, level, layout, lefs, libraries, sdc, spef, out):
@@ -55,10 +64,11 @@ def level_figures(args, level, layout, lefs, libraries, sdc, spef, out):
     for line in text.split("BEGIN")[0].splitlines():
         key, _, value = line.partition(" ")
         figures[key] = value
-    for name in ("skew", "latency"):
+    for name in ("skew", "latency", "spares"):
         section = re.search(rf"^BEGIN {name}\n(.*?)^END {name}", text, re.M | re.S)
         figures[name] = section[1] if section else None
-    for key in ("core_area_um2", "cell_area_um2", "macro_area_um2", "cells", "cells_SL", "clock_port_sinks"):
+    for key in ("core_area_um2", "cell_area_um2", "macro_area_um2", "cells", "cells_SL", "clock_port_sinks",
+                "spare_flops"):
         if not re.fullmatch(r"-?\d+(\.\d+)?", figures.get(key, "")):
             raise CheckFailed(f"{table}: no figure {key}")
     return figures
@@ -77,6 +87,89 @@ def clock_figures(checker, level, figures):
     parasitics = figures.get("parasitics", "unknown").replace("_", " ")
     print(f"FIGURE {level}_insertion_delay_ps {rise[1]} to {rise[2]} (parasitics {parasitics}, slow corner)")
     print(f"FIGURE {level}_clock_skew_ps {rise[3]} between sinks, {setup[1]} setup skew with uncertainty and CRPR")
+
+
+def read_spare_clocks(path):
+    """Leaf, group and arrival at SS and FF of each spare flop from the flow's clock report."""
+    flops = {}
+    lines = need_file(path, "spare clock report").read_text().splitlines()
+    if not lines or lines[0].split() != ["flop", "leaf", "group", "slow", "fast"]:
+        raise CheckFailed(f"{path} has no spare flop table")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 5 or not all(re.fullmatch(r"-?[\d.]+|-", value) for value in fields[3:]):
+            raise CheckFailed(f"{path} line {number} can't be read: {line!r}")
+        flops[fields[0]] = tuple(fields[1:])
+    return flops
+
+
+def root_group(root):
+    """Clock group of a root buffer, named as the flow names it (clock_root_KIND_REST)."""
+    found = re.fullmatch(r"clock_root_([a-z0-9]+)(?:_(.*))?", root)
+    return " ".join(part for part in found.groups() if part) if found else None
+
+
+def spare_clock_figures(checker, level, figures, groups_path, spare_clocks, required):
+    """Each spare flop of a level with its clock leaf, against the balanced groups."""
+    rows = [line.split() for line in (figures["spares"] or "").splitlines() if line.strip()]
+    if figures["spares"] is None or len(rows) != int(figures["spare_flops"]) or any(len(row) != 8 for row in rows):
+        raise CheckFailed(f"the spare flop list of {level} can't be read")
+    groups = read_clock_groups(groups_path)
+    clocks = read_spare_clocks(spare_clocks) if spare_clocks else {}
+    tree = figures["latency"] is not None
+    problems = []
+    for name, cell, leaf, leaf_cell, gates, end, root, arrival in rows:
+        group = root_group(root) if end == "root" else None
+        bounds = groups.get(((group or "").replace(" ", "_") if level == "bvh_engine" else group, "slow"))
+        fast = clocks.get(name, (None, None, None, "-"))[3]
+        print(f"FIGURE {level}_spare_flop {name} ({cell}): leaf {leaf} ({leaf_cell}), "
+              + (f"group {group}" if group else f"clock way ends at {end} {root}")
+              + (f", behind clock gate {gates}" if gates != "-" else "")
+              + (f", {arrival} ps at SS" if arrival != "-" else ", no arrival at SS")
+              + (f", {fast} ps at FF" if spare_clocks else ", FF not read")
+              + (f" (group {bounds[2]:.1f} to {bounds[3]:.1f} ps at SS in the flow's report)" if bounds else ""))
+
+        # A spare flop needs a clock, from a leaf of a balanced group with no gate on the way
+        _, role, broken = spares.judge(name, cell)
+        if broken or role != spares.FLOP_ROLE:
+            problems.append(f"{name} is off the naming rule ({broken or 'not the flop role'})")
+        if gates != "-":
+            problems.append(f"{name} is behind clock gate {gates}")
+        if not tree:
+            if end != "port" or root != "clk":
+                problems.append(f"{name} is not on the clock port's net before the tree ({end} {root})")
+        elif end != "root":
+            problems.append(f"{name} has no clock from a group root ({end} {root})")
+        elif not BALANCED_GROUPS[level].fullmatch(group or ""):
+            problems.append(f"{name} is clocked by group {group}, which leads or lags on purpose")
+        elif arrival == "-":
+            problems.append(f"{name} has no clock arrival at SS")
+        elif not bounds:
+            problems.append(f"{name} is in group {group}, which {groups_path} lacks")
+        elif not bounds[2] - SPARE_BOUND_TOLERANCE_PS <= float(arrival) <= bounds[3] + SPARE_BOUND_TOLERANCE_PS:
+            # The spread and the group bounds come from the flow's report, so each spare flop
+            # must fall inside its group there, or that report was written without it
+            problems.append(f"{name} at {arrival} ps lies outside its group's {bounds[2]:.1f} to {bounds[3]:.1f} ps "
+                            f"in {groups_path}")
+        if spare_clocks:
+            if name not in clocks:
+                problems.append(f"{name} is missing from {spare_clocks}")
+            elif clocks[name][0] != leaf or clocks[name][3] == "-":
+                problems.append(f"{name} reads leaf {clocks[name][0]} and FF arrival {clocks[name][3]} in "
+                                f"{spare_clocks}, against leaf {leaf} here")
+    if spare_clocks and set(clocks) - {row[0] for row in rows}:
+        problems.append(f"{spare_clocks} lists flops that the layout has not: "
+                        f"{', '.join(sorted(set(clocks) - {row[0] for row in rows})[:3])}")
+    if not rows and required:
+        problems.append("release 1.2 asks for spare flops at every level")
+    if not rows:
+        detail = "no spare flop in this level" + (" (--spares optional reads a layout from before release 1.2)"
+                                                  if required else ", which --spares optional allows")
+    else:
+        detail = (f"{len(rows)} spare flops, each to be clocked from a leaf of a balanced group with no clock gate"
+                  + ("" if tree else ", or before the tree from the clock port's net"))
+    checker.item(f"{level}_spare_clocks", not problems,
+                 detail + (f"; {'; '.join(problems[:5])}" + (" ..." if len(problems) > 5 else "") if problems else ""))
 
 
 def channel_figures(checker, path):
@@ -451,6 +544,10 @@ def main():
     parser.add_argument("--clock-groups", required=True, help="clock group report of the routed top")
     parser.add_argument("--engine-clock-groups", required=True, help="clock group report of the routed engine")
     parser.add_argument("--sram-paths", required=True, help="path report of the placed engine to the SRAM addresses")
+    parser.add_argument("--spare-clocks", help="spare flop clock report of the routed top, for the FF arrivals")
+    parser.add_argument("--engine-spare-clocks", help="spare flop clock report of the routed engine")
+    parser.add_argument("--spares", choices=("required", "optional"), default="required",
+                        help="whether a level without spare flops fails, optional for layouts before release 1.2")
     parser.add_argument("--design", default="designs/bvh_builder.json")
     parser.add_argument("--stimulus", default="tests/cases/workload_stimulus.hex")
     parser.add_argument("--beats", type=int, default=1100)
@@ -496,6 +593,9 @@ def main():
         print(f"FIGURE {level}_slvt_share {int(figures['cells_SL']) / int(figures['cells']):.1%} "
               f"({figures['cells_SL']} of {figures['cells']} cells; LVT {figures['cells_L']}, RVT {figures['cells_R']})")
         clock_figures(checker, level, figures)
+    spare_clock_figures(checker, "bvh_engine", engine, args.engine_clock_groups, args.engine_spare_clocks,
+                        args.spares == "required")
+    spare_clock_figures(checker, "bvh_builder", top, args.clock_groups, args.spare_clocks, args.spares == "required")
     slvt = int(top["cells_SL"]) + ENGINE_COPIES * int(engine["cells_SL"])
     cells = int(top["cells"]) + ENGINE_COPIES * int(engine["cells"])
     checker.item("slvt_share", slvt / cells <= SLVT_LIMIT,

@@ -31,7 +31,8 @@ def expected_files(handoff):
     top = handoff / TOP
     files = [engine / f"{ENGINE}.gds", engine / f"{ENGINE}.lef", engine / f"{ENGINE}.v", engine / f"{ENGINE}_model.sdc",
              top / f"{TOP}.gds", top / f"{TOP}.def", top / f"{TOP}.lef", top / f"{TOP}.v", top / f"{TOP}_model.sdc",
-             top / f"{TOP}.bumps.toml", top / f"{TOP}_parasitics.txt", top / f"{TOP}_floorplan.png"]
+             top / f"{TOP}.bumps.toml", top / f"{TOP}_parasitics.txt", top / f"{TOP}_floorplan.png",
+             engine / f"{ENGINE}_spares.txt", top / f"{TOP}_spares.txt"]
     for level, folder in ((ENGINE, engine), (TOP, top)):
         files += [folder / f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
         files += [folder / f"{level}_{mode}.sdc" for mode in MODES]

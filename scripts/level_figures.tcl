@@ -69,6 +69,64 @@ foreach iterm [$clock_net getITerms] {
 puts $out "clock_port_sinks $direct"
 puts $out "clock_port_repeaters $repeaters"
 
+# Follow the clock of a pin up its tree: the buffer that drives it, the clock gates on the way,
+# and the group root (clock_root_*) or clock port where the way ends
+proc clock_way {pin} {
+  set net [$pin getNet]
+  set leaf -
+  set leaf_cell -
+  set gates {}
+  for {set depth 0} {$depth < 60} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list $leaf $leaf_cell $gates open -]
+    }
+    if {[llength [$net getBTerms]]} {
+      return [list $leaf $leaf_cell $gates port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list $leaf $leaf_cell $gates undriven [$net getName]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$leaf eq "-"} {
+      set leaf [$inst getName]
+      set leaf_cell $master
+    }
+    if {[string match clock_root_* [$inst getName]]} {
+      return [list $leaf $leaf_cell $gates root [$inst getName]]
+    }
+    if {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [$inst findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  return [list $leaf $leaf_cell $gates deep -]
+}
+
+# List the spare flops, and any cell named like one, with the way to their clock
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp -nocase {(^|/)spare} $name]} {
+    continue
+  }
+  if {![[$inst getMaster] isSequential] && ![string match *_dff $name]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set way [list - - {} nopin -]
+  } else {
+    set way [clock_way $pin]
+  }
+  lappend spare_flops [concat [list $name [[$inst getMaster] getName]] $way]
+}
+puts $out "spare_flops [llength $spare_flops]"
+
 # Time the clock in the functional mode once a tree stands
 if {$repeaters > 0 && $direct <= $repeaters} {
   set sdc_mode func
@@ -117,6 +175,29 @@ if {$repeaters > 0 && $direct <= $repeaters} {
   with_output_to_variable latency {report_clock_latency -digits 1}
   puts $out "BEGIN skew\n$skew\nEND skew"
   puts $out "BEGIN latency\n$latency\nEND latency"
+
+  # Time the clock at each spare flop, midway between early and late
+  foreach index [lsearch -all [lmap flop $spare_flops {expr {[lindex $flop 5] ne "nopin"}}] 1] {
+    set flop [lindex $spare_flops $index]
+    set arrival -
+    set text ""
+    catch {
+      with_output_to_variable text {
+        report_arrival -digits 3 [get_pins [lindex $flop 0]/CLK]
+      }
+    }
+    if {[regexp {\(clk \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      set arrival [format %.1f [expr {($early + $late) / 2}]]
+    }
+    lset spare_flops $index [linsert $flop end $arrival]
+  }
 }
+puts $out "BEGIN spares"
+foreach flop $spare_flops {
+  lassign $flop name cell leaf leaf_cell gates end root arrival
+  puts $out [join [list $name $cell $leaf $leaf_cell [expr {[llength $gates] ? [join $gates ,] : "-"}] $end $root \
+    [expr {$arrival eq "" ? "-" : $arrival}]]]
+}
+puts $out "END spares"
 close $out
 puts "figures: wrote $::env(FIGURES_OUT)"

@@ -45,14 +45,17 @@ clock-report: export CLOCK_STAGE := $(CLOCK_STAGE)
 clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl
 	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
 
-# Clock groups of the routed top, which the figures check reads
-$(OUT)/reports/clock_final_groups.txt: export CLOCK_STAGE := final
-$(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl
+# Clock groups and spare flop clocks of the routed top, which the figures check reads
+TOP_CLOCK_REPORTS := $(OUT)/reports/clock_final_groups.txt $(OUT)/reports/clock_final_spares.txt
+$(TOP_CLOCK_REPORTS): export CLOCK_STAGE := final
+$(TOP_CLOCK_REPORTS) &: $(OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl \
+  flow/common/clock_groups.tcl
 	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
 
-# The engine's clock groups, which the figures check reads beside the top's
-build/bvh_engine/reports/clock_final_groups.txt:
-	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc $@
+# The engine's clock reports, which the figures check reads beside the top's
+ENGINE_CLOCK_REPORTS := build/bvh_engine/reports/clock_final_groups.txt build/bvh_engine/reports/clock_final_spares.txt
+$(ENGINE_CLOCK_REPORTS) &:
+	$(MAKE) LEVEL=bvh_engine OUT=build/bvh_engine SDC=constraints/bvh_engine.sdc $(ENGINE_CLOCK_REPORTS)
 
 # The routed ECO stage trims the top's clock groups first
 $(OUT)/eco.odb: flow/bvh_builder/eco_clock.tcl

@@ -17,3 +17,6 @@ if {[file exists $spef]} {
 
 # Mean and spread of each clock group of the floorplan
 report_engine_groups [file join $out_dir reports clock_${stage}_groups.txt]
+
+# Leaf and arrival of each spare flop
+report_spare_clocks [file join $out_dir reports clock_${stage}_spares.txt]

@@ -34,7 +34,9 @@ $(VIEW_DIR)/$(LEVEL)_%.lib: $(OUT)/final.odb $(VIEW_SDC) flow/common/views.tcl
 # The slow session writes the abstract and the netlist too
 $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).v: $(VIEW_DIR)/$(LEVEL)_slow.lib ;
 
-# Clock groups of the routed engine, which the figures check reads
-$(OUT)/reports/clock_final_groups.txt: export CLOCK_STAGE := final
-$(OUT)/reports/clock_final_groups.txt: $(OUT)/final.odb flow/bvh_engine/clock_report.tcl flow/bvh_engine/clock_groups.tcl
+# Clock groups and spare flop clocks of the routed engine, which the figures check reads
+ENGINE_CLOCK_REPORTS := $(OUT)/reports/clock_final_groups.txt $(OUT)/reports/clock_final_spares.txt
+$(ENGINE_CLOCK_REPORTS): export CLOCK_STAGE := final
+$(ENGINE_CLOCK_REPORTS) &: $(OUT)/final.odb flow/bvh_engine/clock_report.tcl flow/bvh_engine/clock_groups.tcl \
+  flow/common/clock_groups.tcl
 	$(call run_stage,clock_report,flow/bvh_engine/clock_report.tcl)

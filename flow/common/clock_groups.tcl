@@ -32,3 +32,30 @@ proc register_group {inst clock_pin} {
   }
   return none
 }
+
+# Leaf buffer, clock group and arrival at both corners of every spare flop, midway between
+# early and late, for the figures check
+proc report_spare_clocks {path} {
+  set channel [open $path w]
+  puts $channel [format "%-24s %-44s %-16s %8s %8s" flop leaf group slow fast]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_dff [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set leaf [expr {$driver eq "NULL" ? "-" : [[$driver getInst] getName]}]
+    set arrivals {}
+    foreach corner {slow fast} {
+      if {[catch {pin_arrival [get_pins [$inst getName]/CLK] $corner} times]} {
+        lappend arrivals -
+      } else {
+        lappend arrivals [format %.1f [expr {([lindex $times 0] + [lindex $times 1]) / 2}]]
+      }
+    }
+    puts $channel [format "%-24s %-44s %-16s %8s %8s" [$inst getName] $leaf \
+      [string map {" " _} [register_group $inst CLK]] {*}$arrivals]
+  }
+  close $channel
+  puts [string trim [read_file $path]]
+}
