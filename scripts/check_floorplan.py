@@ -17,6 +17,7 @@ TOP_LAYER = {"bvh_engine": "M6", "bvh_builder": "M7"}
 ENGINE_ROW = ["x0", "x1", "y0", "scratch", "y1", "z0", "z1"]
 SRAM_ORIENTATIONS = {"FS", "S"}
 CHAIN_LIMIT = 1200
+SPARE_FLOP = re.compile(r"spare_\d\d_\d\d_dff")
 CHAINS = {"bvh_engine": 6, "bvh_builder": 6}
 KEEP_OUT = 25.0
 CHANNEL_LIMIT = 12.0
@@ -148,10 +149,14 @@ def core_area(design, sizes):
 
 
 def check_scan(checker, design, chain_file):
-    flops = [name for name, component in design.components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
+    # Spare flops (the spare rule names them spare_<row>_<column>_dff) hold no state of the design and stay
+    # out of every scan chain, as the design review's case E2 asks; every other flop must be a scan flop.
+    plain = [name for name, component in design.components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
+    spares = [name for name in plain if SPARE_FLOP.fullmatch(name)]
+    flops = [name for name in plain if not SPARE_FLOP.fullmatch(name)]
     scan = [name for name, component in design.components.items() if component["master"].startswith("SDF")]
     checker.item("scan_flops", not flops and scan, f"{len(scan)} scan flops, {len(flops)} flops without scan"
-                 + (f" (first {flops[0]})" if flops else ""))
+                 + (f" (first {flops[0]})" if flops else "") + f", {len(spares)} spare flops left out of scan")
     if not chain_file or not Path(chain_file).exists():
         checker.item("chains", False, f"no chain file {chain_file}")
         return
