@@ -227,8 +227,15 @@ proc size_buffer {inst steps} {
   return 1
 }
 
+# A buffer of the largest size, the only kind whose net takes a moved load: in one run, three
+# leaves moved onto a net of a BUFx4 slowed every other branch behind it by 37 ps
+proc strongest_buffer {inst} {
+  return [expr {$inst ne "NULL" && [regexp {^BUF(x[0-9a-z]+)_} [[$inst getMaster] getName] -> size] &&
+    $size eq [lindex $::buffer_sizes 0]}]
+}
+
 # Move a leaf buffer of plain registers one level up its tree, onto the net that feeds the
-# buffer before it, where that net is driven by a buffer too; return 1 if it was moved. A leaf
+# buffer before it, where that net is driven by a buffer of the largest size; return 1 if it was moved. A leaf
 # behind a clock gate stays, since the gate's output has the drive for the tree's head only.
 proc move_leaf_up {leaf} {
   set input [$leaf findITerm A]
@@ -237,7 +244,7 @@ proc move_leaf_up {leaf} {
     return 0
   }
   set source [[[$feeder findITerm A] getNet] getFirstOutput]
-  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+  if {$source eq "NULL" || ![strongest_buffer [$source getInst]]} {
     return 0
   }
   for {set inst $feeder} {![string match clock_root_* [$inst getName]]} {} {

@@ -114,6 +114,21 @@ if {[dict size $trims]} {
 # tree behind it. Routed, leaves came out up to 8 ps off where the global routes put them.
 set leaf_late_ps 10.0
 set leaf_early_ps 14.0
+
+# Delay of a tree buffer at SS, from its input to its output, on the last reading; a move that
+# bypasses it takes about that much off the arrival behind it. A buffer whose arrivals can't be
+# read counts as infinite, so nothing moves past it.
+proc buffer_delay {inst} {
+  set name [$inst getName]
+  if {[catch {
+    lassign [pin_arrival [get_pins $name/A] slow] input_early input_late
+    lassign [pin_arrival [get_pins $name/Y] slow] output_early output_late
+  }] || ![string is double -strict $input_early] || ![string is double -strict $output_early]} {
+    puts "eco clock: no arrival at $name, which no move passes"
+    return 1e9
+  }
+  return [expr {($output_early + $output_late - $input_early - $input_late) / 2}]
+}
 set leaf_rounds {}
 for {set round 0} {$round < 3} {incr round} {
   read_extraction clock_trim_round
@@ -139,6 +154,21 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     if {$offset > $leaf_late_ps && $size eq [lindex $buffer_sizes 0]} {
+      # A feeder that is a tree buffer and not the largest is sized up a step first, once a
+      # round however many of its leaves are late. Else a move up skips the feeder: the leaf
+      # stays where that would take it past the early bound. In one run, moves of whole levels
+      # left a leaf and a gate 40 to 60 ps ahead of the mean.
+      set feeder [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+      if {$feeder ne "NULL" && [$feeder getName] in $resized} {
+        continue
+      }
+      if {$feeder ne "NULL" && [tree_buffer $feeder] && [size_buffer $feeder -1]} {
+        lappend resized [$feeder getName]
+        continue
+      }
+      if {$feeder eq "NULL" || $offset - [buffer_delay $feeder] < -$leaf_early_ps} {
+        continue
+      }
       set feeder_net [[[$driver findITerm A] getNet] getName]
       if {[move_leaf_up $driver]} {
         lappend moved_nets $feeder_net [[[$driver findITerm A] getNet] getName]
@@ -167,7 +197,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set clock_pin [$inst findITerm CLK]
     set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-    if {[tree_buffer $driver]} {
+    set parent_driver [[[$driver findITerm A] getNet] getFirstOutput]
+    if {[tree_buffer $driver] && $parent_driver ne "NULL" && [strongest_buffer [$parent_driver getInst]] &&
+        $gate_mean - $mean - [buffer_delay $driver] >= -$leaf_early_ps} {
       lappend moved_nets [[$clock_pin getNet] getName] [[[$driver findITerm A] getNet] getName]
       set parent [[$driver findITerm A] getNet]
       $clock_pin disconnect
@@ -183,6 +215,66 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   route_changes $resized $moved_nets
+}
+
+# Delay a link capture group whose registers lead the top's mean by more than the figures
+# check's 50 ps at SS, by buffers in front of its root and then a smaller root cell, as long as
+# it still leads its engine by the clock stage's least lead at both corners. A buffer delays
+# the clock about 18 ps at SS and 10 ps at FF; routed, one group came out 68 ps ahead.
+set link_ahead_ps 45.0
+set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
+read_extraction clock_trim_links
+set means [clock_group_means slow $views]
+set fast_means [clock_group_means fast $views]
+set link_trims [dict create]
+foreach group [dict keys $means] {
+  if {![string match "link *" $group]} {
+    continue
+  }
+  set engine "engine [lindex $group 1]"
+  set ahead [expr {[dict get $means top] - [dict get $means $group]}]
+  set lead_slow [expr {[dict get $means $engine] - [dict get $means $group]}]
+  set lead_fast [expr {[dict get $fast_means $engine] - [dict get $fast_means $group]}]
+  set buffers 0
+  while {$ahead - $buffers * $trim_step_ps > $link_ahead_ps && $lead_slow - ($buffers + 1) * $trim_step_ps >= $link_floor_ps
+      && $lead_fast - ($buffers + 1) * 10.0 >= $link_floor_ps} {
+    incr buffers
+  }
+  set left [expr {$ahead - $buffers * $trim_step_ps}]
+  set smaller [expr {$left > $link_ahead_ps && $lead_fast - $buffers * 10.0 - 4.0 >= $link_floor_ps}]
+  puts [format "eco clock: %s %.1f ps ahead of the top's mean at SS, leads its engine by %.1f ps at SS and %.1f at FF, %d buffers%s" \
+    $group $ahead $lead_slow $lead_fast $buffers [expr {$smaller ? ", smaller root" : ""}]]
+  if {$buffers || $smaller} {
+    dict set link_trims $group [list $buffers $smaller]
+  }
+}
+if {[dict size $link_trims]} {
+  global_route -start_incremental
+  set added {}
+  set changed_nets {}
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  dict for {group trim} $link_trims {
+    lassign $trim buffers smaller
+    set root clock_root_[string map {" " _} $group]
+    lassign [[$block findInst $root] getLocation] x y
+    if {$smaller && [size_buffer [$block findInst $root] 1]} {
+      lappend added $root
+    }
+    for {set index 0} {$index < $buffers} {incr index} {
+      set before [lmap inst [$block getInsts] {$inst getName}]
+      lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
+      insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $root/A]] \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name ${root}_trim -net_name ${root}_trim
+      lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
+      foreach inst [$block getInsts] {
+        if {[$inst getName] ni $before} {
+          lappend added [$inst getName]
+        }
+      }
+    }
+  }
+  route_changes $added $changed_nets
 }
 
 # Record the groups at the last reading and the buffers put in front of their roots

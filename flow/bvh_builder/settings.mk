@@ -41,9 +41,11 @@ export TASK_LEAD SRAM_LEAD
 # release 1.1.1, on a square grid over the rows that hold logic
 SPARE_CLUSTERS := 16
 
-# Hold repair margin in ps, as in the engine. A margin of 4 ps saved only about 60 hold buffers
-# at the top.
-HOLD_MARGIN := 8
+# Hold repair margin in ps. The top's own timing counts its port budgets from the mean clock
+# arrival at the top's registers, flat timing from the mean over the engines' registers too,
+# which came out up to 10 ps earlier at FF, so a top input held by 8 ps alone missed by 1.7 ps
+# flat. A margin of 4 ps saved only about 60 hold buffers against 8.
+HOLD_MARGIN := 12
 
 # Setup margin of the repair on the global routes, in ps. The engines' views time the top's
 # paths into them against the engine's own short port paths: the load bus to the far engines
