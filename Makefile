@@ -154,10 +154,18 @@ CI_OUT := build/ci
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
   --chains build/bvh_engine/scan_chains.txt \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
-.PHONY: ci ci-function ci-engine ci-top ci-floorplan ci-checks
+.PHONY: ci ci-function ci-eco ci-engine ci-top ci-floorplan ci-checks
 
-ci: ci-function ci-engine ci-top ci-floorplan ci-checks ci-pins
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function ci-eco ci-engine ci-top ci-floorplan ci-checks ci-pins
+	@echo "ci: 7 passed, 0 failed"
+
+# The release 1.2.1 ECO's patched copy: its sign-off configuration's lock, design and bench, the
+# locked cases from the patched model, the bench with the load probe, and the frozen RTL and the
+# mutants of the patch, which must fail it
+ci-eco:
+	$(MAKE) eco-copy
+	signoff run signoff/bvh_builder_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bvh_builder_eco_function
+	$(MAKE) eco-function
 
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
@@ -355,3 +363,8 @@ ci-checks: ci-engine
 	@echo "the scan shift and reset checks fail on their bad inputs, as they must"
 
 include flow/handoff.mk
+
+# Release 1.2.1: the patched copy of the RTL, model and testbench, and the metal-only ECO of the
+# routed top with the release digests that it checks first
+include eco/eco.mk
+include flow/bvh_builder/eco.mk

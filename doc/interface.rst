@@ -144,7 +144,15 @@ word. Fields not listed are zero.
    91:83      entry count, capped at 256
    92         error ``too_long``: more than 256 entries
    93         error ``bad_id``: a repeated local ID, or one not below the entry count
+   95:94      engine index: the engine that received the task's load header
    ========== ====================================================================
+
+The engine index is sent from release 1.2.1 on, and counts from 0 (``u_engine0``) to 3
+(``u_engine3``). Releases 1.2 and earlier send zero in bits 95:94 of the end-of-task word. Which
+engine takes a task depends on the credits, the round robin and ``node_ready``, so you can't
+predict the index from the task stream. To check it, take the engine whose ``load_valid`` and
+``load_header`` are high with the task's header (see the load header below). In node and
+reference words, bits 95:94 belong to the box and to the fourth primitive ID.
 
 Order on the node stream
 ~~~~~~~~~~~~~~~~~~~~~~~~

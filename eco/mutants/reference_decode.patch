@@ -1,0 +1,14 @@
+deliberate test bug: the kind decode reads bit 127 alone, so reference words take the engine index too
+expected error with the load probe: got [0-9a-f]+ \(reference word
+expected error at the ports: got [0-9a-f]+ \(reference word
+--- a/rtl/output_merge.sv
++++ b/rtl/output_merge.sv
+@@ -128,7 +128,7 @@
+   // keep their own fields in those bits, so the kind selects.
+   always_comb begin
+     word_next = word[grant];
+-    if (word[grant][NODE_W-1 -: 2] == KIND_END) begin
++    if (word[grant][NODE_W-1]) begin
+       word_next[END_ENGINE_LSB +: ENGINE_W] = grant;
+     end
+   end
