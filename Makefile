@@ -368,3 +368,27 @@ include flow/handoff.mk
 # routed top with the release digests that it checks first
 include eco/eco.mk
 include flow/bvh_builder/eco.mk
+
+# Tables of the integration notes and the hand-off page, from one release's build folder. The
+# release's digest record must name the layouts that the run's sign-off judged.
+RUN ?= build
+DOC_DIGESTS ?= signoff/release_$(subst .,_,$(RELEASE)).digests
+DOC_TABLES_OUT ?= doc/generated
+DOC_TABLES = python3 scripts/integration_tables.py --run $(RUN) --commit $(COMMIT) --release $(RELEASE) \
+  $(if $(DOC_DIGESTS),--digests $(DOC_DIGESTS))
+.PHONY: doc-tables doc-tables-bad-input
+
+doc-tables:
+	@test -n "$(COMMIT)" -a -n "$(RELEASE)" || { echo "doc-tables: give COMMIT=<sha> and RELEASE=<name>"; exit 1; }
+	$(DOC_TABLES) --out $(DOC_TABLES_OUT)
+
+# The generator must fail on a top report without its IR section, and write no table
+doc-tables-bad-input:
+	@mkdir -p $(BAD)
+	rm -rf $(BAD)/doc_tables
+	python3 -c "import json; report = json.load(open('$(RUN)/signoff/bvh_builder_full/report.json')); \
+	  del report['checks']['ir']; json.dump(report, open('$(BAD)/report_without_ir.json', 'w'))"
+	! $(DOC_TABLES) --top-report $(BAD)/report_without_ir.json --out $(BAD)/doc_tables > $(BAD)/doc_tables.log
+	grep -q "FAIL: .*report_without_ir.json has no checks.ir" $(BAD)/doc_tables.log
+	test ! -e $(BAD)/doc_tables
+	@echo "the table generator fails on a report without its IR section, as it must"

@@ -1,6 +1,8 @@
 Gordonia-BVH integration
 ========================
 
+.. include:: generated/run.rst
+
 ``bvh_builder`` is a hard block of 400 x 413 um in ASAP7 that turns presorted primitive lists
 into BVH2 nodes. It runs on one clock, ``clk``, at 1.0 GHz at SS, 0.63 V, 100 C. Inside it
 stand four placements of one hardened partition, ``bvh_engine`` (``u_engine0`` to
@@ -10,12 +12,11 @@ scan enter on its south edge. The behaviour and the ports are given in
 *Gordonia-BVH specification* and *Gordonia-BVH interface*, and the files that you receive are
 described in *Hand-off views*.
 
-The clock insertion figures on this page come from the clean rebuild of release 1.1.1 (commit
-0d5c744), which ran ``make signoff`` on a fresh checkout. The other measured figures, such as the
-port slack, the chain lengths, the IR drop and the power, come from the clean rebuild of release
-1.0 (commit 9600272) and are kept in tables whose caption names that commit; the later releases'
-own figures for them are in their release records in ``runs/``. Figures that rest on the
-typical-only SRAM model are marked as estimates.
+Every table on this page comes from the runs of release |release|, the |run|, and its caption
+names that run. ``make doc-tables`` writes the tables into ``doc/generated/`` from the run's build
+folder, together with the figures that the text quotes from them. It checks the run against the
+release's commit and its record of layout digests, and it writes no table when one of their
+sources is missing. Figures that rest on the typical-only SRAM model are marked as estimates.
 
 Placement on the die
 --------------------
@@ -28,19 +29,10 @@ The builder uses M1 to M7 for its signals. Its engines use M1 to M6, and the top
 them on M7 only. M8 and M9 carry the builder's power mesh and no signals, and the M9 straps are
 its power pins. The core is the whole die.
 
-.. table:: Pin sides, in builder coordinates with the origin at the lower left corner
+.. include:: generated/pin_sides.rst
 
-   ====== ===== ===================================================== ================================
-   Edge   Layer Ports                                                 Place
-   ====== ===== ===================================================== ================================
-   west   M4    ``task_valid``, ``task_ready``, ``task_config``,      x = 0, y from 2.0 to 411.0 um,
-                ``task_last``, ``task_data[383:0]``                   around the staging SRAMs
-   east   M4    ``node_valid``, ``node_ready``, ``node_data[127:0]``  x = 400 um, y from 112.9 to
-                                                                      150.8 um, below the node FIFO
-   south  M5    ``scan_in[29:0]``, ``scan_en``, ``clk``, ``rst_n``,   y = 0, x from 197.2 to 206.7 um
-                ``scan_out[29:0]``, in this order from west to east   at the vertical channel
-   north        no signal pins                                        the monitor keep-out
-   ====== ===== ===================================================== ================================
+The west pins lie around the staging SRAMs, the east pins below the node FIFO and the south pins
+at the vertical channel. The north edge holds the monitor keep-out and no signal pin.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
@@ -81,35 +73,17 @@ memory writer's registers see the clock at that time. The builder's port registe
 that mean (second row below). The wider spread of its other registers, and the early link
 capture groups, stay inside the block.
 
-.. table:: Clock insertion delay from ``clk``, clean rebuild of commit 0d5c744
-
-   ==================================== ================= ================= ================= ===========
-   Registers                            SS                TT                FF                Run
-   ==================================== ================= ================= ================= ===========
-   every top register, mean             466.2 ps          359.0 ps          298.5 ps          top
-                                                                                              sign-off
-   the top's 530 port registers,        31.9 ps           23.4 ps           19.5 ps           top
-   farthest from that mean                                                                    sign-off
-   every top register, mean             458.5 ps                            290.3 ps          top flow
-   every top register and SRAM          401.4 to 506.0 ps                   244.8 to 311.4 ps top flow
-   the four link capture groups, mean   420.5 to 427.2 ps                   251.2 to 260.4 ps top flow
-   of each
-   the engines' clock pins              239.6 to 247.9 ps                   145.5 to 150.3 ps top flow
-   the engines' registers               454.7 to 467.1 ps                   277.8 to 284.6 ps top flow
-   one engine alone, from its ``clk``   231.2 ps          173.8 ps          141.4 ps          engine
-   pin to its registers, mean                                                                 sign-off
-   ==================================== ================= ================= ================= ===========
+.. include:: generated/clock_insertion.rst
 
 The SRAMs and the task group are clocked ahead of the other registers, and the registers that
 drive the engines' credit inputs after them, on purpose (*Gordonia-BVH specification*, section
-Top clock); the farthest port register from the mean is one of the task stream's port registers
-(``u_dispatcher.beat_data[268]``).
+Top clock). The second row names the port register farthest from the mean.
 
 The sign-off rows come from the whole sign-off runs of both levels and the flow rows from the
 top's clock report of its final stage. Both means count every register of the level. The flow
 reads each register midway between its early and late arrival on its own extraction, and each
-engine's registers at the insertion of the engine's timing view, so its mean is 7.7 ps below
-sign-off's at SS. Budget the sign-off figure.
+engine's registers at the insertion of the engine's timing view, so its mean differs from
+sign-off's. Budget the sign-off figure.
 
 Reset
 -----
@@ -137,46 +111,17 @@ period, less 30 ps of setup uncertainty. The hold minimum is the least delay tha
 add after the same mean arrival. Every input was timed with a ``BUFx4_ASAP7_75t_L`` driving it
 and every output with a load of 8 fF.
 
-.. table:: Budgets at the builder's ports, as set in its constraints
-
-   ============================================= ===== ====== ============ ============ ========
-   Ports                                         Dir   Edge   Outside,     Outside,     Hold
-                                                              func         shift        minimum
-   ============================================= ===== ====== ============ ============ ========
-   ``task_valid``, ``task_data``,                in    west   400 ps       4,000 ps     0 ps
-   ``task_config``, ``task_last``
-   ``task_ready``                                out   west   400 ps       4,000 ps     0 ps
-   ``node_ready``                                in    east   500 ps       4,000 ps     0 ps
-   ``node_valid``, ``node_data``                 out   east   500 ps       4,000 ps     0 ps
-   ``rst_n``, ``scan_in``                        in    south  400 ps       4,000 ps     0 ps
-   ``scan_out``                                  out   south  400 ps       4,000 ps     0 ps
-   ``scan_en``                                   in    south  constant     constant     none
-   ============================================= ===== ====== ============ ============ ========
+.. include:: generated/port_budgets.rst
 
 The 500 ps on the node stream is there because the memory writer is across the die. No port
 path of the builder touches an SRAM, so none of the figures below rests on the SRAM model.
 
-.. table:: Worst slack at the builder's ports with these budgets, mode func, clean rebuild of commit 9600272
+.. include:: generated/port_slack.rst
 
-   ============================================= ======================== ========================
-   Ports                                         Setup at SS              Hold at FF
-   ============================================= ======================== ========================
-   ``task_valid``, ``task_data``,                +183.7 ps                +19.2 ps
-   ``task_config``, ``task_last``                (``task_last``)          (``task_data[304]``)
-   ``task_ready``                                +419.4 ps                +47.3 ps
-   ``node_ready``                                +150.7 ps                +37.7 ps
-   ``node_valid``, ``node_data``                 +239.0 ps                +74.4 ps
-                                                 (``node_data[124]``)     (``node_data[53]``)
-   ``rst_n``                                     +280.3 ps                +41.6 ps
-   ``scan_in``                                   +187.0 ps                +31.2 ps
-                                                 (``scan_in[16]``)        (``scan_in[29]``)
-   ``scan_out``                                  +181.6 ps                +58.8 ps
-                                                 (``scan_out[19]``)       (``scan_out[28]``)
-   ============================================= ======================== ========================
-
-These slacks are from the top's whole sign-off run. They are the builder's own margin, and you
-should keep to the budgets rather than spend them. In mode shift every setup slack is above
-5.5 ns, and hold is the same as in mode func.
+These slacks are from the top's whole sign-off run, which reports the worst path of every
+endpoint, so a port's figure is the least over the endpoints whose worst path starts or ends at
+it. They are the builder's own margin, and you should keep to the budgets rather than spend them.
+The last row gives the least slack over every port in mode shift.
 
 Scan
 ----
@@ -195,17 +140,10 @@ with no lock-up latch. The chains are stitched clock gate by clock gate, so that
 chain share a clock branch. The order of the flops follows the layout and changes with it, so
 take it from the chain files of the layout that you receive.
 
-.. table:: Scan chains, clean rebuild of commit 9600272
+.. include:: generated/scan_chains.rst
 
-   ============ ======================================= ============= ===========
-   Bits         Chains                                  Flops each    Inverts
-   ============ ======================================= ============= ===========
-   0 to 23      the six chains of each engine           996           no
-   24           the top's chain 0                       999           yes
-   25 to 29     the top's chains 1 to 5                 1,000         no
-   ============ ======================================= ============= ===========
-
-The chains hold 29,903 flops in all. A full load takes 1,000 edges, which is 10 us at 100 MHz.
+The chains hold |scan_flops| flops in all. A full load takes |scan_load_edges| edges, which is
+|scan_load_time| at |shift_frequency|.
 The chain lengths come from the layouts' chain files, and the scan shift simulation passed
 through every chain of both routed levels, the top's run with the engines' netlist inside.
 
@@ -222,19 +160,9 @@ the M9 straps, 1.44 um wide on a 5 um pitch over the whole height of the block. 
 straps stand at x = 2.5 um plus multiples of 5 um, and each ``VDD`` strap 2.5 um east of a
 ``VSS`` strap. M8 straps of the same width and pitch run across them.
 
-.. table:: Power grid
+.. include:: generated/power_grid.rst
 
-   ======== ============================== ====================================================
-   Level    Layers                         Straps
-   ======== ============================== ====================================================
-   engine   M1 and M2 rails                along every row
-   engine   M5                             0.12 um on a 2.7 um pitch
-   engine   M6                             0.288 um on a 5.4 um pitch, the engine's power pins
-   top      M1 and M2 rails, M5, M6        as in the engine, with M5 on a 5.4 um pitch
-   top      M7                             0.544 um on a 10.8 um pitch, landing on the engines'
-                                           M6 pins
-   top      M8, M9                         1.44 um on a 5 um pitch, 29% of each layer per net
-   ======== ============================== ====================================================
+The engine's power pins are its M6 straps, and the top's M7 straps land on them.
 
 Feed points
 ~~~~~~~~~~~
@@ -254,16 +182,7 @@ The builder uses it as two shares that add: 2.5% in the top's grid, which includ
 each engine's pins, and 0.5% inside each engine. Any drop in your bumps, package or grid above
 the feed points is outside these figures.
 
-.. table:: Static IR drop, workload power at TT, clean rebuild of commit 9600272 (estimates)
-
-   ===================== ============================ ============================ ===========
-   Level                 ``VDD``                      ``VSS``                      Share
-   ===================== ============================ ============================ ===========
-   top                   1.77% (12.4 mV) in           1.82% (12.7 mV) in           2.5%
-                         ``u_engine3``                ``u_engine2``
-   each engine           0.39% (2.73 mV)              0.38% (2.65 mV)              0.5%
-   sum, upper bound      2.16%                        2.20%                        3%
-   ===================== ============================ ============================ ===========
+.. include:: generated/ir_drop.rst
 
 The sum adds each level's worst point, which need not lie at the same place, so it bounds the
 drop from above.
@@ -272,25 +191,14 @@ Power of the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power figure comes from the testbench's workload run (20 tasks of 256 random boxes at leaf
-size 4 on all four engines, 48,700 cycles at 1.0 GHz), at TT, on the routed netlists with
+size 4 on all four engines, at 1.0 GHz), at |power_corner|, on the routed netlists with
 extracted parasitics. The activity comes from a simulation without cell delays, so glitch power
 is left out.
 
-.. table:: Power of the workload run at TT, clean rebuild of commit 9600272 (estimates)
+.. include:: generated/power.rst
 
-   ================================================= ===========
-   Part                                              Power
-   ================================================= ===========
-   four engines, 60.3 mW each                        241.2 mW
-   of which the engines' 28 SRAMs                    191.7 mW
-   the top's four SRAMs                              27.4 mW
-   the top's own cells                               7.2 mW
-   builder                                           275.7 mW
-   ================================================= ===========
-
-Every SRAM counts with 4 mW added to its typical Liberty figure of about 2.8 mW, so the 32 SRAMs
-account for 219.1 mW of the total, 128 mW of it the added figure. The workload run took
-13,430 nJ in 48,703.5 ns.
+Every SRAM counts with 4 mW added to its typical Liberty figure. The two rows before the last
+give the SRAMs' share of the total and how much of it the added figure makes.
 
 Views and hierarchical timing
 -----------------------------
@@ -313,16 +221,7 @@ of its parasitics. Each SPEF holds the wires of its own level only, since the en
 extracted alone and the top with the engines as abstracts. The project's flat timing check
 reads the design in this way.
 
-.. table:: Engine instances in the builder
-
-   ============== ======== ================ =============
-   Instance       Place    Lower left       Orientation
-   ============== ======== ================ =============
-   ``u_engine0``  NW       40.176, 200.880  R0
-   ``u_engine1``  NE       207.792, 200.880 R0
-   ``u_engine2``  SW       40.176, 4.096    MX
-   ``u_engine3``  SE       207.792, 4.096   MX
-   ============== ======== ================ =============
+.. include:: generated/engine_instances.rst
 
 The north row is placed R0 and the south row MX, so every engine's south pins face the
 horizontal channel between the rows. The SRAM model is typical at every corner. The builder's
@@ -339,41 +238,15 @@ These figures rest on models of the SRAMs and of the power grid, and are estimat
 * Every path into or out of an SRAM, because the SRAM timing model is typical only, with a 10%
   derate standing in for the slow and fast corners. At the builder's ports no path touches an SRAM.
 * The power of every SRAM, because 4 mW is added to its Liberty figure at every macro. That is
-  219.1 mW of the 275.7 mW above, and it makes every drop figure an upper estimate.
+  |sram_power| of the |builder_power| above, and it makes every drop figure an upper estimate.
 * The static IR drop, because it is computed on an abstract model. The top's analysis sees each
-  engine as a block drawing its own run's 60.3 mW through its pins, the SRAMs as abstracts, and
-  ideal supplies at the feed points. The engine's analysis feeds its M6 pins as ideal supplies.
+  engine as a block drawing its own run's |engine_power| through its pins, the SRAMs as
+  abstracts, and ideal supplies at the feed points. The engine's analysis feeds its M6 pins as ideal supplies.
 
 What sign-off checks only in part
 ---------------------------------
 
-.. table:: Checks with a limited reach, whole runs of the clean rebuild of commit 9600272
-
-   ============ ============================================ ======================================
-   Check        What it covered                              What it left out
-   ============ ============================================ ======================================
-   DRC          the deck's 258 rules on 61 of the engine's   the other windows, which a different
-                304 windows and 336 of the top's 1,680       ``--seed`` would draw (not run), the
-                                                             inside of the SRAMs, and 36,037
-                                                             markers in the engine and 320,981 in
-                                                             the top of rules that stock blocks
-                                                             also break
-   LVS          metal and vias traced to the cells' pins     device extraction, since the kit has
-                                                             no LVS deck, the inside of the SRAMs,
-                                                             and at the top the inside of the
-                                                             engines, which are traced to their
-                                                             pins
-   antenna      not run                                      every antenna rule, since the kit has
-                                                             none
-   top timing   the top with each engine's timing model      the flat paths, which the project's
-                                                             flat timing check covers
-   equivalence  mode func (``scan_en`` low)                  the scan outputs, which the scan shift
-                                                             simulation covers
-   shift timing ``scan_en`` held at 1                        the scan paths of registers behind
-                                                             clock gates, which get no clock there
-                                                             and which the post-route shift check
-                                                             covers
-   ============ ============================================ ======================================
+.. include:: generated/limited_checks.rst
 
 Open items
 ----------
