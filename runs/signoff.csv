@@ -3,31 +3,31 @@ bvh_builder,bench_cycles_per_task,9299
 bvh_builder,bench_mprims_per_s,110.1
 bvh_builder,bench_window_end_ns,48402
 bvh_builder,bench_window_start_ns,11206
-bvh_builder,cell_area_um2,3956.94
+bvh_builder,cell_area_um2,3862.11
 bvh_builder,core_area_um2,165123
 bvh_builder,die_area_um2,165200
 bvh_builder,excepted_endpoints,0
 bvh_builder,exceptions,1
-bvh_builder,hold_slack_ns,0.007766
+bvh_builder,hold_slack_ns,0.010161
 bvh_builder,period_ns,1
-bvh_builder,power_mw,279.582
-bvh_builder,setup_slack_ns,0.14274
+bvh_builder,power_mw,278.281
+bvh_builder,setup_slack_ns,0.170856
 bvh_builder,synth_cells,13144
 bvh_builder,timed_endpoints,28760
-bvh_builder,wire_length_um,413646
+bvh_builder,wire_length_um,413788
 bvh_engine,bench_cycles_per_task,9299
 bvh_engine,bench_mprims_per_s,110.1
 bvh_engine,bench_window_end_ns,48402
 bvh_engine,bench_window_start_ns,11206
-bvh_engine,cell_area_um2,5193.89
+bvh_engine,cell_area_um2,5188.54
 bvh_engine,core_area_um2,27904
 bvh_engine,die_area_um2,28860
 bvh_engine,excepted_endpoints,0
 bvh_engine,exceptions,1
-bvh_engine,hold_slack_ns,0.008723
+bvh_engine,hold_slack_ns,0.008159
 bvh_engine,period_ns,1
-bvh_engine,power_mw,61.0981
-bvh_engine,setup_slack_ns,0.029899
+bvh_engine,power_mw,60.8916
+bvh_engine,setup_slack_ns,0.023328
 bvh_engine,synth_cells,28577
 bvh_engine,timed_endpoints,25804
-bvh_engine,wire_length_um,360777
+bvh_engine,wire_length_um,359490

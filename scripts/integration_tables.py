@@ -807,9 +807,11 @@ def instance_power(path, master):
 def power(top_report, engine_report, top_run, engine_run, added_mw):
     engine_total = figure_of(engine_report, "power_mw")
     stated = note_of(top_report, "power", r"each bvh_engine counts with the ([\d.]+) mW of its own run")
-    if f"{engine_total:.1f}" != stated[1]:
+    # The note states the engine's power to as many places as it prints; compare at those
+    decimals = len(stated[1].split(".")[1]) if "." in stated[1] else 0
+    if f"{engine_total:.{decimals}f}" != stated[1]:
         raise CheckFailed(f"the top's power counts each engine with {stated[1]} mW, but the engine's run gives "
-                          f"{engine_total:.1f} mW: the two reports are not of one run")
+                          f"{engine_total:.{decimals}f} mW: the two reports are not of one run")
     engines = instance_power(Path(top_run) / "power" / "instances.tsv", ENGINE)
     top_srams = instance_power(Path(top_run) / "power" / "instances.tsv", SRAM)
     engine_srams = instance_power(Path(engine_run) / "power" / "instances.tsv", SRAM)
