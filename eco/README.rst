@@ -101,9 +101,62 @@ folder is fixed.
    ``crossed_index``      the two index bits are crossed, so engines 1 and 2 trade names
    ====================== =====================================================================
 
+Layout
+------
+
+``flow/bvh_builder/eco.mk`` makes the ECO on the rebuilt routed top, in ``build/bvh_builder_eco``,
+at its own fixed thread count.
+
+.. table:: Layout targets
+
+   =================== ========================================================================
+   Target              What it does
+   =================== ========================================================================
+   ``release-digests`` writes the digests of both levels' final DEF and GDS, which release 1.2
+                       records in ``signoff/release_1_2.digests``
+   ``eco-layout``      checks the rebuilt base against those digests and stops on a difference;
+                       then connects the spare gates in the base database (``eco_patch.tcl``),
+                       routes only the changed nets on M2 to M4 in a session read from the DEF,
+                       with every other net held as special wiring (``eco_route.tcl``), splices
+                       their wiring into the patched DEF and compares every other net and
+                       section with the base byte for byte (``eco_splice.py``), times and checks
+                       the result (``eco_final.tcl``), and checks the netlist's function of the
+                       patch for every value of its six inputs (``eco_netlist.py``)
+   ``eco-signoff``     the ECO's sign-off configuration, on the patched copy and its synthesis
+   ``eco-checks``      scan shift through every chain of the ECO netlist, the reset simulation
+                       of the patched RTL, flat timing on the ECO's sign-off parasitics and the
+                       figures on the ECO's layout and clock reports, under ``build/checks_eco``
+   ``eco-bad-inputs``  a base with one cell moved by a site (the ECO stops before its first
+                       edit), an ECO DEF with one held wire moved, and a netlist whose two
+                       selects take each other's grant bit: each check must fail
+   ``handoff-eco``     the hand-off of the ECO'd top with the engine's views, in
+                       ``build/handoff_eco``
+   =================== ========================================================================
+
+The patch uses two spare clusters and two more buffers of the grid that release 1.2 laid: the
+select cluster is the free one whose middle has the least largest distance to the four
+``word_data`` registers, the grant cluster the free one nearest the grant registers, and each
+kind bit takes a free buffer of the cluster nearest its driver. Eight gates of the select
+cluster build the decode and both selects (``s = w127 & w126``; bit 95 as
+``AO21(s, grant[1], AOI21(w127, w126, ~w95))`` and bit 94 as
+``OA21(~s, grant[0], OAI21(~s, 0, ~w94))``), two inverters of the grant cluster give the grant
+in true polarity from the registers' QN. Each word bit is taken ahead of any hold buffer in
+front of its register. A hold buffer that drove ``word_data[95]`` or ``word_data[94]`` stays in
+its place with its input and is left with its output open, and its output net is removed: kept
+in the path behind the select, it cost 78 ps at SS in one run, and the new path holds by more
+than 100 ps at FF without it. Nets that gain a spare input are routed anew where their wiring
+lies within M1 to M4, and keep their wiring and gain a branch where it reaches higher.
+
 Sign-off
 --------
 
 ``signoff/bvh_builder_eco.toml`` signs off the ECO'd top with the top's locked limits. Its design
-file is the patched copy, so run ``make eco-copy eco-synth`` before it. Sign-off runs the
-testbench without the probe.
+file is the patched copy, so run ``make eco-copy eco-synth`` before it (``make eco-signoff`` does).
+Sign-off runs the testbench without the probe, on the RTL and on the ECO netlist. The load probe
+runs on the patched RTL only; no run of the probe on the ECO netlist is made.
+
+The surviving mutants of the patched copy's sign-off run are those of the frozen design (the
+testbench guide in ``tests/`` gives why no run can fail them). One of them, ``take`` stuck at 1
+in the output merge, changes the order in which engines with complete groups are served; the
+patched bench sees the engine index of each end-of-task word, but that order is free in the
+interface and the index is right under either order, so it survives here too.

@@ -1,6 +1,10 @@
 # Hand-off views of both levels
 
 HANDOFF_OUT ?= build/handoff
+# Routed files of each level; the release 1.2.1 hand-off takes the top's from the ECO's folder
+HANDOFF_ENGINE_BUILD ?= build/bvh_engine
+HANDOFF_TOP_BUILD ?= build/bvh_builder
+handoff_build = $(if $(filter bvh_builder,$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_ENGINE_BUILD))
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 HANDOFF_ENGINE := $(HANDOFF_OUT)/bvh_engine
 HANDOFF_TOP := $(HANDOFF_OUT)/bvh_builder
@@ -27,8 +31,8 @@ HANDOFF_LINKS := $(foreach level,bvh_engine bvh_builder,$(foreach file,final.odb
   $(HANDOFF_WORK)/$(level)/$(file)))
 $(HANDOFF_LINKS):
 	@mkdir -p $(@D)
-	test -s build/$(notdir $(@D))/$(@F)
-	ln -sfn $(abspath build/$(notdir $(@D))/$(@F)) $@
+	test -s $(call handoff_build,$(notdir $(@D)))/$(@F)
+	ln -sfn $(abspath $(call handoff_build,$(notdir $(@D)))/$(@F)) $@
 
 # Engine views
 HANDOFF_ENGINE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/bvh_engine_$(corner).lib)
@@ -50,7 +54,7 @@ $(HANDOFF_ENGINE_VIEWS) &: $(HANDOFF_WORK)/bvh_engine/final.odb constraints/bvh_
 
 $(HANDOFF_ENGINE)/bvh_engine.gds: $(HANDOFF_WORK)/bvh_engine/final.gds
 	cp $< $@
-	$(call handoff_note,$@,cp build/bvh_engine/final.gds $@)
+	$(call handoff_note,$@,cp $(HANDOFF_ENGINE_BUILD)/final.gds $@)
 
 # Constraints of each sign-off mode, for both levels
 HANDOFF_ENGINE_SDCS := $(HANDOFF_ENGINE)/bvh_engine_func.sdc $(HANDOFF_ENGINE)/bvh_engine_shift.sdc
@@ -104,12 +108,12 @@ $(HANDOFF_TOP)/bvh_builder.lef $(HANDOFF_TOP)/bvh_builder.v: $(HANDOFF_TOP)/bvh_
 $(HANDOFF_TOP)/bvh_builder.def: $(HANDOFF_WORK)/bvh_builder/final.def
 	@mkdir -p $(@D)
 	cp $< $@
-	$(call handoff_note,$@,cp build/bvh_builder/final.def $@)
+	$(call handoff_note,$@,cp $(HANDOFF_TOP_BUILD)/final.def $@)
 
 $(HANDOFF_TOP)/bvh_builder.gds: $(HANDOFF_WORK)/bvh_builder/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-	$(call handoff_note,$@,cp build/bvh_builder/final.gds $@)
+	$(call handoff_note,$@,cp $(HANDOFF_TOP_BUILD)/final.gds $@)
 
 $(HANDOFF_TOP)/bvh_builder.bumps.toml: signoff/bvh_builder.bumps.toml
 	@mkdir -p $(@D)

@@ -53,10 +53,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2.1 is a metal-only ECO of release 1.2's routed top, on M1 to M4 and V1 to V3"
 
-# The ECO's own targets: no cell added, moved or removed, and no more nets rerouted than the
-# patch needs: its 12 new nets, the two nets that fed word_data[95:94] and now feed the
-# selects, the four nets that gain a branch to a spare input (grant[1:0] and word bits 127:126
-# of the merge), and the four spare tie nets that lose the inputs that the patch takes
+# The ECO's own targets: no cell added, moved, removed or resized, and no more nets rerouted
+# than the patch needs: its 12 new nets, the two nets of word[grant][95:94] that now feed the
+# selects, the four nets that gain a spare input (~grant[1:0] and word[grant][127:126], routed
+# anew where their wiring lies within M1 to M4), the four spare tie nets that lose the inputs
+# that the patch takes, and the output nets of the two hold buffers that drove word_data[95:94],
+# which the patch removes
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -75,4 +77,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 24

@@ -59,7 +59,7 @@ $(ECO_OUT)/route.def: $(ECO_OUT)/patch.def flow/bvh_builder/eco_route.tcl
 # Splice their wiring into the patched DEF, and hold every other net and section to the base
 $(ECO_OUT)/final.def: $(ECO_OUT)/route.def flow/bvh_builder/eco_splice.py
 	python3 flow/bvh_builder/eco_splice.py --base $(ECO_BASE)/final.def --nets $(ECO_OUT)/eco_nets.txt \
-	  --branches $(ECO_OUT)/eco_branches.txt --patch $(ECO_OUT)/patch.def --routed $< --eco $@.part --allowed-layers "$(ECO_LAYERS)" \
+	  --branches $(ECO_OUT)/eco_branches.txt --removed $(ECO_OUT)/eco_removed.txt --patch $(ECO_OUT)/patch.def --routed $< --eco $@.part --allowed-layers "$(ECO_LAYERS)" \
 	  --report $(ECO_OUT)/reports/eco_splice.txt
 	mv $@.part $@
 
@@ -99,7 +99,7 @@ eco-bad-inputs: $(ECO_OUT)/final.def $(ECO_OUT)/reports/eco_netlist.txt
 	perl -pe 'if (!$$done && !/eco_/ && s/^(      NEW M3 \( )(\d+)/$$1 . ($$2 + 36)/e) { $$done = 1 }' \
 	  $(ECO_OUT)/final.def > $(ECO_BAD)/moved_wire.def
 	! python3 flow/bvh_builder/eco_splice.py --base $(ECO_BASE)/final.def --nets $(ECO_OUT)/eco_nets.txt \
-	  --branches $(ECO_OUT)/eco_branches.txt --eco $(ECO_BAD)/moved_wire.def --allowed-layers "$(ECO_LAYERS)" --report $(ECO_BAD)/moved_wire.txt \
+	  --branches $(ECO_OUT)/eco_branches.txt --removed $(ECO_OUT)/eco_removed.txt --eco $(ECO_BAD)/moved_wire.def --allowed-layers "$(ECO_LAYERS)" --report $(ECO_BAD)/moved_wire.txt \
 	  > $(ECO_BAD)/moved_wire.log
 	grep -q "FAIL eco_splice: net .* differs" $(ECO_BAD)/moved_wire.log
 	sed -e 's/\.A2(eco_grant_1)/.A2(eco_grant_swap)/' -e 's/\.A2(eco_grant_0)/.A2(eco_grant_1)/' \
@@ -109,3 +109,39 @@ eco-bad-inputs: $(ECO_OUT)/final.def $(ECO_OUT)/reports/eco_netlist.txt
 	  $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) > $(ECO_BAD)/swapped_grant.log
 	grep -q "FAIL eco_netlist: word_data\[95\] next is wrong" $(ECO_BAD)/swapped_grant.log
 	@echo "every ECO check fails on its bad input, as it must"
+
+# Sign-off of the ECO's configuration, and the own checks on its layout: the clock reports that
+# the figures read, scan shift through every chain of the ECO netlist, the reset simulation of
+# the patched RTL, flat timing on the ECO's sign-off parasitics and the figures on its layout.
+# They write under their own folders, beside the base's.
+.PHONY: eco-signoff eco-checks handoff-eco
+ECO_SIGNOFF_RUN := build/signoff/bvh_builder_eco_full
+ECO_CHECKS_OUT := build/checks_eco
+eco-signoff: eco-copy eco-synth eco-layout
+	$(SIGNOFF) run signoff/bvh_builder_eco.toml --out $(ECO_SIGNOFF_RUN) -j $(THREADS) --record
+
+ECO_CLOCK_REPORTS := $(ECO_OUT)/reports/clock_final_groups.txt $(ECO_OUT)/reports/clock_final_spares.txt
+$(ECO_CLOCK_REPORTS): private OUT := $(ECO_OUT)
+$(ECO_CLOCK_REPORTS): private export OUT_DIR := $(ECO_OUT)
+$(ECO_CLOCK_REPORTS): private export CLOCK_STAGE := final
+$(ECO_CLOCK_REPORTS) &: $(ECO_OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl \
+  flow/common/clock_groups.tcl
+	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
+
+# Each runs even when one before it fails, and the target fails at the end if any did.
+eco-checks: $(ECO_CLOCK_REPORTS) eco-copy
+	@failed=0; \
+	$(MAKE) LEVEL=bvh_builder scan-shift SCAN_NETLIST=$(ECO_OUT)/final.v CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
+	$(RESET_SIM) --design $(ECO_DESIGN) --stimulus tests/cases/small_stimulus.hex \
+	  --out $(ECO_CHECKS_OUT)/reset_sim_rtl || failed=$$((failed + 1)); \
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=bvh_builder figures FIGURES_TOP_LAYOUT=$(ECO_OUT)/final.def \
+	  FIGURES_CLOCK_GROUPS=$(ECO_OUT)/reports/clock_final_groups.txt \
+	  FIGURES_SPARE_CLOCKS=$(ECO_OUT)/reports/clock_final_spares.txt CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
+	echo "eco-checks: $$failed of 4 checks failed"; test $$failed -eq 0
+
+# Hand-off of release 1.2.1: the ECO'd top's files and views with the engine's, into its own
+# folder. The engine's database is the base's, which the ECO checked against release 1.2's
+# digests before its edit.
+handoff-eco: eco-layout
+	$(MAKE) handoff HANDOFF_TOP_BUILD=$(ECO_OUT) HANDOFF_OUT=build/handoff_eco

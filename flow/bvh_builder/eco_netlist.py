@@ -7,6 +7,7 @@ import re
 import sys
 
 MERGE = "u_output_merge"
+BUFFER = re.compile(r"BUFx\w*_ASAP7_75t_[LRS]+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdh][0-9a-fA-FxXzZ]+|\d+|\S")
 
 
@@ -191,16 +192,43 @@ def main():
                     changed.append((name, pin, before, after))
         targets = {bit: register(eco, f"word_data[{bit}]") for bit in (127, 126, 95, 94)}
         grants = {bit: register(eco, f"grant[{bit}]") for bit in (1, 0)}
+
+        # The buffers in front of each word register's D pin in the base (hold repair), and the
+        # nets between them, which all carry the register's next value
+        base_drivers = {pins.get("Y"): name for name, (cell, pins) in base.items()
+                        if BUFFER.match(cell) and pins.get("Y")}
+        chains = {}
+        for bit in (127, 126, 95, 94):
+            net = base[targets[bit]][1]["D"]
+            nets, buffers = [net], []
+            while net in base_drivers and len(buffers) < 10:
+                buffers.append(base_drivers[net])
+                net = base[base_drivers[net]][1]["A"]
+                nets.append(net)
+            chains[bit] = (nets, buffers)
+        # The patch moves the D pins of word_data[95:94] and leaves open the output of a hold
+        # buffer that drove one
+        toward = {(targets[bit], "D") for bit in (95, 94)}
+        toward |= {(chains[bit][1][0], "Y") for bit in (95, 94) if chains[bit][1]}
         for name, pin, before, after in changed:
-            if not (name.startswith("spare_") or (pin == "D" and name in (targets[95], targets[94]))):
+            if not (name.startswith("spare_") or (name, pin) in toward):
                 faults.append(f"{name}/{pin} moved from {before} to {after}")
         if faults:
             raise CheckError("; ".join(faults[:10]) + (f" and {len(faults) - 10} more" if len(faults) > 10 else ""))
         print(f"eco netlist: {len(base)} cells in both netlists, {len(changed)} pins reconnected, "
-              f"all on spare cells or the D pins of word_data[95:94]")
+              f"all on spare cells, the D pins of word_data[95:94] or the hold buffers that drove them")
 
-        # Name the cone's inputs: the base's D nets and the grant registers' outputs
-        inputs = {f"w{bit}": base[targets[bit]][1]["D"] for bit in (127, 126, 95, 94)}
+        # Name the cone's inputs: the base's nets in front of the word registers and the grant
+        # registers' outputs. A net behind a buffer counts only while every buffer from the front
+        # net to it still takes its input as in the base.
+        inputs = {}
+        for bit in (127, 126, 95, 94):
+            nets, buffers = chains[bit]
+            inputs[nets[-1]] = f"w{bit}"
+            for index in range(len(buffers) - 1, -1, -1):
+                if eco.get(buffers[index], (None, {}))[1].get("A") != nets[index + 1]:
+                    break
+                inputs[nets[index]] = f"w{bit}"
         flop_cells = {eco[grants[bit]][0] for bit in (1, 0)}
         drivers = {}
         cells = set(flop_cells)
@@ -238,9 +266,8 @@ def main():
 
         # Evaluate the cone of each new D net for every value of the six inputs
         def value_of(net, assignment, path=()):
-            for label, source in inputs.items():
-                if net == source:
-                    return assignment[label]
+            if net in inputs:
+                return assignment[inputs[net]]
             if net in polarity:
                 label, inverted = polarity[net]
                 return assignment[label] != inverted

@@ -303,12 +303,47 @@ dict for {cluster roles} $uses {
   lappend ties $tie
 }
 
-# Take the wires off the nets that lose a pin. The nets that only gain loads keep their wires,
-# and the router adds a branch to each, because a full new route would move their other loads'
-# wiring and could leave the ECO's layers (the grant's QN nets reach M5 and feed the select tree).
-set branched [list $end_high $end_low $grant_1_n $grant_0_n]
-set changed [concat $branched [list $other_95 $other_94] $ties]
-foreach net [concat [list $other_95 $other_94] $ties] {
+# Highest routing level that a net's wiring reaches, vias counted at their upper layer
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  set top 0
+  if {$wire eq "NULL"} {
+    return $top
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
+# Take the wires off the nets that lose a pin. A net that only gains loads is routed anew where
+# its wiring lies within the ECO's layers, which gives the router room at its old pins (in one
+# run the branch of a word bit's D net could not pass the register's QN wire beside its driver).
+# A net whose wiring reaches above them keeps its wires, and the router adds a branch to it, so
+# that no wire above the ECO's layers moves (the grant's QN nets reach M5 and feed the select
+# tree).
+set eco_top_level [[[$block getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+set branched {}
+set rerouted [concat [list $other_95 $other_94] $ties]
+foreach net [list $end_high $end_low $grant_1_n $grant_0_n] {
+  if {[wire_top_level $net] > $eco_top_level} {
+    lappend branched $net
+  } else {
+    lappend rerouted $net
+  }
+}
+puts "eco: nets that gain a branch: [lmap net $branched {$net getName}]"
+set changed [concat $branched $rerouted]
+foreach net $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -328,6 +363,7 @@ proc patch_net {name} {
   return [dict get $::nets $name]
 }
 set branches {}
+set removed_nets {}
 proc connect {cluster role pin net} {
   set inst [dict get $::clusters $cluster $role]
   set iterm [$inst findITerm $pin]
@@ -386,10 +422,26 @@ connect $select_cluster oa21 B [patch_net word_data_94_keep]
 connect $select_cluster oa21 Y [patch_net word_data_94_next]
 
 # Move the D pins of word_data[95:94] to the new nets. SI, SE and the clock stay as they are.
+# A hold buffer that drove the D pin keeps its place and its input and is left with its output
+# open, and its output net goes: in one run, kept in the path, such a buffer cost 78 ps at SS
+# behind the select's AO21, which the new path's hold slack (over 100 ps at FF) does not need.
 foreach {bit name} {95 word_data_95_next 94 word_data_94_next} {
   set iterm [[dict get $registers word_data\[$bit\]] findITerm D]
+  set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [patch_net $name]
+  if {$old ne $other_95 && $old ne $other_94} {
+    foreach pin [$old getITerms] {
+      puts "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] is left open, off net [$old getName]"
+      $pin disconnect
+    }
+    set wire [$old getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend removed_nets [$old getName]
+    odb::dbNet_destroy $old
+  }
 }
 
 # Set dont_touch again
@@ -421,6 +473,9 @@ foreach net [concat $changed [dict values $nets]] {
   puts $channel [$net getName]
 }
 close $channel
+set channel [open [file join $out_dir eco_removed.txt] w]
+puts $channel [join $removed_nets "\n"]
+close $channel
 set channel [open [file join $out_dir eco_branches.txt] w]
 puts $channel [join $branches "\n"]
 close $channel
@@ -441,6 +496,7 @@ foreach bit {95 94} {
   set inst [dict get $registers word_data\[$bit\]]
   puts $channel "[$inst getName] D=[[[$inst findITerm D] getNet] getName]"
 }
+puts $channel "removed_nets [join $removed_nets { }]"
 puts $channel "spare_gates_used [llength $gates]"
 puts $channel "rerouted_nets [expr {[llength $changed] + [dict size $nets]}]"
 close $channel

@@ -92,7 +92,7 @@ set bottom_layer $::env(ECO_BOTTOM_LAYER)
 set top_layer $::env(ECO_TOP_LAYER)
 set_routing_layers -signal $bottom_layer-$top_layer
 global_route -verbose
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -spread_off_track \
   -output_drc $reports/eco_route_drc.rpt -verbose 1
 
 # Count what the router left. A violation between a branch net's held wires and the pins that

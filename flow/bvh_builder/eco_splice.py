@@ -86,10 +86,15 @@ def wiring(entry):
     return metals, cuts, length / 1000.0
 
 
-def compare(base, eco, changed, branches):
-    """Lines that differ between the base and the ECO DEF outside the changed nets, and any
-    old wiring of a branch net that the ECO lost"""
+def compare(base, eco, changed, branches, removed):
+    """Lines that differ between the base and the ECO DEF outside the changed nets, any old
+    wiring of a branch net that the ECO lost, and any removed net that stands in either"""
     faults = []
+    for name in removed:
+        if name not in base["entries"]:
+            faults.append(f"removed net {name} is not in the base")
+        if name in eco["entries"]:
+            faults.append(f"removed net {name} is still in the ECO")
     for name in branches:
         _, old = split_entry(base["entries"].get(name, []))
         _, kept = split_entry(eco["entries"].get(name, []))
@@ -103,7 +108,7 @@ def compare(base, eco, changed, branches):
     if base["tail"] != eco["tail"]:
         faults.append("the lines after NETS differ")
     for name in base["order"]:
-        if name in changed:
+        if name in changed or name in removed:
             continue
         if name not in eco["entries"]:
             faults.append(f"net {name} is missing")
@@ -127,7 +132,7 @@ def write_def(path, design):
         stream.write("\n".join(lines))
 
 
-def report(base, eco, changed, branches, faults, path):
+def report(base, eco, changed, branches, removed, faults, path):
     lines = []
     metals_after = set()
     cuts_after = set()
@@ -153,12 +158,20 @@ def report(base, eco, changed, branches, faults, path):
             cuts_before |= old_cuts
             before = f" was {old_length:.1f} um on {' '.join(sorted(old_metals | old_cuts)) or 'nothing'}"
         lines.append(f"net {name} {length:.1f} um on {' '.join(sorted(metals | cuts))}{before}")
-    held = len([name for name in base["order"] if name not in changed])
+    for name in removed:
+        if name in base["entries"]:
+            old_metals, old_cuts, old_length = wiring(base["entries"][name])
+            metals_before |= old_metals
+            cuts_before |= old_cuts
+            lines.append(f"net {name} removed, was {old_length:.1f} um on "
+                         f"{' '.join(sorted(old_metals | old_cuts)) or 'nothing'}")
+    held = len([name for name in base["order"] if name not in changed and name not in removed])
     layers = sorted(metals_before | metals_after | cuts_before | cuts_after, key=lambda n: (int(n[1:]), n[0]))
     lines += [
         f"rerouted_nets {len(changed)}",
         f"new_nets {len([name for name in changed if name not in base['entries']])}",
         f"branch_nets {len(branches)}",
+        f"removed_nets {len(removed)}",
         f"held_nets {held}",
         f"held_nets_differing {len([f for f in faults if f.startswith('net ')])}",
         f"changed_layers {' '.join(layers)}",
@@ -174,6 +187,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the released base")
     parser.add_argument("--nets", required=True, help="list of the nets that the ECO reroutes")
     parser.add_argument("--branches", required=True, help="nets that keep their wiring and gain loads")
+    parser.add_argument("--removed", help="nets that the ECO removes, left without pins")
     parser.add_argument("--patch", help="DEF of the patched database, ECO nets unrouted")
     parser.add_argument("--routed", help="DEF of the routing session")
     parser.add_argument("--eco", required=True, help="DEF to write, or to check alone without --patch")
@@ -190,6 +204,12 @@ def main():
             branches = {line.split()[0] for line in stream if line.strip()}
         if not branches <= set(changed):
             raise DefError(f"{arguments.branches} names nets that the ECO does not route")
+        removed = set()
+        if arguments.removed:
+            with open(arguments.removed) as stream:
+                removed = {line.strip() for line in stream if line.strip()}
+        if removed & set(changed):
+            raise DefError(f"{arguments.removed} names nets that the ECO routes")
         print(f"eco splice: reading {arguments.base}", flush=True)
         base = read_def(arguments.base)
 
@@ -225,8 +245,8 @@ def main():
     except (OSError, DefError, ValueError) as error:
         print(f"FAIL eco_splice: {error}")
         return 1
-    faults = compare(base, eco, changed, branches)
-    layers = report(base, eco, changed, branches, faults, arguments.report)
+    faults = compare(base, eco, changed, branches, removed)
+    layers = report(base, eco, changed, branches, removed, faults, arguments.report)
     allowed = set(arguments.allowed_layers.split())
     outside = [layer for layer in layers if layer not in allowed]
     if outside:
@@ -236,9 +256,9 @@ def main():
     if faults:
         print(f"FAIL eco_splice: {len(faults)} differences from the base outside the {len(changed)} ECO nets")
         return 1
-    print(f"PASS eco_splice: {len(base['order']) - len([n for n in changed if n in base['entries']])} other nets "
-          f"and every other section are byte for byte the base's; {len(changed)} nets routed on {' '.join(layers)}, "
-          f"{len(branches)} of them keeping their old wiring")
+    print(f"PASS eco_splice: {len(base['order']) - len([n for n in changed if n in base['entries']]) - len(removed)} "
+          f"other nets and every other section are byte for byte the base's; {len(changed)} nets routed on "
+          f"{' '.join(layers)}, {len(branches)} of them keeping their old wiring; {len(removed)} nets removed")
     return 0
 
 
