@@ -123,8 +123,8 @@ clean:
 	rm -rf $(OUT) $(SYNTH_DIR)/$(LEVEL)*
 
 # Every level from its RTL to GDS and sign-off, the engine first, then the own checks on those
-# layouts. Each step runs even when an earlier one fails, and the target fails at the end if
-# any step did.
+# layouts, then the release 1.2.1 ECO on the rebuilt top with its sign-off and own checks. Each
+# step runs even when an earlier one fails, and the target fails at the end if any step did.
 SIGNOFF_STEPS := \
   "engine to GDS and views|$(MAKE) LEVEL=bvh_engine gds views" \
   "engine sign-off|$(MAKE) LEVEL=bvh_engine level-signoff" \
@@ -136,7 +136,12 @@ SIGNOFF_STEPS := \
   "flat timing|$(MAKE) flat-timing" \
   "shift timing|$(MAKE) shift-timing" \
   "figures|$(MAKE) LEVEL=bvh_builder figures" \
-  "bad inputs|$(MAKE) checks-bad-inputs"
+  "bad inputs|$(MAKE) checks-bad-inputs" \
+  "ECO patched copy and function|$(MAKE) eco-function" \
+  "ECO layout on the release 1.2 base|$(MAKE) LEVEL=bvh_builder eco-layout" \
+  "ECO sign-off|$(MAKE) LEVEL=bvh_builder eco-signoff" \
+  "ECO own checks|$(MAKE) LEVEL=bvh_builder eco-checks" \
+  "ECO bad inputs|$(MAKE) LEVEL=bvh_builder eco-bad-inputs"
 signoff:
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -269,11 +274,14 @@ shift-timing:
 
 # Measure the targets that sign-off leaves out
 figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_CLOCKS) $(FIGURES_ENGINE_SPARE_CLOCKS)
+	@failed=0; \
 	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --spare-clocks $(FIGURES_SPARE_CLOCKS) \
-	  --engine-spare-clocks $(FIGURES_ENGINE_SPARE_CLOCKS) --out $(CHECKS_OUT)/figures
+	  --engine-spare-clocks $(FIGURES_ENGINE_SPARE_CLOCKS) --out $(CHECKS_OUT)/figures || failed=1; \
 	$(CELL_COUNT) --engine-netlist $(ENGINE_NETLIST) --engine-def $(ENGINE_NETLIST:.v=.def) \
-	  --top-def $(patsubst %.v,%.def,$(call latest_netlist,bvh_builder)) --out $(CHECKS_OUT)/figures/cell_count
+	  --top-def $(patsubst %.v,%.def,$(call latest_netlist,bvh_builder)) --out $(CHECKS_OUT)/figures/cell_count \
+	  || failed=1; \
+	test $$failed -eq 0
 
 # Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing

@@ -21,6 +21,7 @@ class Checker:
         self.prefix = prefix
         self.pending = read_pending(pending_path)
         self.failed = []
+        self.open = []
 
     def item(self, name, ok, detail):
         key = f"{self.prefix}_{name}"
@@ -28,6 +29,7 @@ class Checker:
             print(f"PASS {key}: {detail}", flush=True)
         elif key in self.pending:
             print(f"OPEN {key}: {detail} (listed in signoff/pending)", flush=True)
+            self.open.append(key)
         else:
             print(f"FAIL {key}: {detail}", flush=True)
             self.failed.append(key)
@@ -37,6 +39,11 @@ class Checker:
         if self.failed:
             print(f"{title} FAIL: {len(self.failed)} items ({', '.join(self.failed[:5])})", flush=True)
             return 1
+        if self.open:
+            # As sign-off's own OPEN verdict: all that failed is on the pending list
+            print(f"{title} OPEN: {len(self.open)} items listed in signoff/pending ({', '.join(self.open[:5])})",
+                  flush=True)
+            return 0
         print(f"{title} PASS", flush=True)
         return 0
 
