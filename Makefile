@@ -283,7 +283,8 @@ figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_
 	  || failed=1; \
 	test $$failed -eq 0
 
-# Each check must fail on a bad input: a chain file with two flops swapped, a netlist with one
+# Each check must fail on a bad input, judged without the pending list, so that an item that
+# signoff/pending lists still fails here: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
 # parasitics, a channel report with an unknown line, clock group reports with a late link
 # capture group, a link capture group behind its engine and early engine link registers, a
@@ -311,20 +312,20 @@ checks-bad-inputs:
 	  > $(BAD)/flat.log
 	grep -q "FAIL: .* is missing" $(BAD)/flat.log
 	python3 scripts/bad_inputs.py bad-channels --out $(BAD)/route_channels.txt
-	! $(FIGURES) --channels $(BAD)/route_channels.txt --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	! $(FIGURES) --pending /dev/null --channels $(BAD)/route_channels.txt --clock-groups $(FIGURES_CLOCK_GROUPS) \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures > $(BAD)/figures.log
 	grep -q "FAIL: $(BAD)/route_channels.txt line .* can't be read" $(BAD)/figures.log
 	python3 scripts/bad_inputs.py late-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups.txt
-	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt \
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_link > $(BAD)/figures_link.log
 	grep -q "FAIL figures_link_capture_clock" $(BAD)/figures_link.log
 	python3 scripts/bad_inputs.py trailing-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups_trailing.txt
-	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_trailing.txt \
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_trailing.txt \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_lead > $(BAD)/figures_lead.log
 	grep -q "FAIL figures_link_capture_lead" $(BAD)/figures_lead.log
 	python3 scripts/bad_inputs.py early-engine-link --report $(FIGURES_ENGINE_CLOCK_GROUPS) \
 	  --out $(BAD)/engine_clock_groups.txt
-	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
 	  --engine-clock-groups $(BAD)/engine_clock_groups.txt --out $(BAD)/figures_lag > $(BAD)/figures_lag.log
 	grep -q "FAIL figures_engine_link_lag_slow" $(BAD)/figures_lag.log
 	python3 scripts/bad_inputs.py stop-clock --netlist $(FLAT_ENGINE_NETLIST) --cell $(SCAN_FLOP) --out $(BAD)/stopped_clock.v
@@ -347,7 +348,7 @@ checks-bad-inputs:
 	! $(CELL_COUNT) --engine-netlist $(BAD)/wrong_spare.v --out $(BAD)/cell_count_spare > $(BAD)/cell_count_spare.log
 	grep -q "FAIL cell_count_bvh_engine_spare_rule: .* spare_[0-9]*_[0-9]*_nand2: cell NOR2x1" $(BAD)/cell_count_spare.log
 	python3 scripts/bad_inputs.py gated-spare --def build/bvh_engine/final.def --out $(BAD)/gated_spare.def
-	! $(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --engine-layout $(BAD)/gated_spare.def \
 	  --engine-spef build/bvh_engine/final.spef --out $(BAD)/figures_spare > $(BAD)/figures_spare.log
 	grep -q "FAIL figures_bvh_engine_spare_clocks: .* behind clock gate" $(BAD)/figures_spare.log
@@ -383,7 +384,10 @@ RUN ?= build
 DOC_DIGESTS ?= signoff/release_$(subst .,_,$(RELEASE)).digests
 DOC_TABLES_OUT ?= doc/generated
 DOC_TABLES = python3 scripts/integration_tables.py --run $(RUN) --commit $(COMMIT) --release $(RELEASE) \
-  $(if $(DOC_DIGESTS),--digests $(DOC_DIGESTS))
+  $(if $(DOC_DIGESTS),--digests $(DOC_DIGESTS)) $(DOC_TABLES_OPTIONS)
+# The tables of release 1.2.1 read the ECO's top: its layout, sign-off run, own checks and hand-off
+DOC_TABLES_ECO_OPTIONS := --top-folder bvh_builder_eco --top-signoff bvh_builder_eco_full --checks checks_eco \
+  --handoff handoff_eco
 .PHONY: doc-tables doc-tables-bad-input
 
 doc-tables:
