@@ -1047,6 +1047,11 @@ def main():
     parser.add_argument("--engine-report", help="engine's sign-off report in place of the run folder's")
     parser.add_argument("--top-report", help="top's sign-off report in place of the run folder's")
     parser.add_argument("--digests", help="the release's record of its layouts' digests")
+    parser.add_argument("--top-folder", default=TOP,
+                        help="folder of the top's routed layout and clock reports in the run folder; an ECO's")
+    parser.add_argument("--top-signoff", default=f"{TOP}_full", help="folder of the top's sign-off run")
+    parser.add_argument("--checks", default="checks", help="folder of the own checks in the run folder")
+    parser.add_argument("--handoff", default="handoff", help="folder of the hand-off in the run folder")
     parser.add_argument("--out", default="doc/generated")
     args = parser.parse_args()
     run = Path(args.run)
@@ -1057,7 +1062,7 @@ def main():
 
     # Sign-off runs and their commit
     engine_run = run / "signoff" / f"{ENGINE}_full"
-    top_run = run / "signoff" / f"{TOP}_full"
+    top_run = run / "signoff" / args.top_signoff
     engine_report = load_report(args.engine_report or engine_run / "report.json")
     top_report = load_report(args.top_report or top_run / "report.json")
     progress(f"sign-off reports: engine {engine_report['verdict']}, top {top_report['verdict']}")
@@ -1069,7 +1074,7 @@ def main():
 
     # Layouts
     engine = Layout(run / ENGINE / "final.def", {SRAM})
-    top = Layout(run / TOP / "final.def", {ENGINE, SRAM})
+    top = Layout(run / args.top_folder / "final.def", {ENGINE, SRAM})
     engines = sorted(name for name, block in top.blocks.items() if block["master"] == ENGINE)
     progress(f"layouts: engine {microns(engine.width)} x {microns(engine.height)} um, top with {len(engines)} engines")
 
@@ -1084,8 +1089,8 @@ def main():
         ["Edge", "Layer", "Ports", "Place"], pin_sides(top), [6, 5, 52, 32])
     progress("pin sides read from the top's DEF")
 
-    groups = read_clock_groups(run / TOP / "reports" / "clock_final_groups.txt")
-    engine_clocks = read_engine_clocks(run / TOP / "reports" / "clock_engines.txt")
+    groups = read_clock_groups(run / args.top_folder / "reports" / "clock_final_groups.txt")
+    engine_clocks = read_engine_clocks(run / args.top_folder / "reports" / "clock_engines.txt")
     tables["clock_insertion.rst"] = table(
         f"Clock insertion delay from ``clk``{caption}", ["Run", "Registers", "SS", "TT", "FF"],
         clock_insertion(top_report, engine_report, groups, engine_clocks, top), [15, 36, 17, 9, 17])
@@ -1104,7 +1109,7 @@ def main():
 
     chain_rows, scan_figures = scan_chains(
         read_chains(run / ENGINE / "scan_chains.txt"), read_chains(run / TOP / "scan_chains.txt"),
-        read_shift_log(run / "checks" / f"scan_shift_{TOP}" / "simulation.log"),
+        read_shift_log(run / args.checks / f"scan_shift_{TOP}" / "simulation.log"),
         read_shift_log(run / "checks" / f"scan_shift_{ENGINE}" / "simulation.log"),
         engines, timing[("shift", "SS")].period())
     tables["scan_chains.rst"] = table(f"Scan chains{caption}", ["Bits", "Chains", "Flops each", "Inverts"],
@@ -1138,8 +1143,9 @@ def main():
     progress("checks with a limited reach read from both sign-off reports")
 
     # Hand-off
-    files, stated = read_manifest(run / "handoff" / "MANIFEST.txt")
+    files, stated = read_manifest(run / args.handoff / "MANIFEST.txt")
     for name, (level, path) in JUDGED_FILES.items():
+        path = path.replace(f"build/{TOP}/", f"build/{args.top_folder}/")
         report = engine_report if level == ENGINE else top_report
         if name not in files:
             raise CheckFailed(f"the hand-off listing has no {name}")
@@ -1156,7 +1162,7 @@ def main():
         handoff_placements(top, engine, stated), [14, 8, 13, 38])
     tables["handoff_readback.rst"] = table(
         f"Read-back items of ``make handoff-check``{caption}", ["Item", "Result"],
-        readback(read_handoff_check(run / "handoff" / "handoff_check.log")), [30, 64])
+        readback(read_handoff_check(run / args.handoff / "handoff_check.log")), [30, 64])
     progress(f"hand-off: {len(files)} files, the judged layouts and views among them, read-back passed")
 
     # Figures that the text quotes

@@ -10,6 +10,13 @@ RELEASE_LAYOUTS := build/bvh_engine/final.def build/bvh_engine/final.gds build/b
 release-digests:
 	python3 scripts/digests.py write $(RELEASE_DIGESTS) $(RELEASE_LAYOUTS)
 
+# Release 1.2.1 records the engine's layouts, which it keeps, and the ECO'd top's
+ECO_RELEASE_DIGESTS ?= signoff/release_1_2_1.digests
+.PHONY: release-digests-eco
+release-digests-eco:
+	python3 scripts/digests.py write $(ECO_RELEASE_DIGESTS) build/bvh_engine/final.def build/bvh_engine/final.gds \
+	  build/bvh_builder_eco/final.def build/bvh_builder_eco/final.gds
+
 # Folders of the base, which ECO_ROOT moves for a check on another copy, and of the ECO
 ECO_ROOT ?= .
 ECO_BASE := $(ECO_ROOT)/build/bvh_builder
