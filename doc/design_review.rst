@@ -206,7 +206,7 @@ into the plan before the work began.
         gate) or widens the top's spread past 40 ps every gated, lead or lag group.              flops in, and each spare flop's leaf.
         (a link capture group).
    E3   The ECO runs on a rebuilt database, which   The build runs at one fixed thread count,    The ECO stage's digest check, and its bad
-        differs from the released one if it was     the release records digests of both levels'  base in ``make checks-bad-inputs``.
+        differs from the released one if it was     the release records digests of both levels'  base in ``make eco-bad-inputs``.
         built at another thread count, while the    final DEF and GDS, and the ECO stops before
         [frozen] base layers still pass.            any edit on a difference.
    E4   The database refuses to connect a pin of a  The ECO lifts dont_touch on the spares that  The ECO stage's log.
@@ -221,3 +221,8 @@ into the plan before the work began.
         ``node_ready``, so a model can't predict    testbench from each engine's load bus by
         it and a word check against it fails.       the header's node base.
    ==== =========================================== ============================================ ==========================================
+
+What each case's cover gave is in the run records of releases 1.2 and 1.2.1. For E6 the load
+probe runs on the patched RTL only; on the ECO netlist the patched testbench runs in sign-off's
+gate-level simulation, which checks every word and the index's rules at the ports but records
+no load header.

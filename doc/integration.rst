@@ -248,22 +248,45 @@ What sign-off checks only in part
 
 .. include:: generated/limited_checks.rst
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 on, both levels hold spare cells for a later fix in metal only: in each engine
+24 clusters and in the top 16, each of three ``INVx2``, two ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AO21x1``, ``AOI21x1``, ``OA21x2``, ``OAI21x1``, ``XOR2x1``, one ``DFFHQNx1`` and a
+``TIELOx1`` (LVT), named ``spare_<row>_<column>_<role>``. Their gate inputs are tied low, the
+gates are dont_touch, and each spare flop is clocked from a leaf of the ungated tree and in no
+scan chain. The hand-off lists every spare cell with its place (``bvh_engine_spares.txt`` and
+``bvh_builder_spares.txt``); the engine's listing gives each instance's place in the builder too.
+
+Release 1.2.1 is a metal-only ECO of release 1.2's top (*Gordonia-BVH interface*, the
+end-of-task word's engine index). Against release 1.2 it changes these masks of ``bvh_builder``
+only: M1, V1, M2, V2, M3, V3 and M4. The base layers, V4 and M5 to M9 with the vias between them,
+the cells and their places, the pins and the outline, the clock tree and the engine
+(``bvh_engine``, its layout and its views) are release 1.2's. The builder's netlist, its timing
+models and its parasitics change with the patch; its abstract (LEF) does not.
+
 Open items
 ----------
 
-In the clean rebuild of release 1.1.1 (commit 0d5c744) the whole sign-off runs of the engine and
-of the top both ended SIGNOFF PASS, flat timing passed at every engine pin, setup and hold, at SS
-and FF, in both modes, and every own check passed; the release runs at commit 3d5c38f passed at
-both levels. The engine's link output hold minimum is -64 ps, as in release 1.1, and the engine's
-views were written from it. The workload run measures 110.1 million primitives per second with
-the two lanes that the builder has, against the goal of at least 105 million
+In the runs of release |release| (the |run|) the whole sign-off runs of the engine and of the
+top ended SIGNOFF PASS, and flat timing passed at every engine pin, setup and hold, at SS and FF,
+in both modes. The engine's link output hold minimum is -64 ps, as in release 1.1, and the
+engine's views were written from it. The workload run measures 110.1 million primitives per
+second with the two lanes that the builder has, against the goal of at least 105 million
 (*Gordonia-BVH specification*, section Engine passes). These items remain open or thin:
 
-* The top's clock insertion is about 37 ps later at SS than in release 1.1 (table above): budget
-  the new figure. The port budgets count from the mean clock arrival, so they do not move with it.
-* The top's hold at FF passes with +7.8 ps and the engine's with +8.7 ps. Flat, the engine's
-  ``load_valid`` input of ``u_engine2`` holds 4.9 ps more than the engine alone at FF, the least
-  over all engine pins.
-* The task group's earliest register leads the top's mean by 46.1 ps at SS in the flow's clock
-  report, which the figures check holds to 50 ps; sign-off reads its farthest port register
-  31.9 ps from its own mean, against its limit of 50 ps.
+* The builder's own clock misses two figures of the specification's top clock
+  (*Gordonia-BVH specification*, section Top clock), read in the flow's clock report of the
+  routed top: its registers outside the early groups arrive over 53.9 ps at SS against 40 ps, and
+  the task group's earliest register leads the mean by 50.9 ps against 50; ``u_engine1``'s link
+  capture group leads it by 49.6 ps, at the edge of its 50 ps (50.1 ps in release 1.2). Sign-off's
+  own checks of port skew and of every path pass with these arrivals, and the port budgets count
+  from the mean clock arrival.
+* In release 1.2.1 the worst setup path of the builder is the ECO's new path into
+  ``word_data[95]``, with +54.2 ps at SS (release 1.2: +170.9 ps on another path). It is inside
+  the block and does not touch a port.
+* The top's mean clock arrival is about 15 ps earlier at SS than in release 1.1.1: budget the
+  figure in the clock table above.
+* The top's hold at FF passes with +10.0 ps and the engine's with +8.2 ps; flat, the worst
+  hold at FF is +4.7 ps.
