@@ -80,7 +80,13 @@ Records
   measures, the top's clock gates and leaves balanced against their group, and the top's clock
   trim on the routed layout.
 * ``release_1_1_1.rst``: the clean rebuild, hand-off and release runs of 1.1.1.
+* ``release_1_2.rst``: spare cells at both levels, the engine's repair cells read and fixed at
+  their cause, the top's clock trim guarded, the integration tables from the release's runs, and
+  the clean rebuild, hand-off and release runs of 1.2.
+* ``release_1_2_1.rst``: the metal-only ECO of the top (engine index in the end-of-task word),
+  its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
-0d5c744), all with the supply grid hidden. ``excerpts/`` holds short excerpts of the sign-off reports.
+0d5c744), all with the supply grid hidden; ``bvh_engine_spares.png`` and ``bvh_builder_spares.png``
+(routed, clean rebuild of commit 883ec75, spare clusters in red). ``excerpts/`` holds short excerpts of the sign-off reports.
