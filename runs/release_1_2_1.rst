@@ -198,4 +198,30 @@ DEF, netlist, timing models and parasitics change with the patch. ``make release
 recorded the engine's layouts and the ECO'd top's in ``signoff/release_1_2_1.digests``, and
 ``make doc-tables`` with the ECO's options wrote the document tables from this rebuild.
 
-@@RELEASE@@
+``signoff run --release`` then judged the three configurations at commit 12777a6 in the same
+folder, on the clean rebuild's layouts, with the limits compared with their locked copies and the
+figures with ``runs/signoff.csv`` (four or five threads each):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s       (engine and top; the ECO's 2 of 2)
+   PASS  levels       1 of 1 items passed, 0 s       (top and ECO)
+   PASS  frozen       17 of 17 items passed          (ECO)
+   PASS  goals        7 of 7 items passed, 0 s       (ECO)
+   PASS  record       18 of 18 items passed, 0 s     (all three)
+   SIGNOFF PASS bvh_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvh_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bvh_builder_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's first release run, beside the other two and a CI run, was stopped by the machine's
+out-of-memory killer after its frozen check; it was run again alone after the engine's finished.
+Release 1.2.1 is commit 12777a6.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 01642d0, with an empty home folder and four threads,
+beside the clean rebuild and a release run: ``ci: 7 passed, 0 failed`` in 20 minutes; on a clean
+clone of commit dc867ac, beside three release runs: ``ci: 7 passed, 0 failed`` in 19 minutes.
+The new CI step runs the ECO configuration's lock, design and bench on the patched copy and
+``make eco-function``.
