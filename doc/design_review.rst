@@ -216,13 +216,14 @@ into the plan before the work began.
         word and to the fourth ID in a reference    holds three inverters and AO21, AOI21, OA21  of node and reference words, and the
         word, so an index ORed in without the kind  and OAI21 gates.                             mutant without the kind decode.
         corrupts them.
-   E6   The engine that takes a task depends on     The index is the engine that received the    The patched testbench on every run, and
-        credits, the round robin and the writer's   task's load header, recorded by the          the mutant with a wrong index.
-        ``node_ready``, so a model can't predict    testbench from each engine's load bus by
+   E6   The engine that takes a task depends on     The index is the engine that received the    The patched testbench on every run, on
+        credits, the round robin and the writer's   task's load header, recorded by the          the patched RTL and on the ECO netlist,
+        ``node_ready``, so a model can't predict    testbench from each engine's load bus by     and the mutant with a wrong index.
         it and a word check against it fails.       the header's node base.
    ==== =========================================== ============================================ ==========================================
 
 What each case's cover gave is in the run records of releases 1.2 and 1.2.1. For E6 the load
-probe runs on the patched RTL only; on the ECO netlist the patched testbench runs in sign-off's
-gate-level simulation, which checks every word and the index's rules at the ports but records
-no load header.
+probe runs on the patched RTL and on the ECO's layout netlist (``make eco-netlist-bench``, in the
+ECO's own checks), and the released top's netlist must fail it. Sign-off's gate-level simulation
+runs the patched testbench without the probe, which checks every word and the index's rules at
+the ports but records no load header.

@@ -80,6 +80,9 @@ The Makefile includes ``eco/eco.mk``. Every target writes under ``build/eco``.
    ``eco-mutants``   applies each patch of ``eco/mutants`` to a copy of the patched RTL, which
                      must fail the testbench with the probe and at the ports alone
    ``eco-function``  all four checks above
+   ``eco-netlist-``  runs every run with the load probe on the ECO's layout netlist and the
+   ``bench``         engine's, from x, and then on the released top's netlist, which must fail
+                     with the probe's error. ``make eco-checks`` runs it on the ECO layout.
    ================= ==========================================================================
 
 A fault counts as caught when at least one run ends in ``BENCH FAIL`` with the error that the
@@ -152,8 +155,9 @@ Sign-off
 
 ``signoff/bvh_builder_eco.toml`` signs off the ECO'd top with the top's locked limits. Its design
 file is the patched copy, so run ``make eco-copy eco-synth`` before it (``make eco-signoff`` does).
-Sign-off runs the testbench without the probe, on the RTL and on the ECO netlist. The load probe
-runs on the patched RTL only; no run of the probe on the ECO netlist is made.
+Sign-off runs the testbench without the probe, on the RTL and on the ECO netlist.
+``make eco-netlist-bench`` runs it with the probe on the ECO's layout netlist, in four states from
+x with the cells' Liberty functions and no delays.
 
 The surviving mutants of the patched copy's sign-off run are those of the frozen design (the
 testbench guide in ``tests/`` gives why no run can fail them). One of them, ``take`` stuck at 1

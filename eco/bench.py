@@ -11,7 +11,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 
 from cell_models import build_models  # noqa: E402
-from checklib import Checker, CheckFailed, design_files, main_wrapper, need_file, progress, run_tool  # noqa: E402
+from checklib import (Checker, CheckFailed, design_files, main_wrapper, need_file, netlist_cells,  # noqa: E402
+                      progress, run_tool)
 
 
 def run_name(plusargs):
@@ -27,8 +28,12 @@ def main():
     parser.add_argument("--rtl-replacement", help="folder whose RTL files replace those of the same name")
     parser.add_argument("--extra-file", action="append", default=[], help="bench file read after the design's")
     parser.add_argument("--plusarg", action="append", default=[], help="plusarg added to every run")
-    parser.add_argument("--lib", action="append", default=[], help="Liberty files of the clock gate and SRAM")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="netlist that stands in for the design's RTL, the top's last")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty files of the cells and SRAM")
     parser.add_argument("--simulator", required=True, help="simulator wrapper: TOP FILE_LIST THREADS")
+    parser.add_argument("--simulator-option", action="append", default=[],
+                        help="option passed to the simulator after the thread count")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--runs", help="comma-separated test names, default every run of the design file")
@@ -42,8 +47,16 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # Collect the RTL, the bench and its runs
+    # Collect the RTL or the netlists, the bench and its runs
     top, files = design_files(args.design, args.rtl_replacement)
+    if args.netlist:
+        if args.rtl_replacement:
+            raise CheckFailed("--netlist and --rtl-replacement exclude each other")
+        packages = [path for path in files if re.search(r"^\s*package\s+\w+", path.read_text(), re.M)
+                    and not re.search(r"^\s*module\s+\w+", path.read_text(), re.M)]
+        files = packages + [need_file(name, "netlist") for name in args.netlist]
+        if not any(f"module {top} " in path.read_text() or f"module {top}(" in path.read_text() for path in files):
+            raise CheckFailed(f"no netlist of {', '.join(args.netlist)} holds the module {top}")
     bench = json.loads(Path(args.design).read_text())["bench"]
     bench_files = [need_file(name, "bench file") for name in bench["files"] + args.extra_file]
     runs = bench["plusargs"]
@@ -53,15 +66,23 @@ def main():
         missing = set(wanted) - {run_name(plusargs) for plusargs in runs}
         if missing:
             raise CheckFailed(f"{args.design} has no run {', '.join(sorted(missing))}")
-    progress(f"{top}: {len(files)} RTL files"
+    progress(f"{top}: {len(files)} {'netlists' if args.netlist else 'RTL files'}"
              + (f", with replacements from {args.rtl_replacement}" if args.rtl_replacement else "")
              + f", bench {bench['top']} of {len(bench_files)} files, {len(runs)} runs"
              + (f", adding {' '.join(args.plusarg)}" if args.plusarg else ""))
 
-    # Model the clock gate and SRAM cells that the RTL instantiates
+    # Model the cells and SRAMs that the RTL or the netlists instantiate
     instantiated = set()
     for path in files:
+        if args.netlist:
+            instantiated |= set(netlist_cells(path).values())
+            continue
         instantiated |= set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_\w+|fakeram\w+)\s+\w+\s*\(", path.read_text(), re.M))
+    if args.netlist:
+        defined = set()
+        for path in files:
+            defined |= set(re.findall(r"^\s*module\s+([\w$]+)", path.read_text(), re.M))
+        instantiated -= defined
     models = build_models(args.lib, out / "models", instantiated)
 
     checker = Checker(args.name)
@@ -73,7 +94,8 @@ def main():
         lines = [str(Path(path).resolve()) for path in [models, *files, *bench_files]] + words
         file_list.write_text("\n".join(lines) + "\n")
         progress(f"run {name}: {' '.join(words)}")
-        code, log = run_tool([args.simulator, bench["top"], str(file_list.resolve()), str(args.threads)],
+        code, log = run_tool([args.simulator, bench["top"], str(file_list.resolve()), str(args.threads),
+                              *args.simulator_option],
                              out / f"{name}.log", args.timeout)
         lines = [line for line in log.splitlines() if line.strip()]
         summary = next((line for line in reversed(lines) if line.startswith("bench: ") and " cycles, " in line), "")

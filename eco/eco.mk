@@ -19,7 +19,7 @@ ECO_PROBE = --extra-file $(ECO_SRC)/tb/engine_load_probe.sv --plusarg +load_prob
 ECO_FAIL_RUNS ?=
 ECO_RUNS_OPTION = $(if $(ECO_FAIL_RUNS),--runs $(ECO_FAIL_RUNS))
 
-.PHONY: eco-copy eco-synth eco-cases eco-bench eco-frozen eco-mutants eco-function
+.PHONY: eco-copy eco-synth eco-cases eco-bench eco-frozen eco-mutants eco-function eco-netlist-bench
 
 eco-copy: $(ECO_APPLIED)
 
@@ -55,6 +55,18 @@ eco-cases: eco-copy
 # Run every bench run on the patched RTL with the load probe
 eco-bench: eco-copy
 	$(ECO_BENCH) $(ECO_PROBE) --name eco_bench --out $(ECO_DIR)/bench
+
+# Run every bench run with the load probe on the ECO's layout netlist and the engine's, from x.
+# The released top's netlist sends zero in the field, so the same bench must fail on it.
+ECO_LAYOUT_NETLIST ?= build/bvh_builder_eco/final.v
+ECO_RELEASED_NETLIST ?= build/bvh_builder/final.v
+ECO_NETLIST_TIMEOUT := 900
+eco-netlist-bench: eco-copy
+	$(ECO_BENCH) $(ECO_PROBE) --netlist $(ENGINE_NETLIST) --netlist $(ECO_LAYOUT_NETLIST) \
+	  --timeout $(ECO_NETLIST_TIMEOUT) --name eco_netlist_bench --out $(ECO_DIR)/netlist/eco
+	$(ECO_BENCH) $(ECO_PROBE) --netlist $(ENGINE_NETLIST) --netlist $(ECO_RELEASED_NETLIST) $(ECO_RUNS_OPTION) \
+	  --timeout $(ECO_NETLIST_TIMEOUT) --expect-fail "names engine 0, its header went to engine [1-3]" \
+	  --name eco_netlist_released --out $(ECO_DIR)/netlist/released
 
 # The frozen RTL sends zero in the field, so the patched bench must fail on it, with the load
 # probe and at the ports alone

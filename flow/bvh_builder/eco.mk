@@ -119,7 +119,8 @@ eco-bad-inputs: $(ECO_OUT)/final.def $(ECO_OUT)/reports/eco_netlist.txt
 
 # Sign-off of the ECO's configuration, and the own checks on its layout: the clock reports that
 # the figures read, scan shift through every chain of the ECO netlist, the reset simulation of
-# the patched RTL, flat timing on the ECO's sign-off parasitics and the figures on its layout.
+# the patched RTL, the patched bench with the load probe on the ECO netlist, flat timing on the
+# ECO's sign-off parasitics and the figures on its layout.
 # They write under their own folders, beside the base's.
 .PHONY: eco-signoff eco-checks handoff-eco
 ECO_SIGNOFF_RUN := build/signoff/bvh_builder_eco_full
@@ -141,11 +142,13 @@ eco-checks: $(ECO_CLOCK_REPORTS) eco-copy
 	$(MAKE) LEVEL=bvh_builder scan-shift SCAN_NETLIST=$(ECO_OUT)/final.v CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
 	$(RESET_SIM) --design $(ECO_DESIGN) --stimulus tests/cases/small_stimulus.hex \
 	  --out $(ECO_CHECKS_OUT)/reset_sim_rtl || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=bvh_builder eco-netlist-bench ECO_LAYOUT_NETLIST=$(ECO_OUT)/final.v \
+	  ECO_RELEASED_NETLIST=$(ECO_BASE)/final.v || failed=$$((failed + 1)); \
 	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
 	$(MAKE) LEVEL=bvh_builder figures FIGURES_TOP_LAYOUT=$(ECO_OUT)/final.def \
 	  FIGURES_CLOCK_GROUPS=$(ECO_OUT)/reports/clock_final_groups.txt \
 	  FIGURES_SPARE_CLOCKS=$(ECO_OUT)/reports/clock_final_spares.txt CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
-	echo "eco-checks: $$failed of 4 checks failed"; test $$failed -eq 0
+	echo "eco-checks: $$failed of 5 checks failed"; test $$failed -eq 0
 
 # Hand-off of release 1.2.1: the ECO'd top's files and views with the engine's, into its own
 # folder. The engine's database is the base's, which the ECO checked against release 1.2's
