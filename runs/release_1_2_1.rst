@@ -176,8 +176,31 @@ fail on its bad input: a base with one cell moved by a site (the digest check st
 before its first edit), an ECO DEF with one held wire moved (the splice check), and a netlist
 whose two selects take each other's grant bit (the netlist check).
 
-The load probe was not run on the ECO netlist; there the patched bench ran in sign-off's gatesim
-without it.
+Load probe on the ECO netlist
+-----------------------------
+
+In the release build, the load probe ran on the patched RTL only, and on the ECO netlist the
+patched bench ran in sign-off's gatesim without it. Commit bffaa44 adds ``make
+eco-netlist-bench``, which runs every bench run with the probe on the ECO's layout netlist and
+the engine's layout netlist, in four states from x with the cells' Liberty functions and no
+delays, and then on the released top's layout netlist, which must fail with the probe's error.
+``make eco-checks`` runs it as its fifth check. Run at commit bffaa44 on the layouts of the
+clean rebuild of 01642d0 (the release 1.2.1 layouts, by their digests), the five checks passed in
+4 minutes:
+
+.. code-block:: text
+
+   PASS eco_netlist_bench_workload: bench: workload seed 1, 48703 cycles, 10108 words checked, 5120 beats taken, 20 tasks done
+   ... (all 12 runs)
+   ECO NETLIST BENCH PASS
+   PASS eco_netlist_released_caught: 12 of 12 runs fail with the expected error (workload, backpressure, ...)
+   eco-checks: 0 of 5 checks failed
+
+On the ECO netlist the twelve runs sent 522 end-of-task words, each checked against the engines
+that had taken a load header with its fields (749 headers), the same figures as on the patched
+RTL. The runs start from x and not from random values, as sign-off's gatesim does; a random
+two-state start is a trial option of the simulator and was run once (``small``, passing), not
+in the check.
 
 Hand-off and release runs
 -------------------------

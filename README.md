@@ -78,7 +78,10 @@ the release's own runs; the layout digests of each release.
 The release 1.2.1 ECO: the patch in `eco/` applied to a copy, the patched testbench with a load
 probe that checks each engine index against the engine that took the header, the mutants of the
 patch, the scripted metal-only edit on the rebuilt top with its digest check and its own sign-off
-configuration (SIGNOFF PASS, frozen and goals passing), and the own checks on the ECO'd layout.
+configuration (SIGNOFF PASS, frozen and goals passing), and the own checks on the ECO'd layout,
+among them the testbench with the load probe on the ECO's layout netlist (`make
+eco-netlist-bench`, added at commit bffaa44 and run there on the release 1.2.1 layouts, record
+`release_1_2_1.rst`).
 
 Open, as the run records say and `signoff/pending` lists:
 
@@ -92,8 +95,6 @@ Open, as the run records say and `signoff/pending` lists:
   50.9 ps ahead of it and `u_engine1`'s link capture group 50.1 ps, against the figures check's
   50 ps; the link group's trim stops where its lead over its engine at FF would fall under 15 ps.
   Sign-off's own port-skew checks pass.
-- The load probe runs on the patched RTL only; on the ECO netlist the patched testbench runs in
-  sign-off's gate-level simulation, which checks every word and the index's rules at the ports.
 - The ECO's new path is the top's worst at +54.2 ps of setup at SS (release 1.2's top: +170.9 ps),
   launched on a late leaf of the merge and captured on an early one.
 - Surviving mutants that no test can kill are listed with their proofs in the testbench guide
@@ -124,6 +125,7 @@ Other targets:
     make LEVEL=bvh_builder handoff-eco          # hand-off with the ECO'd top (release 1.2.1)
     make release-digests                        # digests of both levels' final DEF and GDS
     make eco-function                           # the ECO's patched copy: cases, probe bench, frozen RTL, mutants
+    make LEVEL=bvh_builder eco-netlist-bench    # the probe bench on the ECO's layout netlist and the released one
     make LEVEL=bvh_builder eco-layout eco-signoff eco-checks eco-bad-inputs   # the ECO on the rebuilt top
     make LEVEL=bvh_engine spare-image           # routed picture with the spare clusters marked
     make doc-tables COMMIT=<sha> RELEASE=<name> RUN=<build folder>   # tables of the integration notes
@@ -162,7 +164,7 @@ convenience, but the commit is what identifies the release.
 
 | Release | Commit | Verdicts | What changed | Open |
 |---|---|---|---|---|
-| 1.2.1 | 12777a6 (layouts of 01642d0, release runs at 12777a6) | SIGNOFF PASS at `bvh_engine`, `bvh_builder` and the ECO's `bvh_builder_eco` with `signoff run --release`; flat timing passes at every engine pin on the ECO'd top; the ECO's own checks pass but for the figures check's pending clock items | metal-only ECO of 1.2's top: engine index in bits 95:94 of the end-of-task word, 12 spare gates, 0 cells added, moved, removed or resized, 24 nets rerouted, M1 to M4 and V1 to V3 changed; the engine untouched | the top's clock spread (53.9 ps) and the task group's earliest sink (50.9 ps ahead), in `signoff/pending`; no load-probe run on the ECO netlist |
+| 1.2.1 | 12777a6 (layouts of 01642d0, release runs at 12777a6) | SIGNOFF PASS at `bvh_engine`, `bvh_builder` and the ECO's `bvh_builder_eco` with `signoff run --release`; flat timing passes at every engine pin on the ECO'd top; the ECO's own checks pass but for the figures check's pending clock items | metal-only ECO of 1.2's top: engine index in bits 95:94 of the end-of-task word, 12 spare gates, 0 cells added, moved, removed or resized, 24 nets rerouted, M1 to M4 and V1 to V3 changed; the engine untouched | the top's clock spread (53.9 ps) and the task group's earliest sink (50.9 ps ahead), in `signoff/pending`; the load probe on the ECO netlist was added after the release (commit bffaa44) and passes on its layouts |
 | 1.2 | 82617d0 (layouts of 883ec75, release runs at 82617d0) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes but the figures check, which misses three clock figures of the top, so the design is not signed off as a whole | spare cells at both levels (1,568: 336 in each engine, 224 at the top), layout digests recorded, the post-tree setup repair keeps the synthesized logic (engine repair cells 3,040 against 4,056), routed clock trim guarded, document tables from the release's runs: 156,631 placed, 155,063 without spares | the top's clock spread 53.7 ps (at most 40), the task group's earliest sink 50.9 ps and `u_engine1`'s link group 50.1 ps ahead of the mean (at most 50), in `signoff/pending` |
 | 1.1.1 | 3d5c38f (layouts of 0d5c744, release runs at 3d5c38f) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes, so the design is signed off as a whole | clock stages balanced on what the layout measures: the engine's link lag aimed from the figures check's mean (+20.0 / +7.6 ps at SS / FF), the top's clock gates and leaves balanced against their group, the top's clock groups trimmed on the routed layout (spread 26.7 ps): 156,552 placed, 10,854 hold buffers | placed cells over the aim of 156,000 (1.1: 154,933): top hold buffers 4,850 (1.1: 3,247), in `signoff/pending` |
 | 1.1 | 8b68596 (layouts of f3af613, release runs at 8b68596) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; the engine's link lag at FF misses the figures check's bound, so the design is not signed off as a whole | engine clock stage by floorplan group, link groups trimmed against their engine, link output minimum -64 ps from flat timing, port registers and SRAMs clocked ahead, no slew repair at the top's global route, placed cells counted by class: 154,933 placed, 9,307 hold buffers | the engine's link registers 2.9 ps before its other registers at FF (then listed in `signoff/pending`) |
