@@ -138,7 +138,7 @@ SIGNOFF_STEPS := \
   "figures|$(MAKE) LEVEL=bvh_builder figures" \
   "bad inputs|$(MAKE) checks-bad-inputs" \
   "ECO patched copy and function|$(MAKE) eco-function" \
-  "ECO layout on the release 1.2 base|$(MAKE) LEVEL=bvh_builder eco-layout" \
+  "ECO layout on the release base|$(MAKE) LEVEL=bvh_builder eco-layout" \
   "ECO sign-off|$(MAKE) LEVEL=bvh_builder eco-signoff" \
   "ECO own checks|$(MAKE) LEVEL=bvh_builder eco-checks" \
   "ECO bad inputs|$(MAKE) LEVEL=bvh_builder eco-bad-inputs"

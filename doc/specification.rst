@@ -518,8 +518,25 @@ and in up to three rounds each leaf whose registers arrive more than 10 ps after
 top's registers outside the link groups has its buffer sized up (or, for plain registers at the
 largest size, moved up a level), each leaf more than 14 ps before it sized down, and each clock
 gate whose registers are more than 10 ps late has the head of its tree sized up or moves up a
-level. The changed nets are routed again, and the stage's hold and setup repair then reads the
-trimmed layout.
+level. The changed nets are routed again after each round.
+
+The smallest leaf buffer the trim may use (BUFx4) still left leaves 20 to 24 ps before the mean
+in release 1.2, and the latest registers are gated subtrees of the output merge, which the trim
+can't make earlier. After the rounds, in up to two more, a leaf whose registers arrive more than
+half a delay step (9 ps) before the mean, or whose earliest register stands more than 38 ps before
+the latest of those groups' registers, therefore gets a delay buffer in front of its buffer, as
+long as its latest register stays before the latest one. The 38 ps leave 2 ps of the 40 ps
+spread for the repair that follows.
+
+Those delays move the mean later, so the task and link groups are trimmed last, in up to eight
+rounds on the extracted routes. A group that leads the top's mean by more than 45 ps at SS takes
+one step a round: a delay buffer in front of its root where that leaves the task group nearer its
+lead and a link group at least 15 ps ahead of its engine at both corners, else a root one size
+smaller, else one of the delay buffers in front of its root in its RVT flavor. A buffer delays the
+clock by about 18 ps at SS and 10 ps at FF, and the RVT flavor by about 6 ps at SS and 2 ps at FF,
+a finer step on the same footprint. A smaller root also loads the buffers in front of it less, so
+a root that makes its group earlier takes its size back. The stage's hold and setup repair then
+reads the trimmed layout.
 
 The figures check reads the groups of the routed top. The top's registers outside the task,
 SRAM, credit and link groups must arrive within 40 ps of each other at SS. Each link group must

@@ -1,4 +1,4 @@
-# Top-level sign-off of the release 1.2.1 ECO
+# Top-level sign-off of the engine-index ECO (release 1.2.1, and 1.2.3 on the base of 1.2.2)
 include = ["signoff/bvh_builder.limits.toml", "signoff/bvh_builder.bumps.toml"]
 name = "bvh_builder_eco"
 
@@ -23,7 +23,7 @@ vars = { sdc_mode = "shift", scan_en_case = "1" }
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened engine of release 1.2, which the ECO does not touch
+# Hardened engine of the base release, the same since release 1.2, which the ECO does not touch
 [[macro]]
 name = "bvh_engine"
 lef = "$engine_views/bvh_engine.lef"
@@ -43,7 +43,7 @@ synth = "build/eco/synth/bvh_builder.v"
 def = "build/bvh_builder_eco/final.def"
 gds = "build/bvh_builder_eco/final.gds"
 
-# The ECO against release 1.2's routed top, which make rebuilds and checks against the release's
+# The ECO against the base release's routed top, which make rebuilds and checks against the release's
 # digests before any edit. The patch connects spare gates in their places, so the cells, their
 # places and the base layers, the pins, their order, the outline and the clock tree stay, and
 # only M1 to M4 and the vias between them may change.
@@ -51,7 +51,7 @@ gds = "build/bvh_builder_eco/final.gds"
 start = "build/bvh_builder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2.1 is a metal-only ECO of release 1.2's routed top, on M1 to M4 and V1 to V3"
+reason = "the engine-index ECO is metal-only on the base release's routed top, on M1 to M4 and V1 to V3"
 
 # The ECO's own targets: no cell added, moved, removed or resized, and no more nets rerouted
 # than the patch needs: its 12 new nets, the two nets of word[grant][95:94] that now feed the

@@ -1,17 +1,19 @@
-# Release 1.2.1 metal-only ECO of the routed top
+# Metal-only ECO of the routed top: the engine index of release 1.2.1, made again on each base
 
 .PHONY: release-digests eco eco-layout eco-bad-inputs
 
 # Released layouts and their digests. The release records them once with make release-digests,
 # and the ECO checks the rebuilt base against them before any edit.
-RELEASE_DIGESTS ?= signoff/release_1_2.digests
+# Release 1.2.2 is the base since its clock trim; release 1.2's digests stay for its commits.
+RELEASE_DIGESTS ?= signoff/release_1_2_2.digests
 RELEASE_LAYOUTS := build/bvh_engine/final.def build/bvh_engine/final.gds build/bvh_builder/final.def \
   build/bvh_builder/final.gds
 release-digests:
 	python3 scripts/digests.py write $(RELEASE_DIGESTS) $(RELEASE_LAYOUTS)
 
-# Release 1.2.1 records the engine's layouts, which it keeps, and the ECO'd top's
-ECO_RELEASE_DIGESTS ?= signoff/release_1_2_1.digests
+# The ECO's release (1.2.3 on the base of 1.2.2) records the engine's layouts, which it keeps,
+# and the ECO'd top's
+ECO_RELEASE_DIGESTS ?= signoff/release_1_2_3.digests
 .PHONY: release-digests-eco
 release-digests-eco:
 	python3 scripts/digests.py write $(ECO_RELEASE_DIGESTS) build/bvh_engine/final.def build/bvh_engine/final.gds \
@@ -150,8 +152,8 @@ eco-checks: $(ECO_CLOCK_REPORTS) eco-copy
 	  FIGURES_SPARE_CLOCKS=$(ECO_OUT)/reports/clock_final_spares.txt CHECKS_OUT=$(ECO_CHECKS_OUT) || failed=$$((failed + 1)); \
 	echo "eco-checks: $$failed of 5 checks failed"; test $$failed -eq 0
 
-# Hand-off of release 1.2.1: the ECO'd top's files and views with the engine's, into its own
-# folder. The engine's database is the base's, which the ECO checked against release 1.2's
+# Hand-off of the ECO's release: the ECO'd top's files and views with the engine's, into its own
+# folder. The engine's database is the base's, which the ECO checked against the base release's
 # digests before its edit.
 handoff-eco: eco-layout
 	$(MAKE) handoff HANDOFF_TOP_BUILD=$(ECO_OUT) HANDOFF_OUT=build/handoff_eco

@@ -217,62 +217,202 @@ for {set round 0} {$round < 3} {incr round} {
   route_changes $resized $moved_nets
 }
 
-# Delay a link capture group whose registers lead the top's mean by more than the figures
-# check's 50 ps at SS, by buffers in front of its root and then a smaller root cell, as long as
-# it still leads its engine by the clock stage's least lead at both corners. A buffer delays
-# the clock about 18 ps at SS and 10 ps at FF; routed, one group came out 68 ps ahead.
-set link_ahead_ps 45.0
-set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
-read_extraction clock_trim_links
-set means [clock_group_means slow $views]
-set fast_means [clock_group_means fast $views]
-set link_trims [dict create]
-foreach group [dict keys $means] {
-  if {![string match "link *" $group]} {
-    continue
+# A leaf whose registers still arrive more than half a delay step before the mean, or whose
+# earliest register stands further than the spread aim before the latest register, gets a delay
+# buffer in front of its buffer, which the rounds above can't give it once it is the smallest
+# size, as long as its latest register stays before the latest one. In release 1.2 the earliest
+# leaves of the east and channel east groups stood 20 to 24 ps before the mean at BUFx4, and
+# the latest gated subtrees 30 ps after it.
+set spread_aim_ps 38.0
+set early_leaves {}
+for {set round 0} {$round < 2} {incr round} {
+  read_extraction clock_trim_early
+  set means [clock_group_means slow $views]
+  set mean [dict get $means top]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
+    if {$group ni $own} {
+      continue
+    }
+    lassign [pin_arrival $pin slow] early late
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [expr {($early + $late) / 2}]
   }
-  set engine "engine [lindex $group 1]"
-  set ahead [expr {[dict get $means top] - [dict get $means $group]}]
-  set lead_slow [expr {[dict get $means $engine] - [dict get $means $group]}]
-  set lead_fast [expr {[dict get $fast_means $engine] - [dict get $fast_means $group]}]
-  set buffers 0
-  while {$ahead - $buffers * $trim_step_ps > $link_ahead_ps && $lead_slow - ($buffers + 1) * $trim_step_ps >= $link_floor_ps
-      && $lead_fast - ($buffers + 1) * 10.0 >= $link_floor_ps} {
-    incr buffers
-  }
-  set left [expr {$ahead - $buffers * $trim_step_ps}]
-  set smaller [expr {$left > $link_ahead_ps && $lead_fast - $buffers * 10.0 - 4.0 >= $link_floor_ps}]
-  puts [format "eco clock: %s %.1f ps ahead of the top's mean at SS, leads its engine by %.1f ps at SS and %.1f at FF, %d buffers%s" \
-    $group $ahead $lead_slow $lead_fast $buffers [expr {$smaller ? ", smaller root" : ""}]]
-  if {$buffers || $smaller} {
-    dict set link_trims $group [list $buffers $smaller]
-  }
-}
-if {[dict size $link_trims]} {
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
   global_route -start_incremental
   set added {}
   set changed_nets {}
   set units [expr {double([$block getDbUnitsPerMicron])}]
-  dict for {group trim} $link_trims {
-    lassign $trim buffers smaller
-    set root clock_root_[string map {" " _} $group]
-    lassign [[$block findInst $root] getLocation] x y
-    if {$smaller && [size_buffer [$block findInst $root] 1]} {
-      lappend added $root
+  dict for {net arrivals} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    if {![tree_buffer $driver] || $last + $trim_step_ps > $latest
+        || ($offset >= -$trim_step_ps / 2 && $first >= $latest - $spread_aim_ps)} {
+      continue
     }
-    for {set index 0} {$index < $buffers} {incr index} {
-      set before [lmap inst [$block getInsts] {$inst getName}]
-      lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
-      insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $root/A]] \
-        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-        -buffer_name ${root}_trim -net_name ${root}_trim
-      lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
-      foreach inst [$block getInsts] {
-        if {[$inst getName] ni $before} {
-          lappend added [$inst getName]
-        }
+    set name [$driver getName]
+    lassign [$driver getLocation] x y
+    set before [lmap inst [$block getInsts] {$inst getName}]
+    lappend changed_nets [[[$driver findITerm A] getNet] getName]
+    insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $name/A]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay
+    lappend changed_nets [[[$driver findITerm A] getNet] getName]
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ni $before} {
+        lappend added [$inst getName]
       }
     }
+    puts [format "eco clock: early round %d, leaf %s from %.1f to %.1f ps, %.1f ps from the mean, latest %.1f, delay buffer" \
+      [expr {$round + 1}] $net $first $last $offset $latest]
+  }
+  lappend early_leaves [llength $added]
+  if {![llength $added]} {
+    global_route -end_incremental
+    break
+  }
+  route_changes $added $changed_nets
+}
+
+# Delay buffers in front of a group's root that are still of the clock's flavor, nearest the
+# root first. The same cell of the next higher threshold voltage, on the same footprint and
+# pins, delays the clock a few picoseconds more, a finer step than a buffer or a root size.
+proc slower_delay_buffers {group} {
+  set block [ord::get_db_block]
+  set found {}
+  set inst [$block findInst clock_root_[string map {" " _} $group]]
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^clock_root_.*_(delay|trim)[0-9]*$} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match *_L [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Delay the task group and each link capture group whose registers lead the top's mean by
+# more than 45 ps at SS, in rounds on the extracted routes, one step a round: a buffer in front
+# of its root where that leaves the task group nearer its lead and a link group at least the
+# clock stage's least lead over its engine at both corners, else its root one size smaller,
+# else a delay buffer of the slower flavor. A buffer delays the clock about 18 ps at SS and
+# 10 ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps at SS and 2 at FF.
+# In release 1.2 the task group's earliest sink came out 50.9 ps ahead and one link group 50.1.
+set link_ahead_ps 45.0
+set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
+set task_lead_ps $::env(TASK_LEAD)
+set lead_rounds {}
+set lead_last [dict create]
+set lead_done {}
+set lead_round_count 8
+for {set round 0} {$round < $lead_round_count} {incr round} {
+  read_extraction clock_trim_leads
+  set means [clock_group_means slow $views]
+  set fast_means [clock_group_means fast $views]
+  set buffered {}
+  set smaller {}
+  set larger {}
+  set slower {}
+  foreach group [dict keys $means] {
+    if {![string match "link *" $group] && $group ne "task"} {
+      continue
+    }
+    set ahead [expr {[dict get $means top] - [dict get $means $group]}]
+
+    # A smaller root also loads the buffers in front of it less, so it can make the group
+    # earlier: then the root takes its size back and keeps it
+    if {[dict exists $lead_last $group] && [lindex [dict get $lead_last $group] 1] eq "smaller root"
+        && $ahead > [lindex [dict get $lead_last $group] 0]} {
+      puts [format "eco clock: lead round %d, %s %.1f ps ahead, earlier than before its smaller root, which takes its size back" \
+        [expr {$round + 1}] $group $ahead]
+      lappend larger $group
+      lappend lead_done $group
+      dict unset lead_last $group
+      continue
+    }
+    if {$round == $lead_round_count - 1} {
+      continue
+    }
+    if {$group eq "task"} {
+      set buffer_fits [expr {$ahead - $trim_step_ps >= $task_lead_ps - $trim_step_ps / 2}]
+      set smaller_fits 1
+      set slower_fits 1
+      set note ""
+    } else {
+      set engine "engine [lindex $group 1]"
+      set lead_slow [expr {[dict get $means $engine] - [dict get $means $group]}]
+      set lead_fast [expr {[dict get $fast_means $engine] - [dict get $fast_means $group]}]
+      set buffer_fits [expr {$lead_slow - $trim_step_ps >= $link_floor_ps && $lead_fast - 10.0 >= $link_floor_ps}]
+      set smaller_fits [expr {$lead_fast - 4.0 >= $link_floor_ps}]
+      set slower_fits [expr {$lead_fast - 3.0 >= $link_floor_ps}]
+      set note [format ", leads its engine by %.1f ps at SS and %.1f at FF" $lead_slow $lead_fast]
+    }
+    set action none
+    if {$ahead > $link_ahead_ps && $buffer_fits} {
+      set action buffer
+      lappend buffered $group
+    } elseif {$ahead > $link_ahead_ps && $smaller_fits && $group ni $lead_done} {
+      set action "smaller root"
+      lappend smaller $group
+    } elseif {$ahead > $link_ahead_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
+      set action "slower delay buffer"
+      lappend slower $group
+    }
+    puts [format "eco clock: lead round %d, %s %.1f ps ahead of the top's mean at SS%s, %s" \
+      [expr {$round + 1}] $group $ahead $note $action]
+    dict set lead_last $group [list $ahead $action]
+  }
+  set added {}
+  set changed_nets {}
+  global_route -start_incremental
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  foreach group $smaller {
+    set root [$block findInst clock_root_[string map {" " _} $group]]
+    if {[size_buffer $root 1]} {
+      lappend added [$root getName]
+    }
+  }
+  foreach group $larger {
+    set root [$block findInst clock_root_[string map {" " _} $group]]
+    if {[size_buffer $root -1]} {
+      lappend added [$root getName]
+    }
+  }
+  foreach group $slower {
+    set inst [lindex [slower_delay_buffers $group] 0]
+    regsub {_L$} [[$inst getMaster] getName] _R master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend added [$inst getName]
+  }
+  foreach group $buffered {
+    set root clock_root_[string map {" " _} $group]
+    lassign [[$block findInst $root] getLocation] x y
+    set before [lmap inst [$block getInsts] {$inst getName}]
+    lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
+    insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $root/A]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name ${root}_trim -net_name ${root}_trim
+    lappend changed_nets [[[[$block findInst $root] findITerm A] getNet] getName]
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ni $before} {
+        lappend added [$inst getName]
+      }
+    }
+  }
+  lappend lead_rounds [llength $added]
+  if {![llength $added]} {
+    global_route -end_incremental
+    break
   }
   route_changes $added $changed_nets
 }
@@ -285,4 +425,6 @@ foreach group $own {
     [expr {[dict exists $trims $group] ? [dict get $trims $group] : 0}]]
 }
 puts $channel "leaves sized or moved by round: [join $leaf_rounds { }]"
+puts $channel "early leaves delayed by round: [join $early_leaves { }]"
+puts $channel "task and link roots changed by round: [join $lead_rounds { }]"
 close $channel
