@@ -3,34 +3,34 @@ bvh_builder,bench_cycles_per_task,9299
 bvh_builder,bench_mprims_per_s,110.1
 bvh_builder,bench_window_end_ns,48402
 bvh_builder,bench_window_start_ns,11206
-bvh_builder,cell_area_um2,3862.11
+bvh_builder,cell_area_um2,3872.1
 bvh_builder,core_area_um2,165123
 bvh_builder,die_area_um2,165200
 bvh_builder,excepted_endpoints,0
 bvh_builder,exceptions,1
-bvh_builder,hold_slack_ns,0.010161
+bvh_builder,hold_slack_ns,0.010668
 bvh_builder,period_ns,1
-bvh_builder,power_mw,278.281
-bvh_builder,setup_slack_ns,0.170856
+bvh_builder,power_mw,278.297
+bvh_builder,setup_slack_ns,0.174632
 bvh_builder,synth_cells,13144
 bvh_builder,timed_endpoints,28760
-bvh_builder,wire_length_um,413788
+bvh_builder,wire_length_um,414204
 bvh_builder_eco,bench_cycles_per_task,9299
 bvh_builder_eco,bench_mprims_per_s,110.1
 bvh_builder_eco,bench_window_end_ns,48402
 bvh_builder_eco,bench_window_start_ns,11206
-bvh_builder_eco,cell_area_um2,3862.11
+bvh_builder_eco,cell_area_um2,3872.1
 bvh_builder_eco,core_area_um2,165123
 bvh_builder_eco,die_area_um2,165200
 bvh_builder_eco,excepted_endpoints,0
 bvh_builder_eco,exceptions,1
-bvh_builder_eco,hold_slack_ns,0.010006
+bvh_builder_eco,hold_slack_ns,0.010442
 bvh_builder_eco,period_ns,1
-bvh_builder_eco,power_mw,278.285
-bvh_builder_eco,setup_slack_ns,0.054218
+bvh_builder_eco,power_mw,278.301
+bvh_builder_eco,setup_slack_ns,0.056321
 bvh_builder_eco,synth_cells,13018
 bvh_builder_eco,timed_endpoints,28760
-bvh_builder_eco,wire_length_um,414340
+bvh_builder_eco,wire_length_um,414756
 bvh_engine,bench_cycles_per_task,9299
 bvh_engine,bench_mprims_per_s,110.1
 bvh_engine,bench_window_end_ns,48402
