@@ -266,6 +266,13 @@ the cells and their places, the pins and the outline, the clock tree and the eng
 (``bvh_engine``, its layout and its views) are release 1.2's. The builder's netlist, its timing
 models and its parasitics change with the patch; its abstract (LEF) does not.
 
+Release 1.2.2 changes the builder's base layers again: its clock trim on the routed layout adds
+delay buffers in front of early clock leaves and of the task and link capture groups' roots, so
+every mask of ``bvh_builder`` changes against release 1.2, while the engine's layout and views
+stay release 1.2's. Release 1.2.3 is the ECO of release 1.2.1 made again on that base, with the
+same masks changed against release 1.2.2 (M1 to M4 and V1 to V3). Release 1.2.3 is the one to
+integrate.
+
 Open items
 ----------
 
@@ -276,17 +283,12 @@ engine's views were written from it. The workload run measures 110.1 million pri
 second with the two lanes that the builder has, against the goal of at least 105 million
 (*Gordonia-BVH specification*, section Engine passes). These items remain open or thin:
 
-* The builder's own clock misses two figures of the specification's top clock
-  (*Gordonia-BVH specification*, section Top clock), read in the flow's clock report of the
-  routed top: its registers outside the early groups arrive over 53.9 ps at SS against 40 ps, and
-  the task group's earliest register leads the mean by 50.9 ps against 50; ``u_engine1``'s link
-  capture group leads it by 49.6 ps, at the edge of its 50 ps (50.1 ps in release 1.2). Sign-off's
-  own checks of port skew and of every path pass with these arrivals, and the port budgets count
-  from the mean clock arrival.
-* In release 1.2.1 the worst setup path of the builder is the ECO's new path into
-  ``word_data[95]``, with +54.2 ps at SS (release 1.2: +170.9 ps on another path). It is inside
-  the block and does not touch a port.
-* The top's mean clock arrival is about 15 ps earlier at SS than in release 1.1.1: budget the
+* Every figure of the specification's top clock (*Gordonia-BVH specification*, section Top
+  clock) passes from release 1.2.2 on, the spread of the builder's registers outside the early
+  groups with little to spare (39.5 ps at SS on the ECO'd builder of release 1.2.3, against 40 ps).
+* The worst setup path of the ECO'd builder is the ECO's new path into ``word_data[95]``, with
+  +56.3 ps at SS. It is inside the block and does not touch a port.
+* The top's mean clock arrival is about 12 ps earlier at SS than in release 1.1.1: budget the
   figure in the clock table above.
-* The top's hold at FF passes with +10.0 ps and the engine's with +8.2 ps; flat, the worst
+* The top's hold at FF passes with +10.4 ps and the engine's with +8.2 ps; flat, the worst
   hold at FF is +4.7 ps.

@@ -9,8 +9,10 @@ ID, so the output merge selects by the word's kind. ``word_data[95:94]`` takes `
 page describes the field.
 
 The frozen design's RTL, model, testbench and cases stay as they are, so make still rebuilds
-release 1.2 from them. Every change of the ECO is in ``engine_index.patch``, which make applies
-to a copy.
+the base from them. Every change of the ECO is in ``engine_index.patch``, which make applies
+to a copy. Release 1.2.3 is the same ECO made on the base of release 1.2.2, whose top has its
+routed clock trim corrected; from that release on, the ECO checks the rebuilt base against
+``signoff/release_1_2_2.digests``.
 
 Patch
 -----
@@ -115,8 +117,8 @@ at its own fixed thread count.
    =================== ========================================================================
    Target              What it does
    =================== ========================================================================
-   ``release-digests`` writes the digests of both levels' final DEF and GDS, which release 1.2
-                       records in ``signoff/release_1_2.digests``
+   ``release-digests`` writes the digests of both levels' final DEF and GDS, which the base
+                       release records (``signoff/release_1_2_2.digests`` since 1.2.2)
    ``eco-layout``      checks the rebuilt base against those digests and stops on a difference;
                        then connects the spare gates in the base database (``eco_patch.tcl``),
                        routes only the changed nets on M2 to M4 in a session read from the DEF,

@@ -45,6 +45,16 @@ estimates.
    rebuild, 1.1.1                  off, PASS                                                               54.3%
    top, clean rebuild,   0d5c744   routed, signed   +142.7    0        +7.8      not recorded      0       3,957 um2 own,   ``release_1_1_1.rst``
    1.1.1                           off, PASS                                                               75.9%
+   engine, clean         883ec75   routed, signed   +23.3     0        +8.2      not recorded      0       5,189 um2 cells, ``release_1_2.rst``
+   rebuild, 1.2                    off, PASS                                                               54.3%
+   top, clean rebuild,   883ec75   routed, signed   +170.9    0        +10.2     not recorded      0       3,862 um2 own,   ``release_1_2.rst``
+   1.2                             off, PASS                                                               75.8%
+   top ECO, clean        01642d0   metal ECO,       +54.2     0        +10.0     not recorded      0       3,862 um2 own,   ``release_1_2_1.rst``
+   rebuild, 1.2.1                  signed off, PASS                                                        75.8%
+   top, clean rebuild,   124192c   routed, signed   +174.6    0        +10.7     not recorded      0       3,872 um2 own,   ``release_1_2_2.rst``
+   1.2.2                           off, PASS                                                               75.8%
+   top ECO, clean        124192c   metal ECO,       +56.3     0        +10.4     not recorded      0       3,872 um2 own,   ``release_1_2_2.rst``
+   rebuild, 1.2.3                  signed off, PASS                                                        75.8%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -85,6 +95,8 @@ Records
   the clean rebuild, hand-off and release runs of 1.2.
 * ``release_1_2_1.rst``: the metal-only ECO of the top (engine index in the end-of-task word),
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
+* ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
+  again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
