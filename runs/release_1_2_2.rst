@@ -223,7 +223,16 @@ the figures with ``runs/signoff.csv``, the three side by side (three, six and si
    SIGNOFF PASS bvh_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The ECO's release run beside them was stopped by the machine's out-of-memory killer after its
-lock, frozen (17 of 17), crossings and placement checks had passed, as in release 1.2.1. It was run again alone on eight threads; its verdict is not recorded here yet.
+lock, frozen (17 of 17), crossings and placement checks had passed, as in release 1.2.1. It was run again alone on eight threads, at the same commit and in the same folder:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       17 of 17 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bvh_builder_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Releases 1.2.2 and 1.2.3 are commit d488408.
 

@@ -18,7 +18,7 @@ bits 95:94 of the end-of-task word) made again on that base. From a clean checko
 figures checks and the bad inputs, then made the ECO with 12 spare gates, no cell added, moved,
 removed or resized and only M1 to M4 and V1 to V3 changed, and gave SIGNOFF PASS at its
 configuration `bvh_builder_eco` with every own check on the ECO'd layout passing. So both levels
-are signed off as a whole, with nothing pending. `make handoff` and `make LEVEL=bvh_builder handoff-eco` read every view back, and `signoff run --release` judged both levels at commit d488408 (SIGNOFF PASS); the ECO configuration's release run is being repeated alone after an out-of-memory kill. The RTL is frozen at
+are signed off as a whole, with nothing pending. `make handoff` and `make LEVEL=bvh_builder handoff-eco` read every view back, and `signoff run --release` judged all three configurations at commit d488408 (SIGNOFF PASS; the ECO's run was repeated alone after an out-of-memory kill beside the other two). The RTL is frozen at
 commit e61d4af, and the outline with it: the engine is 156 x 185 um and the top 400 x 413 um. The
 releases are listed under Releases.
 
@@ -156,7 +156,7 @@ convenience, but the commit is what identifies the release.
 
 | Release | Commit | Verdicts | What changed | Open |
 |---|---|---|---|---|
-| 1.2.3 | d488408 (layouts of 124192c, release runs at d488408) | SIGNOFF PASS at `bvh_engine`, `bvh_builder` and `bvh_builder_eco` with `signoff run --release` at the base levels, the ECO's release run repeated alone after an out-of-memory kill; flat timing passes at every engine pin on the ECO'd top; every own check passes, so the design is signed off as a whole | release 1.2.1's metal-only ECO made again on the base of 1.2.2: 12 spare gates, 0 cells added, moved, removed or resized, 24 nets rerouted, M1 to M4 and V1 to V3 changed; the engine untouched | nothing pending; spread 39.5 ps against 40 |
+| 1.2.3 | d488408 (layouts of 124192c, release runs at d488408) | SIGNOFF PASS at `bvh_engine`, `bvh_builder` and `bvh_builder_eco` with `signoff run --release` (the ECO's run repeated alone after an out-of-memory kill); flat timing passes at every engine pin on the ECO'd top; every own check passes, so the design is signed off as a whole | release 1.2.1's metal-only ECO made again on the base of 1.2.2: 12 spare gates, 0 cells added, moved, removed or resized, 24 nets rerouted, M1 to M4 and V1 to V3 changed; the engine untouched | nothing pending; spread 39.5 ps against 40 |
 | 1.2.2 | d488408 (layouts of 124192c, release runs at d488408) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes, so the design is signed off as a whole | release 1.2 with the top's routed clock trim corrected: early leaves delayed, task and link groups trimmed last in measured rounds (spread 53.7 to 39.2 ps, task group 50.9 to 37.0 ps ahead, link groups at most 44.8 ps ahead); new base layers of the top, the engine's layout unchanged: 156,764 placed, 155,196 without spares | nothing pending |
 | 1.2.1 | 12777a6 (layouts of 01642d0, release runs at 12777a6) | SIGNOFF PASS at `bvh_engine`, `bvh_builder` and the ECO's `bvh_builder_eco` with `signoff run --release`; flat timing passes at every engine pin on the ECO'd top; the ECO's own checks pass but for the figures check's pending clock items | metal-only ECO of 1.2's top: engine index in bits 95:94 of the end-of-task word, 12 spare gates, 0 cells added, moved, removed or resized, 24 nets rerouted, M1 to M4 and V1 to V3 changed; the engine untouched | the top's clock spread (53.9 ps) and the task group's earliest sink (50.9 ps ahead), in `signoff/pending`; the load probe on the ECO netlist was added after the release (commit bffaa44) and passes on its layouts |
 | 1.2 | 82617d0 (layouts of 883ec75, release runs at 82617d0) | SIGNOFF PASS at `bvh_engine` and at `bvh_builder` with `signoff run --release`; flat timing passes at every engine pin; every own check passes but the figures check, which misses three clock figures of the top, so the design is not signed off as a whole | spare cells at both levels (1,568: 336 in each engine, 224 at the top), layout digests recorded, the post-tree setup repair keeps the synthesized logic (engine repair cells 3,040 against 4,056), routed clock trim guarded, document tables from the release's runs: 156,631 placed, 155,063 without spares | the top's clock spread 53.7 ps (at most 40), the task group's earliest sink 50.9 ps and `u_engine1`'s link group 50.1 ps ahead of the mean (at most 50), in `signoff/pending` |
