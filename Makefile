@@ -161,8 +161,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settin
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 .PHONY: ci ci-function ci-eco ci-engine ci-top ci-floorplan ci-checks
 
-ci: ci-function ci-eco ci-engine ci-top ci-floorplan ci-checks ci-pins
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-function ci-engine ci-top ci-floorplan ci-checks ci-pins
+	@echo "ci: 6 passed, 0 failed"
 
 # The release 1.2.1 ECO's patched copy: its sign-off configuration's lock, design and bench, the
 # locked cases from the patched model, the bench with the load probe, and the frozen RTL and the

@@ -147,8 +147,9 @@ word. Fields not listed are zero.
    95:94      engine index: the engine that received the task's load header
    ========== ====================================================================
 
-The engine index is sent from release 1.2.1 on, and counts from 0 (``u_engine0``) to 3
-(``u_engine3``). Releases 1.2 and earlier send zero in bits 95:94 of the end-of-task word. Which
+The engine index counts from 0 (``u_engine0``) to 3 (``u_engine3``). It is sent from release
+1.2.1 on, as a metal fix of the routed top in releases 1.2.1 and 1.2.3, and from release 1.3 by
+the RTL. Releases 1.2 and earlier send zero in bits 95:94 of the end-of-task word. Which
 engine takes a task depends on the credits, the round robin and ``node_ready``, so you can't
 predict the index from the task stream. To check it, take the engine whose ``load_valid`` and
 ``load_header`` are high with the task's header (see the load header below). In node and

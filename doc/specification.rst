@@ -776,3 +776,17 @@ requirements give about 110 million for two lanes). The top's registers exceed t
 beats hold about 3,200 of them. The engine's registers exceed the plan's 4,400, because
 ``record_out`` holds an eight-word output queue (1,024 flops) that keeps the engine from waiting
 for the merge.
+
+Revisions
+---------
+
+.. table:: Changes of the RTL after its first freeze
+
+   ========= ================================================================================
+   Release   Change
+   ========= ================================================================================
+   1.3       The output merge writes the engine index into bits 95:94 of each end-of-task
+             word (``END_ENGINE_LSB``), selected by the word's kind. Releases 1.2.1 and 1.2.3
+             made the same change as a metal-only ECO of the routed top, and the revision
+             takes it into the RTL, the model and the testbench as that ECO's patch made them.
+   ========= ================================================================================

@@ -81,6 +81,8 @@ def reference_word(prims):
 
 
 def end_word(node_base, reference_base, nodes, references, entries, flags):
+    # Bits 95:94 carry the engine index, which the model leaves zero. Which engine takes a task
+    # depends on credits, the round robin and node_ready, so the testbench checks it apart.
     word = (KIND_END << 126) | (flags << 92) | (entries << 83) | (references << 74) | (nodes << 64)
     return word | ((reference_base & MASK32) << 32) | (node_base & MASK32)
 

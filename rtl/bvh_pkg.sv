@@ -57,4 +57,7 @@ package bvh_pkg;
   localparam int ERROR_TOO_LONG = 0;
   localparam int ERROR_BAD_ID = 1;
 
+  // end-of-task engine index
+  localparam int END_ENGINE_LSB = 94;
+
 endpackage

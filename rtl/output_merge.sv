@@ -41,6 +41,7 @@ module output_merge
   logic                take;
   logic                grant_last;
   logic                word_clock;
+  logic [NODE_W-1:0]   word_next;
 
   // Buffer each engine's link
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_buffer
@@ -123,8 +124,17 @@ module output_merge
     .clk_gated   (word_clock)
   );
 
+  // Put the engine index into an end-of-task word. Node and reference words
+  // keep their own fields in those bits, so the kind selects.
+  always_comb begin
+    word_next = word[grant];
+    if (word[grant][NODE_W-1 -: 2] == KIND_END) begin
+      word_next[END_ENGINE_LSB +: ENGINE_W] = grant;
+    end
+  end
+
   always_ff @(posedge word_clock) begin
-    word_data <= word[grant];
+    word_data <= word_next;
   end
 
   always_ff @(posedge clk) begin
