@@ -32,6 +32,7 @@ set_keep_registers
 
 # Read the functional constraints, with scan_en free as in the flow
 set sdc_mode func
+set func_period $::env(FUNC_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Keep the instantiated clock gates
