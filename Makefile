@@ -5,6 +5,10 @@ SHELL := /bin/bash
 LEVEL ?= bvh_engine
 THREADS ?= 8
 
+# One layout serves both grades, so it is synthesized and closed at the 1.1 GHz period, in ps
+FUNC_PERIOD ?= 909
+export FUNC_PERIOD
+
 include flow/$(LEVEL)/settings.mk
 include flow/common/platform.mk
 include tools/tools.mk

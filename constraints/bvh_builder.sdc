@@ -4,8 +4,12 @@
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
-set periods {func 1000 shift 10000}
-set period [dict get $periods $sdc_mode]
+
+# Functional period of the grade: 1000 for 1.0 GHz, 909 for 1.1 GHz
+if {![info exists func_period]} {
+  set func_period 1000
+}
+set period [dict get [list func $func_period shift 10000] $sdc_mode]
 set task_max [dict get {func 400 shift 4000} $sdc_mode]
 set node_max [dict get {func 500 shift 4000} $sdc_mode]
 set other_max [dict get {func 400 shift 4000} $sdc_mode]

@@ -7,11 +7,24 @@
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
-set period [dict get {func 1000 shift 10000} $sdc_mode]
-set outside_max [dict get {func 550 shift 5500} $sdc_mode]
-set load_max [dict get {func 720 shift 5500} $sdc_mode]
-set scan_in_max [dict get {func 720 shift 5500} $sdc_mode]
-set scan_out_max [dict get {func 750 shift 5500} $sdc_mode]
+
+# Functional period of the grade: 1000 for 1.0 GHz, 909 for 1.1 GHz
+if {![info exists func_period]} {
+  set func_period 1000
+}
+set period [dict get [list func $func_period shift 10000] $sdc_mode]
+
+# Port budgets of each grade
+set func_budgets [dict get {
+  1000 {outside 550 load 720 scan_in 720 scan_out 750}
+  909 {outside 550 load 720 scan_in 720 scan_out 680}
+} $func_period]
+set shift_budgets {outside 5500 load 5500 scan_in 5500 scan_out 5500}
+set budgets [dict get [list func $func_budgets shift $shift_budgets] $sdc_mode]
+set outside_max [dict get $budgets outside]
+set load_max [dict get $budgets load]
+set scan_in_max [dict get $budgets scan_in]
+set scan_out_max [dict get $budgets scan_out]
 set input_min 20
 # An output's hold budget covers the top's capture registers. The top clocks each engine's
 # link capture registers at least 10 ps ahead of that engine's registers at both corners, and

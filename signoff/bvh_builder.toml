@@ -10,7 +10,7 @@ engine_views = "build/bvh_engine/views"
 [[mode]]
 name = "func"
 sdc = ["constraints/bvh_builder.sdc"]
-vars = { sdc_mode = "func", scan_en_case = "0" }
+vars = { sdc_mode = "func", scan_en_case = "0", func_period = "1000" }
 
 [[mode]]
 name = "shift"

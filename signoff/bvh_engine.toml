@@ -6,7 +6,7 @@ design = "designs/bvh_engine.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/bvh_engine.sdc"]
-vars = { sdc_mode = "func", scan_en_case = "0" }
+vars = { sdc_mode = "func", scan_en_case = "0", func_period = "1000" }
 
 [[mode]]
 name = "shift"

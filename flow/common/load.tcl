@@ -36,6 +36,7 @@ proc read_constraints {} {
     }]
   }
   set ::sdc_mode func
+  set ::func_period $::env(FUNC_PERIOD)
   set failed [catch {read_sdc $::env(SDC)} message]
   foreach query $queries {
     rename ::$query {}
