@@ -91,9 +91,17 @@ $(OUT)/final.gds: $(OUT)/final.def flow/common/stream.py
 	  -rd gds_files="$(abspath $(CELL_GDS) $(BLOCK_GDS))" \
 	  -rd empty="$(subst $(space),|,$(strip $(MACROS)))" -rd output=$@ 2>&1 | tee $(OUT)/logs/stream.log
 
-# Whole sign-off of one level, from its GDS
+# Whole sign-off of one level, from its GDS, at the base grade or at the grade that GRADE names
+# (1100 for 1.1 GHz) on the same layout. level-signoff-grades runs both side by side.
+GRADE ?=
+CONFIG = $(LEVEL)$(if $(GRADE),_$(GRADE))
+.PHONY: level-signoff-grades level-signoff-base level-signoff-1100
 level-signoff: $(OUT)/final.gds
-	$(SIGNOFF) run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)_full -j $(THREADS) --record
+	$(SIGNOFF) run signoff/$(CONFIG).toml --out build/signoff/$(CONFIG)_full -j $(THREADS) --record
+
+level-signoff-grades: level-signoff-base level-signoff-1100
+level-signoff-base level-signoff-1100: $(OUT)/final.gds
+	$(MAKE) level-signoff GRADE=$(filter-out base,$(subst level-signoff-,,$@))
 
 # Pictures of the layout, in microns a pixel
 ROUTED_RESOLUTION ?= 0.28
@@ -127,13 +135,13 @@ clean:
 	rm -rf $(OUT) $(SYNTH_DIR)/$(LEVEL)*
 
 # Every level from its RTL to GDS and sign-off, the engine first, then the own checks on those
-# layouts, then the release 1.2.1 ECO on the rebuilt top with its sign-off and own checks. Each
-# step runs even when an earlier one fails, and the target fails at the end if any step did.
+# layouts. Each step runs even when an earlier one fails, and the target fails at the end if any
+# step did.
 SIGNOFF_STEPS := \
   "engine to GDS and views|$(MAKE) LEVEL=bvh_engine gds views" \
-  "engine sign-off|$(MAKE) LEVEL=bvh_engine level-signoff" \
+  "engine sign-off at both grades|$(MAKE) -j 2 LEVEL=bvh_engine level-signoff-grades" \
   "top to GDS|$(MAKE) LEVEL=bvh_builder gds" \
-  "top sign-off|$(MAKE) LEVEL=bvh_builder level-signoff" \
+  "top sign-off at both grades|$(MAKE) -j 2 LEVEL=bvh_builder level-signoff-grades" \
   "engine scan shift|$(MAKE) LEVEL=bvh_engine scan-shift" \
   "top scan shift|$(MAKE) LEVEL=bvh_builder scan-shift" \
   "reset simulation|$(MAKE) reset-sim" \
@@ -141,11 +149,8 @@ SIGNOFF_STEPS := \
   "shift timing|$(MAKE) shift-timing" \
   "figures|$(MAKE) LEVEL=bvh_builder figures" \
   "bad inputs|$(MAKE) checks-bad-inputs" \
-  "ECO patched copy and function|$(MAKE) eco-function" \
-  "ECO layout on the release base|$(MAKE) LEVEL=bvh_builder eco-layout" \
-  "ECO sign-off|$(MAKE) LEVEL=bvh_builder eco-signoff" \
-  "ECO own checks|$(MAKE) LEVEL=bvh_builder eco-checks" \
-  "ECO bad inputs|$(MAKE) LEVEL=bvh_builder eco-bad-inputs"
+  "hand-made mutants|$(MAKE) hand-mutants" \
+  "load probe bench|$(MAKE) probe-bench"
 signoff:
 	@failed=0; total=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -156,25 +161,18 @@ signoff:
 	echo "signoff: $$failed of $$total steps failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the function checks with coverage, the bump feed points, the engine
-# through placement with its equivalence proof, early sign-off of every level and the floorplan
-# targets
+# Continuous integration: the function checks with coverage at the base grade, the 1.1 GHz
+# grade's design files, lock, design and bench, the hand-made mutants on one run, the bump feed
+# points, the engine through placement with its equivalence proof, early sign-off of every level
+# and the floorplan targets
 CI_OUT := build/ci
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
   --chains build/bvh_engine/scan_chains.txt \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
-.PHONY: ci ci-function ci-eco ci-engine ci-top ci-floorplan ci-checks
+.PHONY: ci ci-function ci-engine ci-top ci-floorplan ci-checks
 
 ci: ci-function ci-engine ci-top ci-floorplan ci-checks ci-pins
 	@echo "ci: 6 passed, 0 failed"
-
-# The release 1.2.1 ECO's patched copy: its sign-off configuration's lock, design and bench, the
-# locked cases from the patched model, the bench with the load probe, and the frozen RTL and the
-# mutants of the patch, which must fail it
-ci-eco:
-	$(MAKE) eco-copy
-	signoff run signoff/bvh_builder_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bvh_builder_eco_function
-	$(MAKE) eco-function
 
 ci-function:
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
@@ -183,6 +181,12 @@ ci-function:
 	diff $(CI_OUT)/bumps.toml signoff/bvh_builder.bumps.toml
 	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_builder_function
 	signoff run signoff/bvh_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_engine_function
+	python3 scripts/grade_designs.py --out $(CI_OUT)/designs
+	diff $(CI_OUT)/designs/bvh_engine_1100.json designs/bvh_engine_1100.json
+	diff $(CI_OUT)/designs/bvh_builder_1100.json designs/bvh_builder_1100.json
+	signoff run signoff/bvh_builder_1100.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bvh_builder_1100_function
+	signoff run signoff/bvh_engine_1100.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/bvh_engine_1100_function
+	$(MAKE) hand-mutants MUTANT_RUNS=order CHECKS_OUT=$(CI_OUT)/checks
 
 ci-engine:
 	$(MAKE) LEVEL=bvh_engine place equiv
@@ -265,10 +269,14 @@ reset-sim:
 	$(RESET_SIM) --level bvh_engine --netlist $(ENGINE_NETLIST) --out $(CHECKS_OUT)/reset_sim_engine
 
 # Time both levels flat with the parasitics that sign-off extracted at each corner, against the
-# engine's budgets. CORNER in a SPEF path stands for SS and FF.
+# engine's budgets, at the base grade and at the 1.1 GHz grade. CORNER in a SPEF path stands for
+# SS and FF.
 flat-timing:
 	$(FLAT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/flat_timing
+	$(FLAT_TIMING) --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --period-ps 909 --name flat_timing_1100 \
+	  --out $(CHECKS_OUT)/flat_timing_1100
 
 # Time every scan path of the engine alone and of the flat design in mode shift with scan_en
 # free, on the parasitics that sign-off extracted. CORNER in a SPEF path stands for SS and FF.
@@ -375,12 +383,42 @@ ci-checks: ci-engine
 	grep -q "FAIL reset_sim_bvh_builder_rtl:" $(BAD)/reset.log
 	@echo "the scan shift and reset checks fail on their bad inputs, as they must"
 
-include flow/handoff.mk
+# Testbench runs outside sign-off: every run with the load probe, which checks the engine index
+# against the load header that each engine took, and the hand-made mutants, each of which must
+# fail the bench with the error that its head names. MUTANT_RUNS picks the runs, every run of the
+# design file when empty.
+BENCH = python3 scripts/bench.py $(MODEL_ARGS) --design designs/bvh_builder.json
+LOAD_PROBE = --extra-file tb/engine_load_probe.sv --plusarg +load_probe
+MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+MUTANT_RUNS ?=
+MUTANTS_OUT := $(CHECKS_OUT)/mutants
+.PHONY: probe-bench hand-mutants
 
-# Release 1.2.1: the patched copy of the RTL, model and testbench, and the metal-only ECO of the
-# routed top with the release digests that it checks first
-include eco/eco.mk
-include flow/bvh_builder/eco.mk
+probe-bench:
+	$(BENCH) $(LOAD_PROBE) --name probe_bench --out $(CHECKS_OUT)/probe_bench
+
+hand-mutants:
+	@failed=0; \
+	for mutant in $(MUTANTS); do \
+	  folder=$(MUTANTS_OUT)/$$mutant; \
+	  echo "hand-mutants: $$mutant"; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	  patch -p1 -d $$folder --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/mutants/$$mutant.patch; \
+	  probe_error=$$(sed -n 's/^expected error with the load probe: //p' tests/mutants/$$mutant.patch); \
+	  port_error=$$(sed -n 's/^expected error at the ports: //p' tests/mutants/$$mutant.patch); \
+	  if $(BENCH) $(LOAD_PROBE) --rtl-replacement $$folder/rtl $(if $(MUTANT_RUNS),--runs $(MUTANT_RUNS)) \
+	      --expect-fail "$$probe_error" --name mutant_$${mutant}_probe --out $$folder/probe \
+	    && $(BENCH) --rtl-replacement $$folder/rtl $(if $(MUTANT_RUNS),--runs $(MUTANT_RUNS)) \
+	      --expect-fail "$$port_error" --name mutant_$${mutant}_ports --out $$folder/ports; then \
+	    echo "hand-mutants: $$mutant fails the bench, as it must"; \
+	  else \
+	    echo "hand-mutants: $$mutant NOT caught"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "hand-mutants: $$failed of $(words $(MUTANTS)) mutants not caught"; \
+	test $$failed -eq 0 -a $(words $(MUTANTS)) -gt 0
+
+include flow/handoff.mk
 
 # Tables of the integration notes and the hand-off page, from one release's build folder. The
 # release's digest record must name the layouts that the run's sign-off judged.
@@ -389,10 +427,18 @@ DOC_DIGESTS ?= signoff/release_$(subst .,_,$(RELEASE)).digests
 DOC_TABLES_OUT ?= doc/generated
 DOC_TABLES = python3 scripts/integration_tables.py --run $(RUN) --commit $(COMMIT) --release $(RELEASE) \
   $(if $(DOC_DIGESTS),--digests $(DOC_DIGESTS)) $(DOC_TABLES_OPTIONS)
-# The tables of release 1.2.1 read the ECO's top: its layout, sign-off run, own checks and hand-off
-DOC_TABLES_ECO_OPTIONS := --top-folder bvh_builder_eco --top-signoff bvh_builder_eco_full --checks checks_eco \
-  --handoff handoff_eco
-.PHONY: doc-tables doc-tables-bad-input
+.PHONY: doc-tables doc-tables-bad-input release-digests
+
+# Digests of a release: the routed layouts of both levels, and the locked copies that it was
+# judged against (both limits files, the testbench and the cases). A later commit judges an
+# earlier release against the copies that this record names.
+RELEASE_LAYOUTS := build/bvh_engine/final.def build/bvh_engine/final.gds build/bvh_builder/final.def \
+  build/bvh_builder/final.gds
+RELEASE_LOCKED := signoff/bvh_engine.limits.toml signoff/bvh_builder.limits.toml tb/bvh_builder_tb.sv \
+  $(sort $(wildcard tests/cases/*.hex))
+release-digests:
+	@test -n "$(RELEASE)" || { echo "release-digests: give RELEASE=<name>"; exit 1; }
+	python3 scripts/digests.py write $(DOC_DIGESTS) $(RELEASE_LAYOUTS) $(RELEASE_LOCKED)
 
 doc-tables:
 	@test -n "$(COMMIT)" -a -n "$(RELEASE)" || { echo "doc-tables: give COMMIT=<sha> and RELEASE=<name>"; exit 1; }

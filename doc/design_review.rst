@@ -227,3 +227,7 @@ probe runs on the patched RTL and on the ECO's layout netlist (``make eco-netlis
 ECO's own checks), and the released top's netlist must fail it. Sign-off's gate-level simulation
 runs the patched testbench without the probe, which checks every word and the index's rules at
 the ports but records no load header.
+
+The ECO's targets named in this table stay at the commit of release 1.2.3 (d488408). From release
+1.3 the engine index is made by the RTL: ``make hand-mutants`` runs the five decode and index
+mutants against the project's RTL, and ``make probe-bench`` runs every run with the load probe.

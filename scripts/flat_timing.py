@@ -46,6 +46,7 @@ def run_session(args, name, mode, corner, netlists, spefs, top, sdc, instances, 
         "PORT_TIMING_TOP": top,
         "PORT_TIMING_SPEF": " ".join(f"{path} {Path(spef).resolve()}" for path, spef in spefs),
         "PORT_TIMING_MODE": mode,
+        "PORT_TIMING_PERIOD": str(args.period_ps),
         "PORT_TIMING_SDC": str(Path(sdc).resolve()),
         "PORT_TIMING_CORNER": corner,
         "PORT_TIMING_INSTANCES": " ".join(instances),
@@ -105,6 +106,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--period-ps", type=int, default=1000, help="functional period of the grade")
+    parser.add_argument("--name", default="flat_timing", help="prefix of the result keys")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -114,7 +117,7 @@ def main():
     libraries = {args.setup_corner: args.slow_lib}
     for corner in corners[1:]:
         libraries[corner] = args.fast_lib
-    progress(f"flat timing of the top and its engines at corners {', '.join(corners)}")
+    progress(f"flat timing of the top and its engines at corners {', '.join(corners)}, period {args.period_ps} ps")
     need_file(args.top_netlist, "top netlist")
     need_file(args.engine_netlist, "engine netlist")
     for corner in corners:
@@ -131,7 +134,7 @@ def main():
         raise CheckFailed(f"{args.top_netlist} holds no {args.engine} instance")
     progress(f"engine instances {', '.join(instances)}")
 
-    checker = Checker("flat_timing", args.pending)
+    checker = Checker(args.name, args.pending)
     rows = []
     for mode in args.modes.split():
         for corner in corners:

@@ -999,8 +999,9 @@ def git(*arguments):
     return result.stdout
 
 
-def check_digests(path, reports):
-    """Fail unless the released layouts' recorded digests are those that sign-off judged."""
+def check_digests(path, reports, commit):
+    """Fail unless the released layouts' recorded digests are those that sign-off judged, and the
+    locked copies' those of the commit."""
     judged = {}
     for report in reports:
         judged.update(report["inputs"])
@@ -1011,6 +1012,13 @@ def check_digests(path, reports):
         match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
         if not match:
             raise CheckFailed(f"{path} line {number} can't be read: {line[:80]}")
+        if not match[2].startswith("build/"):
+            committed = hashlib.sha256(git("show", f"{commit}:{match[2]}")).hexdigest()
+            if committed != match[1]:
+                raise CheckFailed(f"{match[2]}: commit {commit} holds {committed[:16]}, the release recorded "
+                                  f"{match[1][:16]}")
+            count += 1
+            continue
         if match[2] not in judged:
             raise CheckFailed(f"{match[2]} of {path} is no input of the sign-off runs")
         if judged[match[2]] != match[1]:
@@ -1069,8 +1077,8 @@ def main():
     checked = check_commit([engine_report, top_report], commit, run)
     progress(f"{checked} committed inputs of the two sign-off runs are those of commit {commit}")
     if args.digests:
-        count = check_digests(args.digests, [engine_report, top_report])
-        progress(f"the {count} layouts of {args.digests} are those that sign-off judged")
+        count = check_digests(args.digests, [engine_report, top_report], commit)
+        progress(f"the {count} files of {args.digests} are those that sign-off judged or the commit holds")
 
     # Layouts
     engine = Layout(run / ENGINE / "final.def", {SRAM})

@@ -80,6 +80,7 @@ proc set_output_delay {args} {
 # mean clock arrival
 set sdc_mode $::env(PORT_TIMING_MODE)
 set scan_en_case [dict get {func 0 shift 1} $sdc_mode]
+set func_period $::env(PORT_TIMING_PERIOD)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source $::env(PORT_TIMING_SDC)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO testbench runs"""
+"""Testbench runs on a copy of the RTL or on netlists"""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import shlex
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cell_models import build_models  # noqa: E402
 from checklib import (Checker, CheckFailed, design_files, main_wrapper, need_file, netlist_cells,  # noqa: E402
@@ -24,7 +24,7 @@ def run_name(plusargs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", required=True, help="design file of the patched copy")
+    parser.add_argument("--design", required=True, help="design file whose bench and runs are used")
     parser.add_argument("--rtl-replacement", help="folder whose RTL files replace those of the same name")
     parser.add_argument("--extra-file", action="append", default=[], help="bench file read after the design's")
     parser.add_argument("--plusarg", action="append", default=[], help="plusarg added to every run")
@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--runs", help="comma-separated test names, default every run of the design file")
     parser.add_argument("--expect-fail", metavar="PATTERN",
                         help="some run must end in BENCH FAIL with an ERROR line that matches PATTERN")
-    parser.add_argument("--name", default="eco_bench", help="prefix of the result keys")
+    parser.add_argument("--name", default="bench", help="prefix of the result keys")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.expect_fail is not None and not args.expect_fail.strip():
