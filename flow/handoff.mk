@@ -69,6 +69,21 @@ $(HANDOFF_TOP_SDCS) &: signoff/bvh_builder.toml constraints/bvh_builder.sdc scri
 	$(HANDOFF_TOP_MODES)
 	$(call handoff_note,$(HANDOFF_TOP_SDCS),$(HANDOFF_TOP_MODES))
 
+# The same at the 1.1 GHz grade
+HANDOFF_ENGINE_1100_SDCS := $(HANDOFF_ENGINE)/bvh_engine_func_1100.sdc $(HANDOFF_ENGINE)/bvh_engine_shift_1100.sdc
+HANDOFF_ENGINE_1100_MODES = python3 scripts/mode_sdc.py --config signoff/bvh_engine_1100.toml --level bvh_engine \
+  --grade 1100 --out $(HANDOFF_ENGINE)
+$(HANDOFF_ENGINE_1100_SDCS) &: signoff/bvh_engine_1100.toml constraints/bvh_engine.sdc scripts/mode_sdc.py
+	$(HANDOFF_ENGINE_1100_MODES)
+	$(call handoff_note,$(HANDOFF_ENGINE_1100_SDCS),$(HANDOFF_ENGINE_1100_MODES))
+
+HANDOFF_TOP_1100_SDCS := $(HANDOFF_TOP)/bvh_builder_func_1100.sdc $(HANDOFF_TOP)/bvh_builder_shift_1100.sdc
+HANDOFF_TOP_1100_MODES = python3 scripts/mode_sdc.py --config signoff/bvh_builder_1100.toml --level bvh_builder \
+  --grade 1100 --out $(HANDOFF_TOP)
+$(HANDOFF_TOP_1100_SDCS) &: signoff/bvh_builder_1100.toml constraints/bvh_builder.sdc scripts/mode_sdc.py
+	$(HANDOFF_TOP_1100_MODES)
+	$(call handoff_note,$(HANDOFF_TOP_1100_SDCS),$(HANDOFF_TOP_1100_MODES))
+
 # Builder views as one block, with the engines by their Liberty
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bvh_builder_$(corner).lib)
 HANDOFF_TOP_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bvh_builder_$(corner).spef)
@@ -165,7 +180,7 @@ $(HANDOFF_TOP)/bvh_builder_spares.txt: $(HANDOFF_WORK)/bvh_builder/final.def scr
 # Every hand-off file
 HANDOFF_FILES := $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_ENGINE)/bvh_engine.gds \
   $(HANDOFF_ENGINE_SDCS) $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP)/bvh_builder.lef $(HANDOFF_TOP)/bvh_builder.v \
-  $(HANDOFF_TOP)/bvh_builder_model.sdc $(HANDOFF_TOP_SDCS) \
+  $(HANDOFF_TOP)/bvh_builder_model.sdc $(HANDOFF_TOP_SDCS) $(HANDOFF_ENGINE_1100_SDCS) $(HANDOFF_TOP_1100_SDCS) \
   $(HANDOFF_TOP)/bvh_builder.def $(HANDOFF_TOP)/bvh_builder.gds $(HANDOFF_TOP)/bvh_builder.bumps.toml \
   $(HANDOFF_TOP)/bvh_builder_parasitics.txt $(HANDOFF_TOP)/bvh_builder_floorplan.png $(HANDOFF_SPARES)
 handoff-views: $(HANDOFF_FILES)

@@ -35,7 +35,7 @@ def expected_files(handoff):
              engine / f"{ENGINE}_spares.txt", top / f"{TOP}_spares.txt"]
     for level, folder in ((ENGINE, engine), (TOP, top)):
         files += [folder / f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-        files += [folder / f"{level}_{mode}.sdc" for mode in MODES]
+        files += [folder / f"{level}_{mode}{grade}.sdc" for mode in MODES for grade in ("", "_1100")]
     return files
 
 
@@ -370,18 +370,22 @@ def check_timing(checker, args, handoff, out):
     paths = [spef[index] for index in range(0, len(spef), 2) if spef[index] != "."]
     checker.item("spef_paths", sorted(paths) == instances and spef[:1] == ["."],
                  f"the table reads the top and then {' '.join(paths)}, the netlist holds {' '.join(instances)}")
-    text, worst = run_timing(args, out, "flat", {**common, "HANDOFF_LEFS": others + [engine / f"{ENGINE}.lef"],
-                                                 "HANDOFF_LIBS": args.slow_lib,
-                                                 "HANDOFF_NETLISTS": [engine / f"{ENGINE}.v", top / f"{TOP}.v"],
-                                                 "HANDOFF_TOP": TOP, "HANDOFF_SPEF": spef,
-                                                 "HANDOFF_SDC": (top / f"{TOP}_func.sdc").resolve()})
-    loaded, unloaded = annotation(text, out / "timing_flat.log")
-    summary = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
-    checker.item("flat_spef", loaded == 0,
-                 f"{loaded} drivers with loads lack parasitics flat, {unloaded} unloaded drivers without a wire"
-                 + (f" ({summary[0]})" if summary else ""))
-    progress(f"flat in mode func at the slow corner: worst setup slack {worst['max']:.1f} ps, worst hold slack "
-             f"{worst['min']:.1f} ps (figures only; the flat timing check judges them)")
+    # Read it with each grade's constraints
+    for grade in ("", "_1100"):
+        name = f"flat{grade}"
+        text, worst = run_timing(args, out, "flat", {**common, "HANDOFF_LEFS": others + [engine / f"{ENGINE}.lef"],
+                                                     "HANDOFF_LIBS": args.slow_lib,
+                                                     "HANDOFF_NETLISTS": [engine / f"{ENGINE}.v", top / f"{TOP}.v"],
+                                                     "HANDOFF_TOP": TOP, "HANDOFF_SPEF": spef,
+                                                     "HANDOFF_SDC": (top / f"{TOP}_func{grade}.sdc").resolve()},
+                                 name=name)
+        loaded, unloaded = annotation(text, out / f"timing_{name}.log")
+        summary = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+        checker.item(f"{name}_spef", loaded == 0,
+                     f"{loaded} drivers with loads lack parasitics flat, {unloaded} unloaded drivers without a wire"
+                     + (f" ({summary[0]})" if summary else ""))
+        progress(f"flat in mode func{grade} at the slow corner: worst setup slack {worst['max']:.1f} ps, worst hold "
+                 f"slack {worst['min']:.1f} ps (figures only; the flat timing check judges them)")
 
 
 def main():

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True, help="folder of the LEVEL_MODE.sdc files")
+    parser.add_argument("--grade", help="grade named after the mode, as in LEVEL_MODE_GRADE.sdc")
     args = parser.parse_args()
 
     config = tomllib.loads(Path(args.config).read_text())
@@ -45,7 +46,8 @@ def main():
             lines.extend(text.rstrip("\n").splitlines())
             lines.append("")
 
-        path = out / f"{args.level}_{mode['name']}.sdc"
+        grade = f"_{args.grade}" if args.grade else ""
+        path = out / f"{args.level}_{mode['name']}{grade}.sdc"
         path.write_text("\n".join(lines))
         print(f"mode_sdc: wrote {path} ({', '.join(f'{k} = {v}' for k, v in mode.get('vars', {}).items())})")
 
