@@ -18,14 +18,19 @@ vars = { sdc_mode = "shift", scan_en_case = "1" }
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.55]
-output_ns = [-0.05, 0.55]
+input_ns = [0.02, 0.50]
+output_ns = [-0.05, 0.50]
 
 # The load bus and the scan ports leave more of the cycle to the top's wires
 [[timing.port]]
-name = ["load_valid", "load_header", "load_data*", "scan_in*"]
+name = ["load_valid", "load_header", "load_data*"]
 modes = ["func"]
-input_ns = [0.02, 0.72]
+input_ns = [0.02, 0.67]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.68]
 
 [[timing.port]]
 name = ["scan_out*"]
