@@ -697,6 +697,34 @@ Driver and load. Every engine input is driven by a BUFx4_ASAP7_75t_L and every o
 8 fF, as at the builder's own ports. They matter only when the engine is timed alone. Flat timing
 replaces them with the top's own buffers and extracted wires, so the measures above include those.
 
+Budgets of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 909 ps a port has 879 ps to share after the setup uncertainty. The top's wires take the same
+time in picoseconds at both grades, so the grade's outside shares keep what the top uses and the
+engine gives up the difference. They were derived from flat timing of the clean rebuild of commit
+124192c (release 1.2.2) at SS, with the check's engine-alone session corrected by the 26 ps that
+it reads low at the outputs.
+
+.. table:: Engine port budgets of the 1.1 GHz grade, mode func
+
+   ==================================== ========= ========= ========== ==========
+   Ports                                Outside   Inside    Top's use  Engine's
+                                        share     share     (1.2.2)    use (1.2.2)
+   ==================================== ========= ========= ========== ==========
+   load_valid, load_header, load_data   670 ps    209 ps    572 ps     166 ps
+   scan_in                              680 ps    199 ps    631 ps     166 ps
+   scan_out                             680 ps    199 ps    638 ps     159 ps
+   rst_n, out_credit, scan_en           500 ps    379 ps    367 ps     176 ps
+   done, out_valid, out_data, out_last  500 ps    379 ps    327 ps     332 ps
+   ==================================== ========= ========= ========== ==========
+
+The hold minimums, the driver and the load are those of the base grade, because hold does not
+depend on the period. Mode shift keeps its budgets. Every inside share is smaller than the base
+grade's, so an engine that meets these budgets meets the base set too, and the base grade keeps
+its own budgets. Flat timing runs at both grades on the routed layouts and lists any pin worse flat
+than alone.
+
 IR drop
 ~~~~~~~
 
