@@ -33,7 +33,7 @@ HOLD_BUFFER_PERCENT ?= 20
 export HOLD_BUFFER_PERCENT HOLD_MARGIN
 export OUT_DIR := $(OUT)
 
-.PHONY: synth floorplan place image routed-image spare-image equiv early clean
+.PHONY: synth floorplan place image routed-image spare-image readme-image equiv early clean
 .PHONY: clock_tree timing_repair global_route detail_route route gds level-signoff signoff
 
 synth: $(NETLIST)
@@ -113,6 +113,12 @@ spare-image: $(OUT)/spares.png
 $(OUT)/spares.png: $(OUT)/final.def flow/common/spare_image.py
 	klayout -zz -r flow/common/spare_image.py -rd tech=$(LAYER_MAP_TECH) -rd def_file=$< \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS))" -rd output=$@ -rd width=1200
+
+# Small picture of the routed top for the README, copied to runs/bvh_builder_readme.png
+readme-image: $(OUT)/readme.png
+$(OUT)/readme.png: $(OUT)/final.def flow/common/readme_image.py
+	klayout -zz -r flow/common/readme_image.py -rd tech=$(LAYER_MAP_TECH) -rd def_file=$< \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS))" -rd output=$@ -rd width=800
 
 equiv: $(OUT)/detail_place.v
 	$(prove_equal)

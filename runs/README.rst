@@ -101,4 +101,6 @@ Records
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
 0d5c744), all with the supply grid hidden; ``bvh_engine_spares.png`` and ``bvh_builder_spares.png``
-(routed, clean rebuild of commit 883ec75, spare clusters in red). ``excerpts/`` holds short excerpts of the sign-off reports.
+(routed, clean rebuild of commit 883ec75, spare clusters in red); ``bvh_builder_readme.png`` (routed
+top of the clean rebuild of commit 124192c, release 1.2.2, drawn by ``make LEVEL=bvh_builder
+readme-image``). ``excerpts/`` holds short excerpts of the sign-off reports.
