@@ -97,6 +97,8 @@ Records
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
+* ``releases.rst``: every release with its commit, verdict, changes and release runs, and the
+  figures of releases 1.2.2 and 1.2.3 in full.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
