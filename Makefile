@@ -101,7 +101,7 @@ image: $(OUT)/placed.png
 $(OUT)/placed.png: $(OUT)/detail_place.def flow/common/image.tcl
 	$(draw_layout)
 
-# Routed pictures for the run records, and a small one of the top for the README
+# Routed pictures for the run records, and a small one of the top
 routed-image: $(OUT)/routed.png
 $(OUT)/routed.png: $(OUT)/final.def flow/common/image.tcl
 	IMAGE_RESOLUTION=$(ROUTED_RESOLUTION) $(draw_layout)
