@@ -97,8 +97,12 @@ Records
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
+* ``releases.rst``: every release with its commit, verdict, changes and release runs, and the
+  figures of releases 1.2.2 and 1.2.3 in full.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
 0d5c744), all with the supply grid hidden; ``bvh_engine_spares.png`` and ``bvh_builder_spares.png``
-(routed, clean rebuild of commit 883ec75, spare clusters in red). ``excerpts/`` holds short excerpts of the sign-off reports.
+(routed, clean rebuild of commit 883ec75, spare clusters in red); ``bvh_builder_readme.png`` (routed
+top of the clean rebuild of commit 124192c, release 1.2.2, drawn by ``make LEVEL=bvh_builder
+readme-image``). ``excerpts/`` holds short excerpts of the sign-off reports.
