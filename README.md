@@ -81,16 +81,18 @@ Open:
 
 You need the sign-off command `signoff`, OpenROAD, KLayout, Python 3, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), and SymbiYosys with Yosys for `make formal`. The tools,
-their versions and every make target are listed in [tools/README.rst](tools/README.rst).
+their versions and the steps they run are listed in [tools/README.rst](tools/README.rst), and every
+make target in [doc/build.rst](doc/build.rst).
 
 The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the function checks, the engine through placement with its equivalence proof, early
-sign-off, and the floorplan, pin, scan shift and reset checks. The full sign-off runs outside CI:
+It runs the function checks at both grades and the hand-made mutants, the engine through
+placement with its equivalence proof, early sign-off, and the floorplan, pin, scan shift and
+reset checks. The full sign-off runs outside CI:
 
-    make signoff    # every level to GDS, both sign-offs, every own check, the ECO
+    make signoff    # every level to GDS, sign-off at both grades, every own check
     make handoff    # hand-off views of the routed levels, read back
 
 `make signoff` keeps going past a failing step and fails at the end if any step did. `make
