@@ -85,8 +85,8 @@ module engine_control
   input  logic [3:0]                    space
 );
 
-  // the last boundary leaves the minimum stage six cycles after its read
-  localparam logic [2:0] DRAIN_WAIT = 3'd5;
+  // the last boundary leaves the minimum stage seven cycles after its read
+  localparam logic [2:0] DRAIN_WAIT = 3'd6;
 
   // the last partition write reaches the other bank four cycles after its read
   localparam logic [2:0] SETTLE_WAIT = 3'd2;
@@ -213,6 +213,8 @@ module engine_control
   logic [AREA_W-1:0]    area_q;
   logic signed [AREA_W:0] area_signed;
   logic signed [17:0]   leaf_factor_q;
+  logic [AREA_W+8:0]    margin_low_q;
+  logic signed [AREA_W+9:0] margin_high_q;
   logic signed [AREA_W+18:0] leaf_margin_q;
   logic [7:0]           next_right_count;
   logic [8:0]           next_double;
@@ -333,11 +335,13 @@ module engine_control
   logic                 sweep_1_valid_q;
   logic                 sweep_2_valid_q;
   logic                 sweep_3_valid_q;
+  logic                 sweep_4_valid_q;
   sweep_t               sweep_1_q;
-  area_t                sweep_2_q;
-  logic                 sweep_3_prefix_q;
-  logic                 sweep_3_half_q;
-  logic                 sweep_3_first_q;
+  sweep_t               sweep_2_q;
+  area_t                sweep_3_q;
+  logic                 sweep_4_prefix_q;
+  logic                 sweep_4_half_q;
+  logic                 sweep_4_first_q;
   logic                 item_pending_q;
   logic                 leaf_in_flight;
   logic [2:0]           sweep_lists;
@@ -921,10 +925,12 @@ module engine_control
       sweep_1_valid_q <= 1'b0;
       sweep_2_valid_q <= 1'b0;
       sweep_3_valid_q <= 1'b0;
+      sweep_4_valid_q <= 1'b0;
     end else begin
       sweep_1_valid_q <= sweep_entry;
       sweep_2_valid_q <= sweep_1_valid_q;
       sweep_3_valid_q <= sweep_2_valid_q;
+      sweep_4_valid_q <= sweep_3_valid_q;
     end
   end
 
@@ -936,17 +942,18 @@ module engine_control
     sweep_1_q.boundary <= stream_r_q.boundary;
     sweep_1_q.index_one <= stream_r_q.index_one;
     sweep_1_q.index_zero <= stream_r_q.index_zero;
-    sweep_2_q.prefix <= sweep_1_q.prefix;
-    sweep_2_q.half <= sweep_1_q.half;
-    sweep_2_q.boundary <= sweep_1_q.boundary;
-    sweep_2_q.index_one <= sweep_1_q.index_one;
-    sweep_2_q.from_hold <= (sweep_1_q.boundary == 8'd1);
-    sweep_2_q.right_count <= next_right_count;
-    sweep_2_q.distance <= next_distance;
-    sweep_2_q.info <= next_info;
-    sweep_3_prefix_q <= sweep_2_q.prefix;
-    sweep_3_half_q <= sweep_2_q.half;
-    sweep_3_first_q <= (sweep_2_q.boundary == 8'd1) && !sweep_2_q.half;
+    sweep_2_q <= sweep_1_q;
+    sweep_3_q.prefix <= sweep_2_q.prefix;
+    sweep_3_q.half <= sweep_2_q.half;
+    sweep_3_q.boundary <= sweep_2_q.boundary;
+    sweep_3_q.index_one <= sweep_2_q.index_one;
+    sweep_3_q.from_hold <= (sweep_2_q.boundary == 8'd1);
+    sweep_3_q.right_count <= next_right_count;
+    sweep_3_q.distance <= next_distance;
+    sweep_3_q.info <= next_info;
+    sweep_4_prefix_q <= sweep_3_q.prefix;
+    sweep_4_half_q <= sweep_3_q.half;
+    sweep_4_first_q <= (sweep_3_q.boundary == 8'd1) && !sweep_3_q.half;
   end
 
   // entry in the read registers
@@ -956,21 +963,23 @@ module engine_control
   assign read_load_next = load_take;
   assign read_half_next = load_take ? 1'b0 : stream_m_q.half;
   assign lane_first = stream_r_q.first;
-  assign lane_enable = sweep_entry || sweep_1_valid_q || sweep_2_valid_q || sweep_3_valid_q;
+  assign lane_enable = sweep_entry || sweep_1_valid_q || sweep_2_valid_q || sweep_3_valid_q || sweep_4_valid_q;
 
-  // Read the scratch for the right side two cycles after the list read, and
-  // write a suffix area in the cycle its sum is registered. The areas of the
-  // first two entries are never stored: the lanes hold the second one and
-  // the first one is not needed.
+  // Read the scratch for the right side in the cycle the entry reaches the
+  // read registers, and write a suffix area in the cycle its sum is
+  // registered. The areas of the first two entries are never stored: the
+  // lanes hold the second one and the first one is not needed. A write and
+  // a read never meet in one cycle, because a write of entry k and a read
+  // for boundary k' would need k + k' = 2.
   always_comb begin
     scratch_enable = 1'b0;
     scratch_write = 1'b0;
-    scratch_address = stream_m_q.address + 1'b1;
-    if (sweep_1_valid_q && !sweep_1_q.prefix && !sweep_1_q.index_one && !sweep_1_q.index_zero) begin
+    scratch_address = stream_r_q.address + 1'b1;
+    if (sweep_2_valid_q && !sweep_2_q.prefix && !sweep_2_q.index_one && !sweep_2_q.index_zero) begin
       scratch_enable = 1'b1;
       scratch_write = 1'b1;
-      scratch_address = sweep_1_q.address;
-    end else if (stream_m_valid_q && stream_m_q.pass == PASS_PREFIX && stream_m_q.boundary != 8'd1) begin
+      scratch_address = sweep_2_q.address;
+    end else if (stream_r_valid_q && stream_r_q.pass == PASS_PREFIX && stream_r_q.boundary != 8'd1) begin
       scratch_enable = 1'b1;
     end
   end
@@ -998,65 +1007,74 @@ module engine_control
     end
     if (sweep_1_valid_q && sweep_1_q.prefix && !sweep_1_q.half && COUNT_W'(sweep_1_q.boundary) == node_count_q - 1'b1) begin
       box_q <= node_box;
-      extent_x_q <= box_extent[0];
-      extent_y_q <= box_extent[1];
-      extent_z_q <= box_extent[2];
-      extent_sum_q <= box_extent[0] + box_extent[1];
     end
   end
 
+  // node extents, a stage after the box
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       logic [COORD_W-1:0] low;
       logic [COORD_W-1:0] high;
-      low = node_box[COORD_W*axis +: COORD_W];
-      high = node_box[COORD_W*(axis+3) +: COORD_W];
+      low = box_q[COORD_W*axis +: COORD_W];
+      high = box_q[COORD_W*(axis+3) +: COORD_W];
       box_extent[axis] = (high >= low) ? high - low : '0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    extent_x_q <= box_extent[0];
+    extent_y_q <= box_extent[1];
+    extent_z_q <= box_extent[2];
+    extent_sum_q <= box_extent[0] + box_extent[1];
+  end
+
   // The leaf rule C_i*A*n < C_t*A + C_i*S is tested as A*(C_i*n - C_t) < C_i*S,
   // so that each stage holds a single product. The left side is ready long
-  // before the winning cost.
+  // before the winning cost, so the area times the factor is split into two
+  // stages at no cost in cycles: products by the factor's low 9 bits and by
+  // its signed high 9 bits, then their sum. With three lanes the left side
+  // is ready in exactly the cycle that the decision takes it.
   always_ff @(posedge clk) begin
     product_low_q <= extent_x_q * extent_y_q;
     product_high_q <= extent_z_q * extent_sum_q;
     area_q <= AREA_W'(product_low_q) + AREA_W'(product_high_q);
     leaf_factor_q <= 18'(intersection_cost_q * node_count_q) - 18'(traversal_cost_q);
-    leaf_margin_q <= area_signed * leaf_factor_q;
+    margin_low_q <= area_q * leaf_factor_q[8:0];
+    margin_high_q <= area_signed * $signed(leaf_factor_q[17:9]);
+    leaf_margin_q <= {margin_high_q, 9'b0} + {10'b0, margin_low_q};
   end
 
   assign area_signed = {1'b0, area_q};
 
   // cost stage inputs, worked out a stage ahead
-  assign next_right_count = 8'(node_count_q - COUNT_W'(sweep_1_q.boundary));
-  assign next_double = {sweep_1_q.boundary, 1'b0};
+  assign next_right_count = 8'(node_count_q - COUNT_W'(sweep_2_q.boundary));
+  assign next_double = {sweep_2_q.boundary, 1'b0};
   assign next_distance = (next_double >= node_count_q) ? 8'(next_double - node_count_q) : 8'(node_count_q - next_double);
 
   always_comb begin
     next_info = '0;
-    next_info[7:0] = sweep_1_q.boundary;
-    next_info[15:8] = node_start_q + sweep_1_q.boundary;
-    next_info[23:16] = (sweep_1_q.boundary <= next_right_count) ? sweep_1_q.boundary : next_right_count;
-    next_info[24] = (sweep_1_q.boundary <= next_right_count);
-    next_info[25] = (sweep_1_q.boundary <= leaf_limit_q) && (next_right_count <= leaf_limit_q);
-    next_info[26] = (sweep_1_q.boundary <= 8'd5);
+    next_info[7:0] = sweep_2_q.boundary;
+    next_info[15:8] = node_start_q + sweep_2_q.boundary;
+    next_info[23:16] = (sweep_2_q.boundary <= next_right_count) ? sweep_2_q.boundary : next_right_count;
+    next_info[24] = (sweep_2_q.boundary <= next_right_count);
+    next_info[25] = (sweep_2_q.boundary <= leaf_limit_q) && (next_right_count <= leaf_limit_q);
+    next_info[26] = (sweep_2_q.boundary <= 8'd5);
   end
 
-  assign hold_capture = sweep_2_valid_q && !sweep_2_q.prefix && sweep_2_q.index_one;
-  assign boundary = sweep_2_q.boundary;
-  assign right_count = sweep_2_q.right_count;
-  assign right_from_hold = sweep_2_q.from_hold;
-  assign distance = sweep_2_q.distance;
-  assign info = sweep_2_q.info;
+  assign hold_capture = sweep_3_valid_q && !sweep_3_q.prefix && sweep_3_q.index_one;
+  assign boundary = sweep_3_q.boundary;
+  assign right_count = sweep_3_q.right_count;
+  assign right_from_hold = sweep_3_q.from_hold;
+  assign distance = sweep_3_q.distance;
+  assign info = sweep_3_q.info;
 
   // minimum stage inputs
-  assign candidate_first = sweep_3_first_q;
+  assign candidate_first = sweep_4_first_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      candidate_valid[lane] = sweep_3_valid_q && sweep_3_prefix_q && (lane == 0 || !sweep_3_half_q);
-      candidate_axis[lane] = (sweep_3_half_q && lane == 0) ? 2'd2 : 2'(lane);
+      candidate_valid[lane] = sweep_4_valid_q && sweep_4_prefix_q && (lane == 0 || !sweep_4_half_q);
+      candidate_axis[lane] = (sweep_4_half_q && lane == 0) ? 2'd2 : 2'(lane);
     end
   end
 

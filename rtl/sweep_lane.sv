@@ -92,6 +92,22 @@ module sweep_lane
       end
       union_next[COORD_W*axis +: COORD_W] = low;
       union_next[COORD_W*(axis+3) +: COORD_W] = high;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    union_q <= union_next;
+  end
+
+  // Take the extents from the registered union, a stage after it. The union
+  // compare, the extent and the extent sum are three carry chains, which
+  // miss the 1.1 GHz period in one cycle.
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [COORD_W-1:0] low;
+      logic [COORD_W-1:0] high;
+      low = union_q[COORD_W*axis +: COORD_W];
+      high = union_q[COORD_W*(axis+3) +: COORD_W];
       extent_next[axis] = (high >= low) ? high - low : '0;
     end
   end
@@ -99,7 +115,6 @@ module sweep_lane
   // Keep the extents in scalar registers. The simulator evaluates a product
   // of two 16-bit array elements in a signed 32-bit type, which overflows.
   always_ff @(posedge lane_clk) begin
-    union_q <= union_next;
     extent_x_q <= extent_next[0];
     extent_y_q <= extent_next[1];
     extent_z_q <= extent_next[2];
