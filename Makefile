@@ -250,6 +250,32 @@ CELL_COUNT = python3 scripts/cell_count.py $(foreach lef,$(TECH_LEF) $(CELL_LEFS
   --top-synth $(SYNTH_DIR)/bvh_builder.v --top-netlist $(call latest_netlist,bvh_builder)
 .PHONY: scan-shift reset-sim flat-timing shift-timing figures checks-bad-inputs formal
 
+# Hand-made mutants of the RTL, each of which must fail the bench with the errors that its head
+# gives, once with the load probe and once at the ports alone
+OWN_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+OWN_BENCH = python3 eco/bench.py $(MODEL_ARGS) --design designs/bvh_builder.json
+mutants:
+	@failed=0; \
+	for mutant in $(OWN_MUTANTS); do \
+	  folder=build/mutants/$$mutant; \
+	  echo "mutants: $$mutant"; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/; \
+	  patch -p1 -d $$folder --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/mutants/$$mutant.patch; \
+	  probe_error=$$(sed -n 's/^expected error with the load probe: //p' tests/mutants/$$mutant.patch); \
+	  port_error=$$(sed -n 's/^expected error at the ports: //p' tests/mutants/$$mutant.patch); \
+	  if $(OWN_BENCH) --rtl-replacement $$folder/rtl --extra-file tb/engine_load_probe.sv --plusarg +load_probe \
+	      --expect-fail "$$probe_error" --name mutant_$${mutant}_probe --out $$folder/probe \
+	    && $(OWN_BENCH) --rtl-replacement $$folder/rtl --expect-fail "$$port_error" \
+	      --name mutant_$${mutant}_ports --out $$folder/ports; then \
+	    echo "mutants: $$mutant fails the bench, as it must"; \
+	  else \
+	    echo "mutants: $$mutant NOT caught"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "mutants: $$failed of $(words $(OWN_MUTANTS)) mutants not caught"; \
+	test $$failed -eq 0
+.PHONY: mutants
+
 # Formal proofs that the surviving mutants change no output
 formal:
 	python3 tests/formal/run.py --out build/formal

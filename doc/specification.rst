@@ -228,7 +228,7 @@ entries that a pushed node still needs.
    load         the entry beats, running the root's suffix ``n``         none
    suffix       entries ``n-1`` down to 1 of all three     ``n - 1``     none
                 lists, writing the scratch
-   prefix       entries 0 to ``n-2`` and the scratch one   ``n - 1``     6, the cost-pipeline
+   prefix       entries 0 to ``n-2`` and the scratch one   ``n - 1``     7, the cost-pipeline
                 address ahead                                            drain
    tag          the split list's smaller side, after the   ``min(i,      none
                 bitmap is filled in its first cycle        n-i)``
@@ -247,6 +247,25 @@ the smaller child of a split is a leaf of at most 15 entries, the x list's parti
 captures its IDs and box on the way, so it needs no leaf read. The leaf test is evaluated as
 ``A*(C_i*n - C_t) < C_i*S`` in signed arithmetic, which is the rule above rearranged.
 
+A lane has five register stages from the read registers to its minimum: union, extents, the two
+half-area products, boundary cost and minimum. The extents and their sum are taken from the
+registered union rather than in the union's own cycle, because the union compare, the extent and
+the extent sum are three carry chains that do not fit one cycle at 0.909 ns. The scratch write
+of a suffix area and the scratch read for a boundary's right side follow the stage, and a write
+and a read never meet in one cycle, because a write of entry ``k`` and a read for boundary
+``k'`` would need ``k + k' = 2``. The drain after the last prefix pass is therefore seven cycles.
+
+The left side of the leaf test takes the extents from the registered node box and multiplies the
+area by ``C_i*n - C_t`` in two stages, by the factor's low 9 bits and by its signed high 9 bits,
+and then adds the two products. That side is ready before the winning cost (with three lanes in
+exactly the cycle that the test reads it), so the leaf decision keeps its cycle. The first
+speculative read of a split is then still in the read pipeline when a leaf decision drops it, and
+no leaf item reaches ``record_out`` before the decision. Neither a cancel in ``record_out`` nor a
+wait before the first speculative read is needed, and the leaf decision costs no cycle more than
+in release 1.2.3. A decision one cycle later without either would send that item's ID in a stray
+reference group. The testbench fails on that fault, which ``tests/mutants/late_decision.patch``
+makes.
+
 The cost pipeline cannot be bypassed, because the winning boundary is known only when the last
 boundary has left it. Every other turnaround is kept to a few cycles. The budget for the
 throughput case (256-entry tasks of random boxes at leaf size 4, four engines) is at most
@@ -260,10 +279,21 @@ because the scratch has no write mask. The minimum is carried across the two pre
 the tree is the same. A level then costs about ``6n`` cycles.
 
 Measured on the engine RTL against the model, a 256-entry task of random boxes at leaf size 4
-takes about 6,180 cycles from its header beat to ``done`` with three lanes (four engines behind a
-merge that takes one word every second cycle, about 166 million primitives per second), and
-about 9,300 cycles with two lanes (about 110 million). At leaf size 1 it takes about 10,200
-cycles with three lanes.
+takes about 9,380 cycles from its header beat to ``done`` with two lanes.
+
+.. table:: Workload run of sign-off's bench check, two lanes, four engines
+
+   ==================== ========= ================ ===========================================
+   Configuration        Clock     Cycles a task    Million primitives per second
+   ==================== ========= ================ ===========================================
+   ``bvh_builder``      1.0 GHz   9,382            109.1 (goal at least 105)
+   ``bvh_builder_1100`` 1.1 GHz   9,382            119.9 (goal at least 115)
+   ==================== ========= ================ ===========================================
+
+Release 1.2.3's RTL took 9,299 cycles in the same run (110.1 and 121 million), so the seventh
+drain cycle costs 83 cycles a task, 0.9%. With three lanes release 1.2.3's RTL took about 6,180
+cycles a task (about 166 million primitives per second, four engines behind a merge that takes
+one word every second cycle) and about 10,200 at leaf size 1. These were not measured again.
 
 The partition loop
 ~~~~~~~~~~~~~~~~~~
@@ -744,12 +774,14 @@ Throughput estimate
 The model counts the passes of every node of a task, so it estimates the cycles a task takes for
 a given gap after each pass and drain after each prefix pass. On 256-entry tasks of random boxes
 at leaf size 4 (``C_t = C_i = 1``) the tree has about 84 swept nodes whose sizes add up to about
-1,660, and about 85 leaves. With a 3-cycle gap after every pass and a 12-cycle drain, and every
-pass reading all its entries, a task takes about 7,300 cycles (140 million primitives per second
-on four engines). With 1-cycle gaps and a 9-cycle drain it takes about 6,580 (156 million). The
-engine reaches about 6,180 with three lanes only because its passes have no gaps, the suffix pass
-skips entry 0, the next pass starts before the leaf decision and single leaf children are
-captured during the partition. The estimate is printed by ``python3 model/bvh_model.py``.
+1,660, and about 85 leaves. The drain counts the cost pipeline and the leaf decision, so each
+cycle of it adds one cycle for each swept node, about 84 a task. With a 3-cycle gap after every
+pass and a 13-cycle drain, and every pass reading all its entries, a task takes about 7,370
+cycles (139 million primitives per second on four engines). With 1-cycle gaps and a 10-cycle
+drain it takes about 6,660 (154 million). The engine reached about 6,180 with three lanes only
+because its passes have no gaps, the suffix pass skips entry 0, the next pass starts before the
+leaf decision and single leaf children are captured during the partition. The estimate is
+printed by ``python3 model/bvh_model.py``.
 
 Sizes
 -----
@@ -789,4 +821,9 @@ Revisions
              word (``END_ENGINE_LSB``), selected by the word's kind. Releases 1.2.1 and 1.2.3
              made the same change as a metal-only ECO of the routed top, and the revision
              takes it into the RTL, the model and the testbench as that ECO's patch made them.
+   1.3       For the 1.1 GHz grade, the lanes take the extents a stage after the union, and
+             the leaf test's area side takes the extents from the registered node box and
+             multiplies by the leaf factor in two stages. The prefix drain grows from six to
+             seven cycles, 83 cycles a task in the workload run (9,299 to 9,382, 0.9%). The
+             leaf decision keeps its cycle.
    ========= ================================================================================

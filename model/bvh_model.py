@@ -304,7 +304,7 @@ def config_beat(leaf_size=4, traversal_cost=1, intersection_cost=1, node_base=0,
 
 # cycle estimate
 
-def estimate_cycles(builder, turnaround=3, drain=12, load_latency=4):
+def estimate_cycles(builder, turnaround=3, drain=13, load_latency=4):
     """Engine cycles of one task under the pass budgets of the specification.
 
     turnaround is the gap after each pass, drain the cost-pipeline drain and leaf decision.
