@@ -55,6 +55,14 @@ estimates.
    1.2.2                           off, PASS                                                               75.8%
    top ECO, clean        124192c   metal ECO,       +56.3     0        +10.4     not recorded      0       3,872 um2 own,   ``release_1_2_2.rst``
    rebuild, 1.2.3                  signed off, PASS                                                        75.8%
+   engine, 0.909 ns,     de9d1e0   global placement -21.7     -99.1    not run   not routed        none                     ``engine_stages_1_3.rst``
+   1.2.3 RTL
+   engine, 0.909 ns,     de9d1e0   placed, repaired +16.1     0        not run   not routed        none    15,034 um2, 54%  ``engine_stages_1_3.rst``
+   1.2.3 RTL
+   engine, 0.909 ns,     3874ac2   global placement +13.8     0        not run   not routed        none                     ``engine_stages_1_3.rst``
+   1.3 stages
+   engine, 0.909 ns,     3874ac2   placed, repaired +32.0     0        not run   not routed        none    14,990 um2, 54%  ``engine_stages_1_3.rst``
+   1.3 stages
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -97,6 +105,8 @@ Records
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
+* ``engine_stages_1_3.rst``: the engine's limiting groups at 0.909 ns, and the register stages
+  of revision 1.3 that answer them.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
