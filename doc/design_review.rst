@@ -231,3 +231,42 @@ the ports but records no load header.
 The ECO's targets named in this table stay at the commit of release 1.2.3 (d488408). From release
 1.3 the engine index is made by the RTL: ``make hand-mutants`` runs the five decode and index
 mutants against the project's RTL, and ``make probe-bench`` runs every run with the load probe.
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3 (the engine index in the RTL, and the same layout signed off at 1.0 GHz
+and at a 1.1 GHz grade of 909 ps) was reviewed by reading alone, given the requirements and the
+plan at release 1.2.3. Two serious and two minor faults were taken into the plan before the work
+began.
+
+.. table:: Review of the release 1.3 plan
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   G1   The bench takes its clock from the design   Each grade has its own design file with the  The bench check of the whole sign-off
+        file's first clock (1.0 ns), so a grade     same runs and a 0.909 ns clock, written by   runs of ``bvh_builder`` and
+        that changes only the constraints measures  ``scripts/grade_designs.py``; the base       ``bvh_builder_1100``, each with its
+        its throughput goal at 1.0 ns and reads     files stay at 1.0 ns. The locked 105 at      workload run at its own period; CI
+        about 108 against 115. A shared run at      1.0 GHz is the tighter bound, so the added   compares the grade's files with their
+        0.909 ns would judge the base grade's 105   cycles may cost at most 4.6%.                generator.
+        on a 1.1 GHz run.
+   G2   Once the locked testbench checks the        The testbench, RTL and model land together   CI on that commit (8313a93), 6 of 6
+        engine index, a landing with the old        in one commit. Each release records the      passed; the release's digest record
+        testbench fails the lock, one with the new  digests of its locked copies beside its      (``make release-digests``), which the
+        testbench on the old RTL fails the bench,   layouts, and an earlier release is judged    document tables check against the
+        and an earlier release judged against the   against the copies of its own commit.        commit.
+        new lock fails it.
+   G3   Port registers must lie within 5% of the    The figures check and the routed trim take   The figures check at both grades, and its
+        period from the mean, 45.45 ps at 0.909 ns, the bound as a share of the period and      bad input with a group 46 ps ahead at
+        but the figures check kept 50 ps and the    judge the earliest sink of each group.       0.909 ns.
+        trim acted on a group's mean; link groups
+        were 44.8 ps ahead in release 1.2.2.
+   G4   With the leaf decision a stage later, the   The leaf test's area side is split into two  The locked testbench's word-by-word check
+        first speculative read of a split whose     stages that finish before the winning cost,  on every run, and the hand-made mutant
+        children are both leaves hands an ID to     so the decision keeps its cycle and needs    ``late_decision`` (decision a cycle late,
+        the record unit before the node turns out   neither a cancel nor a wait. The added       no cancel or wait), which every run
+        to be a leaf, and that word carries a       stage in the lanes costs one drain cycle a   fails.
+        stray ID.                                   prefix pass, 83 cycles a task.
+   ==== =========================================== ============================================ ==========================================
