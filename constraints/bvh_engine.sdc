@@ -16,12 +16,13 @@ set period [dict get [list func $func_period shift 10000] $sdc_mode]
 
 # Port budgets of each grade
 set func_budgets [dict get {
-  1000 {outside 550 load 720 scan_in 720 scan_out 750}
-  909 {outside 500 load 670 scan_in 680 scan_out 680}
+  1000 {outside 550 link 550 load 720 scan_in 720 scan_out 750}
+  909 {outside 500 link 470 load 670 scan_in 680 scan_out 660}
 } $func_period]
-set shift_budgets {outside 5500 load 5500 scan_in 5500 scan_out 5500}
+set shift_budgets {outside 5500 link 5500 load 5500 scan_in 5500 scan_out 5500}
 set budgets [dict get [list func $func_budgets shift $shift_budgets] $sdc_mode]
 set outside_max [dict get $budgets outside]
+set link_max [dict get $budgets link]
 set load_max [dict get $budgets load]
 set scan_in_max [dict get $budgets scan_in]
 set scan_out_max [dict get $budgets scan_out]
@@ -78,7 +79,7 @@ set_input_delay {*}$outside -min $input_min $load_inputs
 
 # Engine link to the east edge
 set link_outputs [get_ports {done out_valid out_data[*] out_last}]
-set_output_delay {*}$outside -max $outside_max $link_outputs
+set_output_delay {*}$outside -max $link_max $link_outputs
 set_output_delay {*}$outside -min $link_output_min $link_outputs
 set_input_delay {*}$outside -max $outside_max [get_ports out_credit]
 set_input_delay {*}$outside -min $input_min [get_ports out_credit]

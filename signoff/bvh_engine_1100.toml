@@ -19,7 +19,7 @@ vars = { sdc_mode = "shift", scan_en_case = "1" }
 name = ["*"]
 modes = ["func"]
 input_ns = [0.02, 0.50]
-output_ns = [-0.05, 0.50]
+output_ns = [-0.05, 0.47]
 
 # The load bus and the scan ports leave more of the cycle to the top's wires
 [[timing.port]]
@@ -35,7 +35,7 @@ input_ns = [0.02, 0.68]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.05, 0.68]
+output_ns = [-0.05, 0.66]
 
 [[timing.port]]
 name = ["*"]
