@@ -26,7 +26,7 @@ PLAN_SCRIPT ?= flow/common/plan.py
 EQUIV_DIR := $(OUT)/equivalence
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
 export LEVEL TOP THREADS NETLIST SDC PLAN SIGNAL_LAYERS PLACE_DENSITY SPARE_CLUSTERS
-export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS MACROS
+export BLOCK_LEFS BLOCK_SLOW_LIBS BLOCK_FAST_LIBS MACROS SCAN_TAIL_EXCLUDE
 
 # Share of the instances that hold repair may add as buffers, in percent
 HOLD_BUFFER_PERCENT ?= 20

@@ -17,7 +17,7 @@ set period [dict get [list func $func_period shift 10000] $sdc_mode]
 # Port budgets of each grade
 set func_budgets [dict get {
   1000 {outside 550 link 550 load 720 scan_in 720 scan_out 750}
-  909 {outside 500 link 470 load 670 scan_in 680 scan_out 660}
+  909 {outside 500 link 440 load 670 scan_in 680 scan_out 660}
 } $func_period]
 set shift_budgets {outside 5500 link 5500 load 5500 scan_in 5500 scan_out 5500}
 set budgets [dict get [list func $func_budgets shift $shift_budgets] $sdc_mode]

@@ -19,7 +19,7 @@ vars = { sdc_mode = "shift", scan_en_case = "1" }
 name = ["*"]
 modes = ["func"]
 input_ns = [0.02, 0.50]
-output_ns = [-0.05, 0.47]
+output_ns = [-0.05, 0.44]
 
 # The load bus and the scan ports leave more of the cycle to the top's wires
 [[timing.port]]

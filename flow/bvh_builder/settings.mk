@@ -61,3 +61,6 @@ HOLD_BUFFER_PERCENT := 20
 
 # Pictures
 ROUTED_RESOLUTION := 0.45
+
+# Scan chain ends: every free-tree flop may end a chain
+SCAN_TAIL_EXCLUDE :=

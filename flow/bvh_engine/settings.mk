@@ -41,3 +41,8 @@ HOLD_MARGIN := 8
 # Share of the instances that hold repair may add as buffers, in percent. With the clock
 # stage's groups the repairs add about 1,570 (5% of 33,300).
 HOLD_BUFFER_PERCENT := 8
+
+# Scan chain ends: registers that the clock stage puts in the data path's early groups or the
+# link's late group never end a chain, because their scan output would start early or late and
+# the port path's inside share has no room for the difference
+SCAN_TAIL_EXCLUDE := load_data_q* write_data_q* list_read_q* u_record_out.out_* u_record_out.done_q*

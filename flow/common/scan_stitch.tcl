@@ -146,6 +146,40 @@ dict for {gate members} $groups {
 close $report
 puts [format "scan: the farthest gate stands %.1f um from the centre of its flops (%s)" {*}$farthest]
 
+# Flop of a list nearest to a port
+proc nearest_flop {flops bterm} {
+  set box [$bterm getBBox]
+  set nearest ""
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $flop]
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+# Reserve for each chain the free-tree flop nearest its scan_out pin as its last flop. A flop
+# taken from the chain's own stretch of the curve can stand far from the pin, and the port path
+# then needs more wire buffers than its inside share leaves room for beside its hold padding.
+# Flops that the level's settings name stay out, such as registers that the clock stage puts in
+# an early or late group.
+set tail_choices $free_flops
+foreach pattern $::env(SCAN_TAIL_EXCLUDE) {
+  set tail_choices [lmap flop $tail_choices {
+    if {[string match $pattern [$flop getName]]} continue
+    set flop
+  }]
+}
+set tails {}
+foreach chain $chains {
+  set tail [nearest_flop $tail_choices [lindex $chain 2]]
+  set tail_choices [lsearch -all -inline -not -exact $tail_choices $tail]
+  lappend tails $tail
+  set free_flops [lsearch -all -inline -not -exact $free_flops $tail]
+}
+
 # Order the flops gate by gate, each gate's flops along the curve and the gates by where their
 # flops lie, then cut the order into chains of equal length. Every scan pair between two clock
 # branches is a hold path that the tree balances only roughly and took a hold buffer, so a chain
@@ -164,21 +198,7 @@ foreach entry [lsort -integer -index 0 $keyed] {
 lappend flops {*}[curve_order $free_flops]
 set chain_count [llength $chains]
 set flop_count [llength $flops]
-puts "scan: $flop_count flops in $chain_count chains"
-
-# Flop of a list nearest to a port
-proc nearest_flop {flops bterm} {
-  set box [$bterm getBBox]
-  set nearest ""
-  foreach flop $flops {
-    lassign [inst_center $flop] x y
-    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $flop]
-    }
-  }
-  return [lindex $nearest 1]
-}
+puts "scan: [expr {$flop_count + $chain_count}] flops in $chain_count chains"
 
 # Flops of a list that hang on one gate
 proc behind_gate {flops gate} {
@@ -204,11 +224,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops $first $last]
   set longest [expr {max($longest, [llength $members])}]
 
-  # Move the flop of the last gate nearest scan_out to the end, and the flop of the first gate
-  # nearest scan_in to the start. A cut along the curve can end a chain anywhere, and the port
-  # paths have only the level's inside share of the cycle.
-  set tail [nearest_flop [behind_gate $members [dict get $gate_of [lindex $members end]]] $scan_out]
-  set members [lsearch -all -inline -not -exact $members $tail]
+  # Move the flop of the first gate nearest scan_in to the start, and end on the reserved flop.
+  # A cut along the curve can start a chain anywhere, and the port paths have only the level's
+  # inside share of the cycle.
+  set tail [lindex $tails $chain]
   set head [nearest_flop [behind_gate $members [dict get $gate_of [lindex $members 0]]] $scan_in]
   set members [list $head {*}[lsearch -all -inline -not -exact $members $head] $tail]
 
