@@ -601,8 +601,11 @@ in the sign-off run (run record *Engine to GDS and sign-off*). The estimate of 2
 high, because the port registers and the tree took less. The top grows with it to 400 x 413 um
 (aspect 1.03), with the keep-out band and the channels unchanged.
 
-The RTL is frozen at commit e61d4af, and with it the outline. From then on an RTL change needs
-a reason from a report, a review or a failing test.
+The RTL was first frozen at commit e61d4af, and with it the outline. Revision 1.3's RTL is frozen
+at commit 1c09783 (the engine index of 8313a93 and the register stages of 3874ac2), at which the
+placed engine had +13.8 ps of setup at SS at 909 ps before repair and +32.0 ps after it. The
+outline stays that of the first freeze. From then on an RTL change needs a reason from a report,
+a review or a failing test.
 
 .. table:: Fixed outline
 
