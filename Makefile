@@ -229,6 +229,8 @@ FIGURES_ENGINE_CLOCK_GROUPS ?= build/bvh_engine/reports/clock_final_groups.txt
 FIGURES_SPARE_CLOCKS ?= build/bvh_builder/reports/clock_final_spares.txt
 FIGURES_ENGINE_SPARE_CLOCKS ?= build/bvh_engine/reports/clock_final_spares.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
+# Periods of the two grades in ns, 1.0 and 1.1 GHz, at which the port registers are judged
+GRADE_PERIODS := 1.0 0.909
 MODEL_ARGS = $(foreach lib,$(MODEL_LIBS),--lib $(lib)) --simulator $(SIMULATOR) --threads $(CHECK_THREADS)
 SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) $(MODEL_ARGS) \
   $(if $(filter bvh_builder,$(LEVEL)),--block-netlist $(ENGINE_NETLIST) --block-chains $(ENGINE_CHAIN_FILE))
@@ -241,7 +243,8 @@ FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) -
   $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach lib,$(MODEL_LIBS),--model-lib $(lib)) \
   --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-lib $(FIGURES_ENGINE_VIEWS)/bvh_engine_slow.lib \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules --sram-paths $(FIGURES_SRAM_PATHS) \
-  --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT)
+  --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT) \
+  $(foreach period,$(GRADE_PERIODS),--period-ns $(period))
 SHIFT_TIMING = python3 scripts/shift_timing.py --timer $(TIMER) --threads $(CHECK_THREADS) --scan-cell $(SCAN_FLOP) \
   $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
@@ -291,10 +294,11 @@ figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_
 # signoff/pending lists still fails here: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
 # parasitics, a channel report with an unknown line, clock group reports with a late link
-# capture group, a link capture group behind its engine and early engine link registers, a
-# scan flop whose clock is tied low, scan output delays counted from a data pin, a netlist
-# with one cell renamed out of every class, a netlist with one spare cell of the wrong cell and
-# a layout with one spare flop behind a clock gate. The last is timed on the level's own
+# capture group, a link capture register 46 ps ahead of the top's mean (outside 5% of 0.909 ns
+# and inside 5% of 1.0 ns), a link capture group behind its engine and early engine link
+# registers, a scan flop whose clock is tied low, scan output delays counted from a data pin, a
+# netlist with one cell renamed out of every class, a netlist with one spare cell of the wrong
+# cell and a layout with one spare flop behind a clock gate. The last is timed on the level's own
 # parasitics, since the moved pin leaves its net open for extraction.
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
@@ -322,7 +326,13 @@ checks-bad-inputs:
 	python3 scripts/bad_inputs.py late-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups.txt
 	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups.txt \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_link > $(BAD)/figures_link.log
-	grep -q "FAIL figures_link_capture_clock" $(BAD)/figures_link.log
+	grep -q "FAIL figures_link_capture_clock_909ps" $(BAD)/figures_link.log
+	python3 scripts/bad_inputs.py early-sink --report $(FIGURES_CLOCK_GROUPS) --ahead 46 --out $(BAD)/clock_groups_early.txt
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_early.txt \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_early > $(BAD)/figures_early.log
+	grep -q "FAIL figures_link_capture_clock_909ps: .* outside: u_engine[0-9] earliest sink 46.0 ps ahead" \
+	  $(BAD)/figures_early.log
+	grep -q "PASS figures_link_capture_clock_1000ps" $(BAD)/figures_early.log
 	python3 scripts/bad_inputs.py trailing-link --report $(FIGURES_CLOCK_GROUPS) --out $(BAD)/clock_groups_trailing.txt
 	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_trailing.txt \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_lead > $(BAD)/figures_lead.log

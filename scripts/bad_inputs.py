@@ -150,6 +150,33 @@ def early_engine_link(args):
     sys.exit(f"{args.report} has no link group at the slow corner")
 
 
+def early_sink(args):
+    # Move the earliest sink of one link capture group of a clock group report to a given lead
+    # ahead of the mean of the top's own groups at SS, as the figures check counts that mean
+    lines = Path(args.report).read_text().splitlines()
+    others = ("link ", "engines ", "engine ", "earliest ", "top, all", "task", "srams ", "credit ")
+    own = []
+    for line in lines[1:]:
+        fields = line.split()
+        name = " ".join(fields[:-5])
+        if fields[-5] == "slow" and not name.startswith(others):
+            own.append((int(fields[-4]), float(fields[-3])))
+    if not own:
+        sys.exit(f"{args.report} has no group of the top's own registers at the slow corner")
+    mean = sum(count * value for count, value in own) / sum(count for count, _ in own)
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split()
+        if fields[0] == "link" and fields[-5] == "slow" and (args.engine is None or fields[1] == args.engine):
+            earliest = mean - args.ahead
+            fields[-2] = f"{earliest:.1f}"
+            lines[index] = " ".join(fields)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            print(f"wrote {args.out}: the earliest link capture register of {fields[1]} clocked at {earliest:.1f} ps "
+                  f"at SS, {args.ahead:.1f} ps ahead of the top's mean of {mean:.1f} ps")
+            return
+    sys.exit(f"{args.report} has no link group{f' of {args.engine}' if args.engine else ''} at the slow corner")
+
+
 def move_pin(args):
     # Move one pin of a placed DEF along x, in a copy
     text = Path(args.def_file).read_text()
@@ -284,6 +311,13 @@ def main():
     early.add_argument("--report", required=True)
     early.add_argument("--out", required=True)
     early.set_defaults(run=early_engine_link)
+
+    sink = commands.add_parser("early-sink", help="top clock group report with one link group's earliest sink early")
+    sink.add_argument("--report", required=True)
+    sink.add_argument("--engine", help="engine whose link group moves; the first in the report by default")
+    sink.add_argument("--ahead", type=float, default=46.0, help="lead over the top's mean at SS, in ps")
+    sink.add_argument("--out", required=True)
+    sink.set_defaults(run=early_sink)
 
     pin = commands.add_parser("move-pin", help="placed DEF with one pin moved")
     pin.add_argument("--def", dest="def_file", required=True)

@@ -20,7 +20,7 @@ LOAD_LATENCY_PLANNED = 4
 ENGINE_COPIES = 4
 CHANNEL_LIMIT = 1.0
 TOP_SPREAD_LIMIT_PS = 40.0
-LINK_LEAD_LIMIT_PS = 50.0
+PORT_REGISTER_SHARE = 0.05
 LINK_LAG_LIMIT_PS = 10.0
 ENGINE_SPREAD_AIM_PS = 30.0
 ENGINE_LINK_LAG_LIMIT_PS = 30.0
@@ -448,7 +448,7 @@ def engine_clock_figures(checker, path):
                          f"from 0 to {ENGINE_DATA_LEAD_LIMIT_PS:.0f} ps")
 
 
-def clock_group_figures(checker, path):
+def clock_group_figures(checker, path, periods):
     """Mean and spread of the top's clock groups at SS and FF from the flow's clock report."""
     groups = read_clock_groups(path)
     for corner in ("slow", "fast"):
@@ -460,11 +460,13 @@ def clock_group_figures(checker, path):
     # The top's own groups, without the link capture registers, the task group and the SRAMs,
     # which are clocked early on purpose
     early = ("link ", "engines ", "engine ", "earliest ", "top, all", "task", "srams ", "credit ")
+    means = {}
     for corner in ("slow", "fast"):
         own = [values for (name, at), values in groups.items()
                if at == corner and not name.startswith(early)]
         if not own:
             raise CheckFailed(f"{path} has no groups of the top at the {corner} corner")
+        means[corner] = sum(values[0] * values[1] for values in own) / sum(values[0] for values in own)
         spread = max(values[3] for values in own) - min(values[2] for values in own)
         if corner == "slow":
             checker.item("top_clock_spread", spread <= TOP_SPREAD_LIMIT_PS,
@@ -473,33 +475,67 @@ def clock_group_figures(checker, path):
         else:
             print(f"FIGURE bvh_builder_clock_spread_fast {spread:.1f} ps outside the link groups")
 
-    # Each engine's link capture registers from 50 ps ahead of the top's mean to 10 ps after it
-    own = [values for (name, at), values in groups.items() if at == "slow" and not name.startswith(early)]
-    mean = sum(values[0] * values[1] for values in own) / sum(values[0] for values in own)
+    mean = means["slow"]
 
-    # The task group within sign-off's 50 ps of a port register, and the SRAMs ahead of the
-    # registers that write them
-    for name, limit in (("task", LINK_LEAD_LIMIT_PS), ("srams west", TOP_SRAM_LEAD_LIMIT_PS),
-                        ("srams east", TOP_SRAM_LEAD_LIMIT_PS)):
+    # The SRAMs ahead of the registers that write them
+    for name in ("srams west", "srams east"):
         if (name, "slow") not in groups:
             raise CheckFailed(f"{path} has no group {name} at the slow corner")
         count, group_mean, earliest, latest = groups[(name, "slow")]
         lead = mean - group_mean
-        checker.item(f"top_{name.replace(' ', '_')}_lead", 0.0 <= lead and mean - earliest <= limit,
+        checker.item(f"top_{name.replace(' ', '_')}_lead", 0.0 <= lead and mean - earliest <= TOP_SRAM_LEAD_LIMIT_PS,
                      f"group {name} of the top is clocked {lead:.1f} ps ahead of the top's mean of {mean:.1f} ps "
-                     f"at SS, its earliest sink {mean - earliest:.1f} ps ahead, at most {limit:.0f}")
+                     f"at SS, its earliest sink {mean - earliest:.1f} ps ahead, at most {TOP_SRAM_LEAD_LIMIT_PS:.0f}")
+
+    # Sign-off holds every register on a port path within a share of the period of the mean at
+    # every corner, so each group's earliest and latest sink are judged at each grade
     engines = sorted({name.split()[1] for name, _ in groups if name.startswith("link ")})
     if not engines:
         raise CheckFailed(f"{path} has no link capture groups")
-    outside = []
-    for engine in engines:
-        count, _, earliest, latest = groups[(f"link {engine}", "slow")]
-        if earliest < mean - LINK_LEAD_LIMIT_PS or latest > mean + LINK_LAG_LIMIT_PS:
-            outside.append(f"{engine} from {earliest:.1f} to {latest:.1f} ps")
-    checker.item("link_capture_clock", not outside,
-                 f"link capture registers of {len(engines)} engines within {LINK_LEAD_LIMIT_PS:.0f} ps ahead of "
-                 f"and {LINK_LAG_LIMIT_PS:.0f} ps after the top's mean of {mean:.1f} ps at SS"
-                 + (f"; outside: {', '.join(outside)}" if outside else ""))
+    for corner in ("slow", "fast"):
+        if ("task", corner) not in groups:
+            raise CheckFailed(f"{path} has no task group at the {corner} corner")
+        for engine in engines:
+            if (f"link {engine}", corner) not in groups:
+                raise CheckFailed(f"{path} has no link group of {engine} at the {corner} corner")
+    for corner in ("slow", "fast"):
+        for name in ("task", *(f"link {engine}" for engine in engines)):
+            _, group_mean, earliest, latest = groups[(name, corner)]
+            print(f"FIGURE bvh_builder_port_registers_ahead {name} {corner}: mean {means[corner] - group_mean:.1f} ps, "
+                  f"earliest sink {means[corner] - earliest:.1f} ps, latest sink {means[corner] - latest:.1f} ps "
+                  f"ahead of the top's mean of {means[corner]:.1f} ps")
+    for period in periods:
+        bound = PORT_REGISTER_SHARE * period * 1000.0
+        grade = f"{round(period * 1000.0)}ps"
+        rule = f"{bound:.2f} ps ({PORT_REGISTER_SHARE:.0%} of {period:g} ns)"
+        task = []
+        outside = []
+        for corner in ("slow", "fast"):
+            _, group_mean, earliest, latest = groups[("task", corner)]
+            ahead = means[corner] - earliest
+            after = latest - means[corner]
+            if means[corner] - group_mean < 0.0:
+                task.append(f"mean {group_mean - means[corner]:.1f} ps after at {corner}")
+            if ahead > bound:
+                task.append(f"earliest sink {ahead:.1f} ps ahead at {corner}")
+            if after > bound:
+                task.append(f"latest sink {after:.1f} ps after at {corner}")
+            for engine in engines:
+                _, group_mean, earliest, latest = groups[(f"link {engine}", corner)]
+                ahead = means[corner] - earliest
+                after = latest - means[corner]
+                if ahead > bound:
+                    outside.append(f"{engine} earliest sink {ahead:.1f} ps ahead at {corner}")
+                if after > LINK_LAG_LIMIT_PS:
+                    outside.append(f"{engine} latest sink {after:.1f} ps after at {corner}")
+        checker.item(f"top_task_lead_{grade}", not task,
+                     f"group task of the top is clocked ahead of the top's mean ({means['slow']:.1f} ps at SS, "
+                     f"{means['fast']:.1f} ps at FF), every sink within {rule} of it"
+                     + (f"; outside: {', '.join(task)}" if task else ""))
+        checker.item(f"link_capture_clock_{grade}", not outside,
+                     f"link capture registers of {len(engines)} engines: earliest sink at most {rule} ahead of the "
+                     f"top's mean, latest at most {LINK_LAG_LIMIT_PS:.0f} ps after it, at SS and FF"
+                     + (f"; outside: {', '.join(outside)}" if outside else ""))
 
     # The registers that drive the engines' credit inputs no earlier than the engines' registers
     for corner in ("slow", "fast"):
@@ -548,6 +584,8 @@ def main():
     parser.add_argument("--engine-spare-clocks", help="spare flop clock report of the routed engine")
     parser.add_argument("--spares", choices=("required", "optional"), default="required",
                         help="whether a level without spare flops fails, optional for layouts before release 1.2")
+    parser.add_argument("--period-ns", type=float, action="append", required=True,
+                        help="clock period of a grade, once for each grade that the port registers are judged at")
     parser.add_argument("--design", default="designs/bvh_builder.json")
     parser.add_argument("--stimulus", default="tests/cases/workload_stimulus.hex")
     parser.add_argument("--beats", type=int, default=1100)
@@ -567,7 +605,7 @@ def main():
     channel_figures(checker, args.channels)
     loop_figures(checker, args.sram_paths)
     engine_clock_figures(checker, args.engine_clock_groups)
-    clock_group_figures(checker, args.clock_groups)
+    clock_group_figures(checker, args.clock_groups, args.period_ns)
 
     # Find the layouts and their views before any timing
     for path in (*args.lef, *args.lib, args.engine_lef, args.engine_lib, args.rc, args.rcx, args.engine_layout,

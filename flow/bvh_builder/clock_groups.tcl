@@ -117,6 +117,15 @@ proc clock_group_means {corner views} {
   return $means
 }
 
+# Earliest arrival of each clock group at one corner
+proc clock_group_earliest {corner views} {
+  set earliest [dict create]
+  dict for {group arrivals} [clock_groups $corner $views] {
+    dict set earliest $group [tcl::mathfunc::min {*}$arrivals]
+  }
+  return $earliest
+}
+
 # Write the mean and spread of each clock group at both corners
 proc report_clock_groups {path views} {
   set channel [open $path w]

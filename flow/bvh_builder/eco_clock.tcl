@@ -301,14 +301,18 @@ proc slower_delay_buffers {group} {
   return $found
 }
 
-# Delay the task group and each link capture group whose registers lead the top's mean by
-# more than 45 ps at SS, in rounds on the extracted routes, one step a round: a buffer in front
-# of its root where that leaves the task group nearer its lead and a link group at least the
-# clock stage's least lead over its engine at both corners, else its root one size smaller,
-# else a delay buffer of the slower flavor. A buffer delays the clock about 18 ps at SS and
-# 10 ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps at SS and 2 at FF.
-# In release 1.2 the task group's earliest sink came out 50.9 ps ahead and one link group 50.1.
-set link_ahead_ps 45.0
+# Delay the task group and each link capture group whose earliest register leads the top's
+# mean by more than the aim at either corner, in rounds on the extracted routes, one step a
+# round: a buffer in front of its root where that leaves the task group nearer its lead and a
+# link group at least the clock stage's least lead over its engine at both corners, else its
+# root one size smaller, else a delay buffer of the slower flavor. A buffer delays the clock
+# about 18 ps at SS and 10 ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps
+# at SS and 2 at FF. Sign-off holds a port register within 5% of the period of the mean at
+# every corner, and the aim keeps 4 ps inside that for the repair and sign-off's extraction.
+# In the clean rebuild of release 1.2.2 one link group's earliest register came out 45.4 ps
+# ahead at FF.
+set port_register_bound_ps [expr {0.05 * $::env(FUNC_PERIOD)}]
+set port_register_aim_ps [expr {$port_register_bound_ps - 4.0}]
 set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
 set task_lead_ps $::env(TASK_LEAD)
 set lead_rounds {}
@@ -319,6 +323,8 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
   read_extraction clock_trim_leads
   set means [clock_group_means slow $views]
   set fast_means [clock_group_means fast $views]
+  set earliest [clock_group_earliest slow $views]
+  set fast_earliest [clock_group_earliest fast $views]
   set buffered {}
   set smaller {}
   set larger {}
@@ -327,13 +333,14 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
     if {![string match "link *" $group] && $group ne "task"} {
       continue
     }
-    set ahead [expr {[dict get $means top] - [dict get $means $group]}]
+    set ahead [expr {max([dict get $means top] - [dict get $earliest $group],
+      [dict get $fast_means top] - [dict get $fast_earliest $group])}]
 
     # A smaller root also loads the buffers in front of it less, so it can make the group
     # earlier: then the root takes its size back and keeps it
     if {[dict exists $lead_last $group] && [lindex [dict get $lead_last $group] 1] eq "smaller root"
         && $ahead > [lindex [dict get $lead_last $group] 0]} {
-      puts [format "eco clock: lead round %d, %s %.1f ps ahead, earlier than before its smaller root, which takes its size back" \
+      puts [format "eco clock: lead round %d, %s, earliest register %.1f ps ahead, earlier than before its smaller root, which takes its size back" \
         [expr {$round + 1}] $group $ahead]
       lappend larger $group
       lappend lead_done $group
@@ -344,7 +351,8 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
       continue
     }
     if {$group eq "task"} {
-      set buffer_fits [expr {$ahead - $trim_step_ps >= $task_lead_ps - $trim_step_ps / 2}]
+      set lead [expr {[dict get $means top] - [dict get $means $group]}]
+      set buffer_fits [expr {$lead - $trim_step_ps >= $task_lead_ps - $trim_step_ps / 2}]
       set smaller_fits 1
       set slower_fits 1
       set note ""
@@ -358,17 +366,17 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
       set note [format ", leads its engine by %.1f ps at SS and %.1f at FF" $lead_slow $lead_fast]
     }
     set action none
-    if {$ahead > $link_ahead_ps && $buffer_fits} {
+    if {$ahead > $port_register_aim_ps && $buffer_fits} {
       set action buffer
       lappend buffered $group
-    } elseif {$ahead > $link_ahead_ps && $smaller_fits && $group ni $lead_done} {
+    } elseif {$ahead > $port_register_aim_ps && $smaller_fits && $group ni $lead_done} {
       set action "smaller root"
       lappend smaller $group
-    } elseif {$ahead > $link_ahead_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
+    } elseif {$ahead > $port_register_aim_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
       set action "slower delay buffer"
       lappend slower $group
     }
-    puts [format "eco clock: lead round %d, %s %.1f ps ahead of the top's mean at SS%s, %s" \
+    puts [format "eco clock: lead round %d, %s, earliest register %.1f ps ahead of the top's mean%s, %s" \
       [expr {$round + 1}] $group $ahead $note $action]
     dict set lead_last $group [list $ahead $action]
   }
