@@ -314,8 +314,9 @@ set means [corner_means]
 # Delay the task group and the SRAMs until each leads the top's groups by its own lead at the
 # slow corner, first by small buffers and then by a smaller root cell. The task group's lead
 # takes the same time off the hold padding that the task stream's 0 ps input minimum asks for,
-# and stays within the 50 ps that sign-off allows a port register. The staging SRAMs lead the
-# task group, which writes them, by the SRAM lead, and the node FIFO's SRAM leads its writers.
+# and stays well within the 5% of the period that sign-off allows a port register. The staging
+# SRAMs lead the task group, which writes them, by the SRAM lead, and the node FIFO's SRAM
+# leads its writers.
 set task_lead_ps $::env(TASK_LEAD)
 set sram_lead_ps $::env(SRAM_LEAD)
 set leads [dict create task $task_lead_ps {srams west} [expr {$task_lead_ps + $sram_lead_ps}] \
@@ -387,9 +388,10 @@ foreach side {west east} {
 # clock ahead of the engine's output registers, so that flat hold at the link outputs is no
 # worse than the engine's budget, and the routing allowance above counts here too. A group's
 # run is mostly wire, which the corners leave alike, and the engine's tree mostly cells, so
-# the lead is larger at SS. Sign-off holds these registers within 50 ps of the top's mean at
-# SS, and a step is never taken that leaves less than the lower bound at either corner. The
-# next step is taken to move the weaker corner as far as the largest step so far.
+# the lead is larger at SS. Sign-off holds these registers within 5% of the period of the
+# top's mean, 45.45 ps at 0.909 ns, and a step is never taken that leaves less than the lower
+# bound at either corner. The next step is taken to move the weaker corner as far as the
+# largest step so far.
 set link_lead_ps $::env(LINK_CAPTURE_LEAD)
 set link_lead_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
 set link_lead_slow_max_ps 45.0
@@ -537,11 +539,10 @@ for {set step 0} {$step < 6} {incr step} {
 # Delay the registers that their group's tree clocks far ahead of the group, such as a few
 # registers on a root beside gated branches, with one small buffer in front of them on their
 # leaf net at a time. A link capture group already leads the top's mean by its lead, and
-# sign-off holds each port register within 50 ps of that mean, so its registers are held to
-# one step of their group's mean as it stood before this loop: one capture register on a leaf
-# of its own beside the root came
-# out 18 ps ahead of its group on the global routes and 30 ps ahead routed, 67 ps ahead of the
-# top's mean.
+# sign-off holds each port register within 5% of the period of that mean, so its registers are
+# held to one step of their group's mean as it stood before this loop: one capture register on
+# a leaf of its own beside the root came out 18 ps ahead of its group on the global routes and
+# 30 ps ahead routed, 67 ps ahead of the top's mean.
 estimate_parasitics -global_routing
 set group_means [clock_group_means slow $views]
 for {set step 0} {$step < 6} {incr step} {
@@ -569,6 +570,152 @@ for {set step 0} {$step < 6} {incr step} {
   }
   detailed_placement
   global_route -end_incremental
+}
+
+# Balance the leaves of the top's groups in fine steps against the mean of all their registers,
+# and keep a step only where it brings its registers nearer that mean. The loops above step by
+# 5 to 18 ps against a band of 3 ps and do not settle: in the first working run of release 1.3
+# their last rounds still changed 30 leaves and about 27 gates, and left 37.5 ps of spread at
+# SS on the global routes. The tree builder also gives the trees behind the clock gates SLVT
+# buffers to pull them in, and a size step keeps the threshold voltage, so an early gated leaf
+# stayed early at every size. A leaf here first takes the next threshold voltage on the same
+# footprint (SLVT, LVT, RVT), which leaves the placement as it is, and then a size, with a slew
+# limit on the small sizes. A clock gate whose registers are off as a whole has the buffer in
+# front of it, or else the head of the tree behind it, treated alike, and a leaf with no useful
+# step left passes the step to the buffer that feeds it.
+proc leaf_offsets {reference} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
+    if {![regexp {^(west|east|channel (west|east))$} $group]} {
+      continue
+    }
+    lassign [pin_arrival $pin slow] early late
+    if {![string is double -strict $early]} {
+      continue
+    }
+    set driver [[[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [expr {($early + $late) / 2 - $reference}]
+  }
+  dict for {gate mean} [gate_arrivals slow] {
+    set inst [$block findInst $gate]
+    if {![regexp {^(west|east|channel (west|east))$} [register_group $inst CLK]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    set heads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+      dict set leaves [[$driver getInst] getName] [list [expr {$mean - $reference}]]
+    } elseif {[llength $heads] == 1 && [tree_buffer [lindex $heads 0]]} {
+      dict set leaves [[lindex $heads 0] getName] [list [expr {$mean - $reference}]]
+    }
+  }
+  set offsets [dict create]
+  dict for {name values} $leaves {
+    dict set offsets $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $offsets
+}
+
+# Next slower master of a tree buffer, by threshold voltage and then by size at the slowest
+# one, or "" when it has none; a negative direction gives the next faster one
+set flavors {SL L R}
+set fine_sizes {x16f x12f x10 x8 x6f x5 x4f x4 x3 x2}
+proc next_master {master direction} {
+  if {![regexp {^BUF(x[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} $master -> size flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavors $flavor] + $direction}]
+  if {$index >= 0 && $index < [llength $::flavors]} {
+    return BUF${size}_ASAP7_75t_[lindex $::flavors $index]
+  }
+  set index [expr {[lsearch $::fine_sizes $size] + $direction}]
+  if {[lsearch $::fine_sizes $size] < 0 || $index < 0 || $index >= [llength $::fine_sizes]} {
+    return ""
+  }
+  return BUF[lindex $::fine_sizes $index]_ASAP7_75t_$flavor
+}
+
+# Take the mean of the groups' registers as the aim
+estimate_parasitics -global_routing
+lassign [list 0.0 0] sum count
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[regexp {^(west|east|channel (west|east))$} [register_group $inst [lindex [split [get_full_name $pin] /] end]]]} {
+    lassign [pin_arrival $pin slow] early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+    incr count
+  }
+}
+set fine_reference [expr {$sum / $count}]
+set fine_band_ps 2.5
+set fine_slew_ps 45.0
+set fine_failed {}
+for {set step 0} {$step < 6} {incr step} {
+
+  # Try one step at each leaf off the aim
+  set offsets [leaf_offsets $fine_reference]
+  set tried [dict create]
+  global_route -start_incremental
+  dict for {name offset} $offsets {
+    set inst [$block findInst $name]
+    if {abs($offset) <= $fine_band_ps || ![tree_buffer $inst]} {
+      continue
+    }
+    # A leaf with no step left, or whose own step did not help, passes it to the buffer that
+    # feeds it alone or with one other
+    set direction [expr {$offset < 0 ? 1 : -1}]
+    set master [expr {$name in $fine_failed ? "" : [next_master [[$inst getMaster] getName] $direction]}]
+    while {$master eq ""} {
+      set net [[$inst findITerm A] getNet]
+      set inst [[$net getFirstOutput] getInst]
+      if {![tree_buffer $inst] || [llength [$net getITerms]] > 3} {
+        break
+      }
+      set master [next_master [[$inst getMaster] getName] $direction]
+    }
+    if {$master eq "" || [[ord::get_db] findMaster $master] eq "NULL" || [dict exists $tried [$inst getName]]} {
+      continue
+    }
+    dict set tried [$inst getName] [list [[$inst getMaster] getName] $offset $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  # Keep the steps that helped and take the others back
+  set offsets [leaf_offsets $fine_reference]
+  set kept 0
+  global_route -start_incremental
+  dict for {name entry} $tried {
+    lassign $entry master before leaf
+    set slew [get_property [get_pins $name/Y] slew_max]
+    if {[dict exists $offsets $leaf] && abs([dict get $offsets $leaf]) < abs($before) - 0.2
+        && $slew <= $fine_slew_ps} {
+      incr kept
+    } else {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      lappend fine_failed $leaf
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "clock tree: fine round %d, %d of %d leaf and gate buffers changed against %.1f ps" \
+    [expr {$step + 1}] $kept [dict size $tried] $fine_reference]
+  if {!$kept} {
+    break
+  }
 }
 
 # Legalize the tree's buffers, and read the groups on the routes
