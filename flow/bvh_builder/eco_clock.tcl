@@ -301,16 +301,16 @@ proc slower_delay_buffers {group} {
   return $found
 }
 
-# Delay the task group and each link capture group whose earliest register leads the top's
-# mean by more than the aim at either corner, in rounds on the extracted routes, one step a
-# round: a buffer in front of its root where that leaves the task group nearer its lead and a
-# link group at least the clock stage's least lead over its engine at both corners, else its
-# root one size smaller, else a delay buffer of the slower flavor. A buffer delays the clock
-# about 18 ps at SS and 10 ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps
-# at SS and 2 at FF. Sign-off holds a port register within 5% of the period of the mean at
-# every corner, and the aim keeps 4 ps inside that for the repair and sign-off's extraction.
-# In the clean rebuild of release 1.2.2 one link group's earliest register came out 45.4 ps
-# ahead at FF.
+# Delay the task group and each link capture group whose earliest register leads the top's mean
+# by more than the aim at either corner, in rounds on the extracted routes, one step a round: a
+# buffer in front of its root where that leaves the task group nearer its lead and a link group
+# at least the clock stage's least lead over its engine at both corners, else its root one size
+# smaller, else a delay buffer of the slower flavor, else the root itself in the slower flavor.
+# A buffer delays the clock about 18 ps at SS and 10 ps at FF, a smaller root up to 3 ps and the
+# slower flavor about 6 ps at SS and 2 at FF. Sign-off holds a port register within 5% of the
+# period of the mean at every corner, and the aim keeps 4 ps inside that for the repair and
+# sign-off's extraction. In the clean rebuild of release 1.2.2 one link group's earliest
+# register came out 45.4 ps ahead at FF.
 set port_register_bound_ps [expr {0.05 * $::env(FUNC_PERIOD)}]
 set port_register_aim_ps [expr {$port_register_bound_ps - 4.0}]
 set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
@@ -329,6 +329,7 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
   set smaller {}
   set larger {}
   set slower {}
+  set slower_roots {}
   foreach group [dict keys $means] {
     if {![string match "link *" $group] && $group ne "task"} {
       continue
@@ -365,16 +366,22 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
       set slower_fits [expr {$lead_fast - 3.0 >= $link_floor_ps}]
       set note [format ", leads its engine by %.1f ps at SS and %.1f at FF" $lead_slow $lead_fast]
     }
+    set root_master [[[$block findInst clock_root_[string map {" " _} $group]] getMaster] getName]
+    set root_sizable [expr {[regexp {^BUF(x[0-9a-z]+)_} $root_master -> size]
+      && [lsearch $buffer_sizes $size] >= 0 && [lsearch $buffer_sizes $size] < [llength $buffer_sizes] - 1}]
     set action none
     if {$ahead > $port_register_aim_ps && $buffer_fits} {
       set action buffer
       lappend buffered $group
-    } elseif {$ahead > $port_register_aim_ps && $smaller_fits && $group ni $lead_done} {
+    } elseif {$ahead > $port_register_aim_ps && $smaller_fits && $group ni $lead_done && $root_sizable} {
       set action "smaller root"
       lappend smaller $group
     } elseif {$ahead > $port_register_aim_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
       set action "slower delay buffer"
       lappend slower $group
+    } elseif {$ahead > $port_register_aim_ps && $slower_fits && [string match *_L $root_master]} {
+      set action "slower root"
+      lappend slower_roots $group
     }
     puts [format "eco clock: lead round %d, %s, earliest register %.1f ps ahead of the top's mean%s, %s" \
       [expr {$round + 1}] $group $ahead $note $action]
@@ -401,6 +408,12 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
     regsub {_L$} [[$inst getMaster] getName] _R master
     $inst swapMaster [[ord::get_db] findMaster $master]
     lappend added [$inst getName]
+  }
+  foreach group $slower_roots {
+    set root [$block findInst clock_root_[string map {" " _} $group]]
+    regsub {_L$} [[$root getMaster] getName] _R master
+    $root swapMaster [[ord::get_db] findMaster $master]
+    lappend added [$root getName]
   }
   foreach group $buffered {
     set root clock_root_[string map {" " _} $group]
