@@ -301,18 +301,48 @@ proc slower_delay_buffers {group} {
   return $found
 }
 
+# Leaf buffer of each task and link group whose registers arrive earliest at SS, as a dict
+# from group to the leaf and its registers' mean arrival
+proc earliest_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set clock_pin [lindex [split [get_full_name $pin] /] end]
+    set group [register_group $inst $clock_pin]
+    set driver [[[$inst findITerm $clock_pin] getNet] getFirstOutput]
+    if {($group ne "task" && ![string match "link *" $group]) || $driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_arrival $pin slow] early late
+    dict lappend leaves [[$driver getInst] getName] $group [expr {($early + $late) / 2}]
+  }
+  set found [dict create]
+  dict for {leaf entries} $leaves {
+    set arrivals [lmap {group arrival} $entries {set arrival}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set group [lindex $entries 0]
+    if {![dict exists $found $group] || $mean < [lindex [dict get $found $group] 1]} {
+      dict set found $group [list $leaf $mean]
+    }
+  }
+  return $found
+}
+
 # Delay the task group and each link capture group whose earliest register leads the top's mean
-# by more than the aim at either corner, in rounds on the extracted routes, one step a round: a
-# buffer in front of its root where that leaves the task group nearer its lead and a link group
-# at least the clock stage's least lead over its engine at both corners, else its root one size
-# smaller, else a delay buffer of the slower flavor, else the root itself in the slower flavor.
-# A buffer delays the clock about 18 ps at SS and 10 ps at FF, a smaller root up to 3 ps and the
-# slower flavor about 6 ps at SS and 2 at FF. Sign-off holds a port register within 5% of the
-# period of the mean at every corner, and the aim keeps 4 ps inside that for the repair and
-# sign-off's extraction. In the clean rebuild of release 1.2.2 one link group's earliest
-# register came out 45.4 ps ahead at FF.
+# by more than the aim at either corner, in rounds on the extracted routes, one step a round:
+# the group's earliest leaf in the next slower flavor where that leaf's registers stand more
+# than 4 ps before their group, else a buffer in front of its root where that leaves the task
+# group nearer its lead and a link group at least the clock stage's least lead over its engine
+# at both corners, else its root one size smaller, else a delay buffer of the slower flavor,
+# else the root itself in the slower flavor. A buffer delays the clock about 18 ps at SS and 10
+# ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps at SS and 2 at FF. Sign-
+# off holds a port register within 5% of the period of the mean at every corner, and the aim
+# keeps 4 ps inside that for the repair and sign-off's extraction. In the clean rebuild of
+# release 1.2.2 one link group's earliest register came out 45.4 ps ahead at FF.
 set port_register_bound_ps [expr {0.05 * $::env(FUNC_PERIOD)}]
 set port_register_aim_ps [expr {$port_register_bound_ps - 4.0}]
+set leaf_band_ps 4.0
 set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
 set task_lead_ps $::env(TASK_LEAD)
 set lead_rounds {}
@@ -325,6 +355,8 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
   set fast_means [clock_group_means fast $views]
   set earliest [clock_group_earliest slow $views]
   set fast_earliest [clock_group_earliest fast $views]
+  set earliest_by_group [earliest_leaves]
+  set slower_leaves {}
   set buffered {}
   set smaller {}
   set larger {}
@@ -369,8 +401,15 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
     set root_master [[[$block findInst clock_root_[string map {" " _} $group]] getMaster] getName]
     set root_sizable [expr {[regexp {^BUF(x[0-9a-z]+)_} $root_master -> size]
       && [lsearch $buffer_sizes $size] >= 0 && [lsearch $buffer_sizes $size] < [llength $buffer_sizes] - 1}]
+    lassign [expr {[dict exists $earliest_by_group $group] ? [dict get $earliest_by_group $group] : {NULL 0}}] leaf leaf_mean
+    set leaf [$block findInst $leaf]
+    set leaf_slower [expr {[tree_buffer $leaf] && [regexp {_(L|SL)$} [[$leaf getMaster] getName]]
+      && [dict get $means $group] - $leaf_mean > $leaf_band_ps}]
     set action none
-    if {$ahead > $port_register_aim_ps && $buffer_fits} {
+    if {$ahead > $port_register_aim_ps && $leaf_slower} {
+      set action "slower leaf [$leaf getName]"
+      lappend slower_leaves $leaf
+    } elseif {$ahead > $port_register_aim_ps && $buffer_fits} {
       set action buffer
       lappend buffered $group
     } elseif {$ahead > $port_register_aim_ps && $smaller_fits && $group ni $lead_done && $root_sizable} {
@@ -408,6 +447,12 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
     regsub {_L$} [[$inst getMaster] getName] _R master
     $inst swapMaster [[ord::get_db] findMaster $master]
     lappend added [$inst getName]
+  }
+  foreach leaf $slower_leaves {
+    regsub {_(L|SL)$} [[$leaf getMaster] getName] {} base
+    set flavor [expr {[string match *_SL [[$leaf getMaster] getName]] ? "L" : "R"}]
+    $leaf swapMaster [[ord::get_db] findMaster ${base}_$flavor]
+    lappend added [$leaf getName]
   }
   foreach group $slower_roots {
     set root [$block findInst clock_root_[string map {" " _} $group]]
