@@ -445,11 +445,12 @@ FF, and routed it comes out 2 to 3 ps smaller, so it lands near 20 ps at SS and 
 scan chain's last flop stays with its band group, because an early one leaves the scan output
 too little room between its budgets.
 
-Sign-off holds the port registers within 50 ps of the mean at every corner, so the data lead and
-the link lag stay well inside that. The figures check reads the groups of the routed engine at
-SS and FF. The registers outside the link and data groups must arrive within 30 ps of each other
-at SS, the link registers from 0 to 30 ps after them at both corners, the data groups from 0 to
-40 ps ahead and the SRAMs from 0 to 80 ps ahead.
+Sign-off holds the port registers within 5% of the period of the mean at every corner (50 ps at
+1.0 ns, 45.45 ps at 0.909 ns), so the data lead and the link lag stay well inside that. The
+figures check reads the groups of the routed engine at SS and FF. The registers outside the link
+and data groups must arrive within 30 ps of each other at SS, the link registers from 0 to 30 ps
+after them at both corners, the data groups from 0 to 40 ps ahead and the SRAMs from 0 to 80 ps
+ahead.
 
 Top clock
 ~~~~~~~~~
@@ -496,11 +497,24 @@ step. Then each leaf buffer of those groups is sized one step a round toward its
 never below BUFx4, and a late leaf of plain registers whose buffer is the largest already moves
 up a level; a buffer that a move leaves without loads is removed. Registers two steps ahead of
 their group get a delay buffer on their leaf net, and a link group's registers one step ahead of
-theirs, since a link group already leads the top's mean by its lead. The task group's lead takes that much off the hold padding of the 0 ps input minimum
-and stays inside the 50 ps that sign-off allows a port register. The SRAMs' lead covers their
-50 ps input hold. The credit registers stand next to the engine pins with almost no wire between,
-so their clock alone holds the engine's 20 ps input minimum flat; clocked early in the east strip,
-one read 2.9 ps less hold flat than alone at FF.
+theirs, since a link group already leads the top's mean by its lead.
+
+These steps are 5 to 18 ps against a band of 3 ps, so they do not settle, and the tree builder
+gives the trees behind the clock gates SLVT buffers, which a size step cannot slow. A last pass
+therefore balances every leaf of the strip and channel groups against the mean of all their
+registers in fine steps: the next threshold voltage on the same footprint (SLVT, LVT, RVT) first
+and a size (BUFx2 to BUFx16f) after it. A clock gate whose registers are off as a whole has the
+buffer in front of it, or else the head of the tree behind it, stepped instead, and a leaf with no
+useful step left passes the step to the buffer that feeds it. A step is kept only where it brings
+its registers nearer the mean and the slew behind it stays at most 45 ps at SS. In the working
+runs of the record Top clock of revision 1.3 this pass took the spread on the global routes from
+37.5 to 29.5 ps at SS, and the routed top's from 29.7 to 26.7 ps after the trim.
+
+The task group's lead takes that much off the hold padding of the 0 ps input minimum and stays
+well inside the 5% of the period that sign-off allows a port register. The SRAMs' lead covers
+their 50 ps input hold. The credit registers stand next to the engine pins with almost no wire
+between, so their clock alone holds the engine's 20 ps input minimum flat; clocked early in the
+east strip, one read 2.9 ps less hold flat than alone at FF.
 
 Each engine branch is set so that the engine's registers, at the insertion delay of the engine's
 timing view, are clocked with the top's registers on the mean of the slow and fast corners.
@@ -520,30 +534,39 @@ largest size, moved up a level), each leaf more than 14 ps before it sized down,
 gate whose registers are more than 10 ps late has the head of its tree sized up or moves up a
 level. The changed nets are routed again after each round.
 
-The smallest leaf buffer the trim may use (BUFx4) still left leaves 20 to 24 ps before the mean
-in release 1.2, and the latest registers are gated subtrees of the output merge, which the trim
-can't make earlier. After the rounds, in up to two more, a leaf whose registers arrive more than
-half a delay step (9 ps) before the mean, or whose earliest register stands more than 38 ps before
-the latest of those groups' registers, therefore gets a delay buffer in front of its buffer, as
-long as its latest register stays before the latest one. The 38 ps leave 2 ps of the 40 ps
-spread for the repair that follows.
+A size step keeps a leaf's threshold voltage and stops at BUFx4. On the routed layout of release
+1.2.2 before its trim, 47 of the 51 leaves more than 12 ps before the mean were SLVT leaves of the
+output merge's gated trees (the earliest 20.6 ps before it), and the latest registers were those
+of one merge slot gate behind the delay buffer that the clock stage had put in front of it (up to
+23.9 ps after the mean). The spread is therefore settled in the clock stage, and the trim only
+touches up. After the rounds, in up to two more, a leaf whose registers arrive more than half a
+delay step (9 ps) before the mean, or whose earliest register stands more than 38 ps before the
+latest of those groups' registers, gets a delay buffer in front of its buffer, as long as its
+latest register stays before the latest one. The 38 ps leave 2 ps of the 40 ps spread for the
+repair that follows.
 
 Those delays move the mean later, so the task and link groups are trimmed last, in up to eight
-rounds on the extracted routes. A group that leads the top's mean by more than 45 ps at SS takes
-one step a round: a delay buffer in front of its root where that leaves the task group nearer its
-lead and a link group at least 15 ps ahead of its engine at both corners, else a root one size
-smaller, else one of the delay buffers in front of its root in its RVT flavor. A buffer delays the
-clock by about 18 ps at SS and 10 ps at FF, and the RVT flavor by about 6 ps at SS and 2 ps at FF,
-a finer step on the same footprint. A smaller root also loads the buffers in front of it less, so
-a root that makes its group earlier takes its size back. The stage's hold and setup repair then
-reads the trimmed layout.
+rounds on the extracted routes. A group whose earliest register leads the top's mean at SS or FF
+by more than 5% of the period less 4 ps (41.45 ps at 0.909 ns) takes one step a round. Where the
+leaf of its earliest registers stands more than 4 ps before the group's mean, that leaf takes the
+next slower threshold voltage. Otherwise the group takes a delay buffer in front of its root where
+that leaves the task group nearer its lead and a link group at least 15 ps ahead of its engine at
+both corners, else a root one size smaller, else one of the delay buffers in front of its root in
+its RVT flavor, else its root in the RVT flavor. A buffer delays the clock by about 18 ps at SS
+and 10 ps at FF, and the RVT flavor by about 6 ps at SS and 2 ps at FF, a finer step on the same
+footprint. A smaller root also loads the buffers in front of it less, so a root that makes its
+group earlier takes its size back. The stage's hold and setup repair then reads the trimmed
+layout.
 
-The figures check reads the groups of the routed top. The top's registers outside the task,
-SRAM, credit and link groups must arrive within 40 ps of each other at SS. Each link group must
-lead its engine's registers by at least 10 ps at SS and at FF, about the least lead at which the
-engine's link output hold budget was derived (section Budgets), and stay within 50 ps ahead of
-the top's mean at SS. The task group must stay within 50 ps ahead of the mean, the SRAMs within
-100 ps, and the credit registers no earlier than their engines at either corner.
+The figures check reads the groups of the routed top. The top's registers outside the task, SRAM,
+credit and link groups must arrive within 40 ps of each other at SS. Each link group must lead its
+engine's registers by at least 10 ps at SS and at FF, about the least lead at which the engine's
+link output hold budget was derived (section Budgets). The SRAMs must stay within 100 ps ahead of
+the mean and the credit registers no earlier than their engines at either corner. The port
+registers are judged at the period of each grade, which the check takes as an option (1.0 and
+0.909 ns from the Makefile), at SS and at FF. Every register of the task group and the earliest
+register of each link group must stay within 5% of the period of the top's mean, and no link
+register may arrive more than 10 ps after it.
 
 Outline
 ~~~~~~~
