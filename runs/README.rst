@@ -55,6 +55,8 @@ estimates.
    1.2.2                           off, PASS                                                               75.8%
    top ECO, clean        124192c   metal ECO,       +56.3     0        +10.4     not recorded      0       3,872 um2 own,   ``release_1_2_2.rst``
    rebuild, 1.2.3                  signed off, PASS                                                        75.8%
+   top, working run      ea26044   routed, not      +74.3     0        +12.1     not recorded      not run 76%              ``top_clock_1_3.rst``
+   fine4, 1.3                      signed off       (flow)             (flow)
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -97,6 +99,8 @@ Records
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
+* ``top_clock_1_3.rst``: where the top's register spread is made, its balance moved into the
+  clock stage, and the port register bound taken as 5% of the period (revision 1.3).
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
