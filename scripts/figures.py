@@ -505,6 +505,8 @@ def clock_group_figures(checker, path, periods):
                   f"earliest sink {means[corner] - earliest:.1f} ps, latest sink {means[corner] - latest:.1f} ps "
                   f"ahead of the top's mean of {means[corner]:.1f} ps")
     for period in periods:
+        if not 0.1 <= period <= 100.0:
+            raise CheckFailed(f"--period-ns {period:g} is no clock period in ns")
         bound = PORT_REGISTER_SHARE * period * 1000.0
         grade = f"{round(period * 1000.0)}ps"
         rule = f"{bound:.2f} ps ({PORT_REGISTER_SHARE:.0%} of {period:g} ns)"
