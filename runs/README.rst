@@ -63,6 +63,8 @@ estimates.
    1.3 stages
    engine, 0.909 ns,     3874ac2   placed, repaired +32.0     0        not run   not routed        none    14,990 um2, 54%  ``engine_stages_1_3.rst``
    1.3 stages
+   top, working run      ea26044   routed, not      +74.3     0        +12.1     not recorded      not run 76%              ``top_clock_1_3.rst``
+   fine4, 1.3                      signed off       (flow)             (flow)
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -109,6 +111,8 @@ Records
   figures of releases 1.2.2 and 1.2.3 in full.
 * ``engine_stages_1_3.rst``: the engine's limiting groups at 0.909 ns, and the register stages
   of revision 1.3 that answer them.
+* ``top_clock_1_3.rst``: where the top's register spread is made, its balance moved into the
+  clock stage, and the port register bound taken as 5% of the period (revision 1.3).
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit

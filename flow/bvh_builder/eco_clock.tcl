@@ -301,14 +301,48 @@ proc slower_delay_buffers {group} {
   return $found
 }
 
-# Delay the task group and each link capture group whose registers lead the top's mean by
-# more than 45 ps at SS, in rounds on the extracted routes, one step a round: a buffer in front
-# of its root where that leaves the task group nearer its lead and a link group at least the
-# clock stage's least lead over its engine at both corners, else its root one size smaller,
-# else a delay buffer of the slower flavor. A buffer delays the clock about 18 ps at SS and
-# 10 ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps at SS and 2 at FF.
-# In release 1.2 the task group's earliest sink came out 50.9 ps ahead and one link group 50.1.
-set link_ahead_ps 45.0
+# Leaf buffer of each task and link group whose registers arrive earliest at SS, as a dict
+# from group to the leaf and its registers' mean arrival
+proc earliest_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set clock_pin [lindex [split [get_full_name $pin] /] end]
+    set group [register_group $inst $clock_pin]
+    set driver [[[$inst findITerm $clock_pin] getNet] getFirstOutput]
+    if {($group ne "task" && ![string match "link *" $group]) || $driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_arrival $pin slow] early late
+    dict lappend leaves [[$driver getInst] getName] $group [expr {($early + $late) / 2}]
+  }
+  set found [dict create]
+  dict for {leaf entries} $leaves {
+    set arrivals [lmap {group arrival} $entries {set arrival}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set group [lindex $entries 0]
+    if {![dict exists $found $group] || $mean < [lindex [dict get $found $group] 1]} {
+      dict set found $group [list $leaf $mean]
+    }
+  }
+  return $found
+}
+
+# Delay the task group and each link capture group whose earliest register leads the top's mean
+# by more than the aim at either corner, in rounds on the extracted routes, one step a round:
+# the group's earliest leaf in the next slower flavor where that leaf's registers stand more
+# than 4 ps before their group, else a buffer in front of its root where that leaves the task
+# group nearer its lead and a link group at least the clock stage's least lead over its engine
+# at both corners, else its root one size smaller, else a delay buffer of the slower flavor,
+# else the root itself in the slower flavor. A buffer delays the clock about 18 ps at SS and 10
+# ps at FF, a smaller root up to 3 ps and the slower flavor about 6 ps at SS and 2 at FF. Sign-
+# off holds a port register within 5% of the period of the mean at every corner, and the aim
+# keeps 4 ps inside that for the repair and sign-off's extraction. In the clean rebuild of
+# release 1.2.2 one link group's earliest register came out 45.4 ps ahead at FF.
+set port_register_bound_ps [expr {0.05 * $::env(FUNC_PERIOD)}]
+set port_register_aim_ps [expr {$port_register_bound_ps - 4.0}]
+set leaf_band_ps 4.0
 set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
 set task_lead_ps $::env(TASK_LEAD)
 set lead_rounds {}
@@ -319,21 +353,27 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
   read_extraction clock_trim_leads
   set means [clock_group_means slow $views]
   set fast_means [clock_group_means fast $views]
+  set earliest [clock_group_earliest slow $views]
+  set fast_earliest [clock_group_earliest fast $views]
+  set earliest_by_group [earliest_leaves]
+  set slower_leaves {}
   set buffered {}
   set smaller {}
   set larger {}
   set slower {}
+  set slower_roots {}
   foreach group [dict keys $means] {
     if {![string match "link *" $group] && $group ne "task"} {
       continue
     }
-    set ahead [expr {[dict get $means top] - [dict get $means $group]}]
+    set ahead [expr {max([dict get $means top] - [dict get $earliest $group],
+      [dict get $fast_means top] - [dict get $fast_earliest $group])}]
 
     # A smaller root also loads the buffers in front of it less, so it can make the group
     # earlier: then the root takes its size back and keeps it
     if {[dict exists $lead_last $group] && [lindex [dict get $lead_last $group] 1] eq "smaller root"
         && $ahead > [lindex [dict get $lead_last $group] 0]} {
-      puts [format "eco clock: lead round %d, %s %.1f ps ahead, earlier than before its smaller root, which takes its size back" \
+      puts [format "eco clock: lead round %d, %s, earliest register %.1f ps ahead, earlier than before its smaller root, which takes its size back" \
         [expr {$round + 1}] $group $ahead]
       lappend larger $group
       lappend lead_done $group
@@ -344,7 +384,8 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
       continue
     }
     if {$group eq "task"} {
-      set buffer_fits [expr {$ahead - $trim_step_ps >= $task_lead_ps - $trim_step_ps / 2}]
+      set lead [expr {[dict get $means top] - [dict get $means $group]}]
+      set buffer_fits [expr {$lead - $trim_step_ps >= $task_lead_ps - $trim_step_ps / 2}]
       set smaller_fits 1
       set slower_fits 1
       set note ""
@@ -357,18 +398,31 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
       set slower_fits [expr {$lead_fast - 3.0 >= $link_floor_ps}]
       set note [format ", leads its engine by %.1f ps at SS and %.1f at FF" $lead_slow $lead_fast]
     }
+    set root_master [[[$block findInst clock_root_[string map {" " _} $group]] getMaster] getName]
+    set root_sizable [expr {[regexp {^BUF(x[0-9a-z]+)_} $root_master -> size]
+      && [lsearch $buffer_sizes $size] >= 0 && [lsearch $buffer_sizes $size] < [llength $buffer_sizes] - 1}]
+    lassign [expr {[dict exists $earliest_by_group $group] ? [dict get $earliest_by_group $group] : {NULL 0}}] leaf leaf_mean
+    set leaf [$block findInst $leaf]
+    set leaf_slower [expr {[tree_buffer $leaf] && [regexp {_(L|SL)$} [[$leaf getMaster] getName]]
+      && [dict get $means $group] - $leaf_mean > $leaf_band_ps}]
     set action none
-    if {$ahead > $link_ahead_ps && $buffer_fits} {
+    if {$ahead > $port_register_aim_ps && $leaf_slower} {
+      set action "slower leaf [$leaf getName]"
+      lappend slower_leaves $leaf
+    } elseif {$ahead > $port_register_aim_ps && $buffer_fits} {
       set action buffer
       lappend buffered $group
-    } elseif {$ahead > $link_ahead_ps && $smaller_fits && $group ni $lead_done} {
+    } elseif {$ahead > $port_register_aim_ps && $smaller_fits && $group ni $lead_done && $root_sizable} {
       set action "smaller root"
       lappend smaller $group
-    } elseif {$ahead > $link_ahead_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
+    } elseif {$ahead > $port_register_aim_ps && $slower_fits && [llength [slower_delay_buffers $group]]} {
       set action "slower delay buffer"
       lappend slower $group
+    } elseif {$ahead > $port_register_aim_ps && $slower_fits && [string match *_L $root_master]} {
+      set action "slower root"
+      lappend slower_roots $group
     }
-    puts [format "eco clock: lead round %d, %s %.1f ps ahead of the top's mean at SS%s, %s" \
+    puts [format "eco clock: lead round %d, %s, earliest register %.1f ps ahead of the top's mean%s, %s" \
       [expr {$round + 1}] $group $ahead $note $action]
     dict set lead_last $group [list $ahead $action]
   }
@@ -393,6 +447,18 @@ for {set round 0} {$round < $lead_round_count} {incr round} {
     regsub {_L$} [[$inst getMaster] getName] _R master
     $inst swapMaster [[ord::get_db] findMaster $master]
     lappend added [$inst getName]
+  }
+  foreach leaf $slower_leaves {
+    regsub {_(L|SL)$} [[$leaf getMaster] getName] {} base
+    set flavor [expr {[string match *_SL [[$leaf getMaster] getName]] ? "L" : "R"}]
+    $leaf swapMaster [[ord::get_db] findMaster ${base}_$flavor]
+    lappend added [$leaf getName]
+  }
+  foreach group $slower_roots {
+    set root [$block findInst clock_root_[string map {" " _} $group]]
+    regsub {_L$} [[$root getMaster] getName] _R master
+    $root swapMaster [[ord::get_db] findMaster $master]
+    lappend added [$root getName]
   }
   foreach group $buffered {
     set root clock_root_[string map {" " _} $group]
