@@ -94,7 +94,7 @@ flavor.
    the same without the channel west group        34.4 ps   30.3 ps   30.3 ps
    routed, after the trim                         29.7 ps   26.7 ps   26.7 ps
    routed, after the trim, at FF                  30.0 ps   28.7 ps   28.7 ps
-   trim: root buffers, leaves sized, delayed      1, 17, 35 1, 12, 17 27.2 psIM
+   trim: root buffers, leaves sized, delayed      1, 17, 35 not read  1, 12, 17
    ============================================== ========= ========= =========
 
 Run fine3 gave 29.4 ps after the trim, with one slot gate 27.5 ps late before it. The routed
@@ -154,3 +154,23 @@ Not run
 
 Sign-off, flat timing and the other own checks were not run on these layouts, and neither was
 a build on eight threads. The figures above are the flow's own clock reports on its extraction.
+
+On the retimed engine
+---------------------
+
+The same clock stage (commit 13e1fd0) was then run with the engine of revision 1.3 on the
+flow's eight threads, as the clean rebuild runs it. The clock stage left the strip and channel
+groups within 28.5 ps at SS on the global routes (441.9 to 470.4 ps), but routed and trimmed the
+spread came to 40.0 ps, the specification's bound, with the earliest registers on west leaves
+13.8 ps before the mean and the latest on output-merge slot gates of ``g_buffer[2]`` in the
+channel east group up to 25 ps after it. Those gates sit behind a shared leaf of the channel
+root and an SLVT tree of four levels, so neither a threshold voltage nor a size step is left to
+them. Every task and link group stayed within 5% of the period at both grades.
+
+Two variants moved such a gate's clock input up to the input of the buffer in front of it in
+the fine pass, where no step was left. With only gates that a buffer drives alone, the routed
+spread fell to 35.9 ps, but the task group ended 49.5 ps and three link groups 46.6 to 48.3 ps
+ahead of the mean, outside 45.45 ps. With shared buffers too, the channel east group spread over
+41 ps at the clock stage itself, because a moved gate loads the net that feeds its neighbours.
+Neither variant was kept, and the clean rebuild uses the stage as it stands.
+
