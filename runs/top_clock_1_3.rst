@@ -172,5 +172,9 @@ the fine pass, where no step was left. With only gates that a buffer drives alon
 spread fell to 35.9 ps, but the task group ended 49.5 ps and three link groups 46.6 to 48.3 ps
 ahead of the mean, outside 45.45 ps. With shared buffers too, the channel east group spread over
 41 ps at the clock stage itself, because a moved gate loads the net that feeds its neighbours.
-Neither variant was kept, and the clean rebuild uses the stage as it stands.
+A third variant removed the head of each late gated tree where the head drove one buffer alone
+and had no faster step left, so that the buffer below took the gate's output one delay earlier.
+The channel east group's latest register then came to 475.6 ps at the clock stage against 470.4
+without it. None of the three was kept, and the clean rebuild uses the stage as it stands, so the
+aim of 35 ps at sign-off is not reached.
 
