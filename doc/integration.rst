@@ -4,7 +4,8 @@ Gordonia-BVH integration
 .. include:: generated/run.rst
 
 ``bvh_builder`` is a hard block of 400 x 413 um in ASAP7 that turns presorted primitive lists
-into BVH2 nodes. It runs on one clock, ``clk``, at 1.0 GHz at SS, 0.63 V, 100 C. Inside it
+into BVH2 nodes. It runs on one clock, ``clk``, at SS, 0.63 V, 100 C, in two grades of one
+layout: 1.0 GHz and 1.1 GHz (909 ps). Inside it
 stand four placements of one hardened partition, ``bvh_engine`` (``u_engine0`` to
 ``u_engine3``), and 32 SRAM macros (``fakeram_256x128``). It takes tasks from the presort unit
 on its west edge and sends nodes to the memory writer from its east edge. Clock, reset and
@@ -17,6 +18,19 @@ names that run. ``make doc-tables`` writes the tables into ``doc/generated/`` fr
 folder, together with the figures that the text quotes from them. It checks the run against the
 release's commit and its record of layout digests, and it writes no table when one of their
 sources is missing. Figures that rest on the typical-only SRAM model are marked as estimates.
+
+Grades
+------
+
+From release 1.3 one layout is signed off at two clock periods, by the configurations
+``bvh_engine`` and ``bvh_builder`` at 1.0 GHz and ``bvh_engine_1100`` and ``bvh_builder_1100`` at
+1.1 GHz. The layout, the abstracts, the netlists, the parasitics and the timing models are the
+same for both. Only the constraints differ: time the builder with ``bvh_builder_func.sdc`` at
+1.0 GHz or ``bvh_builder_func_1100.sdc`` at 1.1 GHz, and the engine with its file of the same
+grade, which holds that grade's port budgets. The task input delay of 400 ps and the node output
+delay of 500 ps are the same in both, and so are the scan shift at 100 MHz and every hold
+figure. Throughput, power and IR drop are given for each grade, because they scale with the
+clock.
 
 Placement on the die
 --------------------
@@ -270,8 +284,11 @@ Release 1.2.2 changes the builder's base layers again: its clock trim on the rou
 delay buffers in front of early clock leaves and of the task and link capture groups' roots, so
 every mask of ``bvh_builder`` changes against release 1.2, while the engine's layout and views
 stay release 1.2's. Release 1.2.3 is the ECO of release 1.2.1 made again on that base, with the
-same masks changed against release 1.2.2 (M1 to M4 and V1 to V3). Release 1.2.3 is the one to
-integrate.
+same masks changed against release 1.2.2 (M1 to M4 and V1 to V3).
+
+Release 1.3 is a full-layer revision: the engine index is made by the RTL, the engine has two
+more register stages, and every mask of both levels changes. The spare grid is laid as in
+release 1.2, with every spare free. Release 1.3 is the one to integrate.
 
 Open items
 ----------
