@@ -294,18 +294,18 @@ Open items
 ----------
 
 In the runs of release |release| (the |run|) the whole sign-off runs of the engine and of the
-top ended SIGNOFF PASS, and flat timing passed at every engine pin, setup and hold, at SS and FF,
-in both modes. The engine's link output hold minimum is -64 ps, as in release 1.1, and the
-engine's views were written from it. The workload run measures 110.1 million primitives per
-second with the two lanes that the builder has, against the goal of at least 105 million
-(*Gordonia-BVH specification*, section Engine passes). These items remain open or thin:
+top ended SIGNOFF PASS at both grades, and flat timing passed at every engine pin, setup and hold,
+at SS and FF, in both modes, at 1000 and 909 ps. The engine's link output hold minimum is -64 ps,
+as in release 1.1, and the engine's views were written from it. The workload run measures 109.1
+million primitives per second at 1.0 GHz and 119.9 at 1.1 GHz with the two lanes that the builder
+has, against the goals of at least 105 and 115 (*Gordonia-BVH specification*, section Engine
+passes). These items remain open or thin:
 
-* Every figure of the specification's top clock (*Gordonia-BVH specification*, section Top
-  clock) passes from release 1.2.2 on, the spread of the builder's registers outside the early
-  groups with little to spare (39.5 ps at SS on the ECO'd builder of release 1.2.3, against 40 ps).
-* The worst setup path of the ECO'd builder is the ECO's new path into ``word_data[95]``, with
-  +56.3 ps at SS. It is inside the block and does not touch a port.
-* The top's mean clock arrival is about 12 ps earlier at SS than in release 1.1.1: budget the
-  figure in the clock table above.
-* The top's hold at FF passes with +10.4 ps and the engine's with +8.2 ps; flat, the worst
-  hold at FF is +4.7 ps.
+* The spread of the builder's registers outside the early groups is 40.0 ps at SS, the
+  specification's bound (*Gordonia-BVH specification*, section Top clock). A metal fix that
+  touches the clock can move it past the bound.
+* The worst flat hold at FF is +0.6 ps, against +5.0 ps in release 1.2.2. The top's hold at FF
+  passes with +10.7 ps and the engine's with +8.1 ps.
+* The builder's timing model reads 3.7 to 3.8 ps less setup slack than its netlist at
+  ``task_config``, ``task_valid`` and ``task_last``, more than the hand-off read-back's 3 ps. The
+  model errs on the safe side there.

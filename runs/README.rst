@@ -65,6 +65,14 @@ estimates.
    1.3 stages
    top, working run      ea26044   routed, not      +74.3     0        +12.1     not recorded      not run 76%              ``top_clock_1_3.rst``
    fine4, 1.3                      signed off       (flow)             (flow)
+   engine, 0.909 ns,     1c09783   routed, not      +5.9      0        -23.9     not recorded      not run 15,215 um2, 55%  ``release_1_3.rst``
+   first routed                    signed off       (flow)             (flow)
+   engine, 0.909 ns,     9cfb8d1   routed, not      +9.5      0        +6.6      not recorded      not run 15,244 um2, 55%  ``release_1_3.rst``
+   scan tails                      signed off       (flow)             (flow)
+   engine, clean         13e1fd0   routed, signed   +25.5 /   0        +8.1      not recorded      0       5,287 um2 cells, ``release_1_3.rst``
+   rebuild, 1.3                    off, PASS        +24.5                                                  54.6%
+   top, clean rebuild,   13e1fd0   routed, signed   +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``release_1_3.rst``
+   1.3                             off, PASS        +79.9                                                  75.8%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -107,6 +115,8 @@ Records
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
+* ``release_1_3.rst``: release 1.3, the engine index in the RTL, the engine's register stages
+  and the 1.1 GHz grade, with its clean rebuild, hand-off and release runs.
 * ``releases.rst``: every release with its commit, verdict, changes and release runs, and the
   figures of releases 1.2.2 and 1.2.3 in full.
 * ``engine_stages_1_3.rst``: the engine's limiting groups at 0.909 ns, and the register stages

@@ -1,8 +1,9 @@
 Releases
 ========
 
-The RTL of every release up to 1.2.3 is frozen at commit e61d4af, and the outline with it: the
-engine is 156 x 185 um and the top 400 x 413 um. Each release is named by its commit. A tag of
+The RTL of every release up to 1.2.3 is frozen at commit e61d4af, and that of release 1.3 at
+1c09783. The outline is that of the first freeze: the engine is 156 x 185 um and the top
+400 x 413 um. Each release is named by its commit. A tag of
 the same name may exist in a clone as a convenience, but the commit is what identifies the
 release. A release is judged by ``signoff run --release`` on the layouts of a clean rebuild, and
 an earlier release is judged against the locked copies of its own commit: the limits files, the
@@ -20,6 +21,7 @@ checkout of their commits, because the ECO now checks its base against the diges
    ======= ======= ========== ========== ================================================
    Release Commit  Layouts of Runs at    Signed off as a whole
    ======= ======= ========== ========== ================================================
+   1.3     13e1fd0 13e1fd0    13e1fd0    yes at both grades, a model gap listed
    1.2.3   d488408 124192c    d488408    yes, nothing pending
    1.2.2   d488408 124192c    d488408    yes, nothing pending
    1.2.1   12777a6 01642d0    12777a6    no, clock figures of the top pending
@@ -28,6 +30,19 @@ checkout of their commits, because the ECO now checks its base against the diges
    1.1     8b68596 f3af613    8b68596    no, the engine's link lag at FF
    1.0     6327607 9600272    32620e1    no, flat hold at six engine pins
    ======= ======= ========== ========== ================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision. The engine index of the end-of-task word is made by the
+RTL, the engine has two more register stages (the lanes' extents a stage after the union, the
+leaf test's area side in two stages), and the one layout is closed at 909 ps and signed off at
+1.0 GHz and at 1.1 GHz by ``bvh_engine_1100`` and ``bvh_builder_1100``. The added drain cycle costs
+83 cycles a task: 109.1 million primitives a second at 1.0 GHz and 119.9 at 1.1 GHz. Engine setup
+at SS is +25.5 and +24.5 ps, the top's +170.9 and +79.9 ps. The top's spread is 40.0 ps,
+the bound. The builder's timing model reads up to 3.8 ps off its netlist at three task inputs,
+which ``signoff/pending`` lists. From this release each release records the digests of its locked
+copies with those of its layouts (``signoff/release_1_3.digests``). Record ``release_1_3.rst``.
 
 Releases 1.2.2 and 1.2.3
 ------------------------

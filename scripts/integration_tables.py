@@ -55,6 +55,7 @@ ENGINE_VIEWS = [
     (r"bvh_engine\.v", "routed netlist, without taps and fillers"),
     (r"bvh_engine_(?P<corner>slow|typical|fast)\.spef", "parasitics of the routed engine, {corner} corner"),
     (r"bvh_engine_(?P<mode>func|shift)\.sdc", "constraints with the port budgets, mode {mode}"),
+    (r"bvh_engine_(?P<mode>func|shift)_1100\.sdc", "constraints with the port budgets, mode {mode}, 1.1 GHz grade"),
     (r"bvh_engine_model\.sdc", "the constraints that the models were written from"),
     (r"bvh_engine_spares\.txt", "spare cells of the engine's master, with the place of each in the top"),
 ]
@@ -67,6 +68,7 @@ TOP_VIEWS = [
     (r"bvh_builder_(?P<corner>slow|typical|fast)\.spef", "parasitics of the top's own wires, {corner} corner"),
     (r"bvh_builder_parasitics\.txt", "the SPEF files of each corner by instance path"),
     (r"bvh_builder_(?P<mode>func|shift)\.sdc", "constraints of mode {mode}"),
+    (r"bvh_builder_(?P<mode>func|shift)_1100\.sdc", "constraints of mode {mode}, 1.1 GHz grade"),
     (r"bvh_builder_model\.sdc", "the constraints that the models were written from"),
     (r"bvh_builder_floorplan\.png", "routed top with the engines, SRAMs, keep-out, channels and pin sides marked"),
     (r"bvh_builder\.bumps\.toml", "M9 feed points of both supplies"),
@@ -507,12 +509,16 @@ def read_manifest(path):
 
 
 def read_handoff_check(path):
-    """[(item, text)] of the hand-off read-back, which must have passed."""
+    """[(item, text)] of the hand-off read-back, which must have passed but for items that
+    signoff/pending lists, which the check then reports as open."""
     text = need_file(path, "hand-off read-back log").read_text()
     failed = re.findall(r"^FAIL\S* .*$", text, re.M)
-    if failed or "HANDOFF CHECK PASS" not in text:
-        raise CheckFailed(f"{path} did not pass: {(failed or ['no HANDOFF CHECK PASS'])[0][:100]}")
-    items = [(match[1], match[2]) for match in re.finditer(r"^PASS handoff_(\w+): (.*)$", text, re.M)]
+    if failed or not re.search(r"^HANDOFF CHECK (PASS|OPEN)", text, re.M):
+        raise CheckFailed(f"{path} did not pass: {(failed or ['no HANDOFF CHECK PASS or OPEN'])[0][:100]}")
+    items = []
+    for match in re.finditer(r"^(PASS|OPEN) handoff_(\w+): (.*)$", text, re.M):
+        detail = re.sub(r" \(listed in signoff/pending\)$", "", match[3])
+        items.append((match[2], detail if match[1] == "PASS" else f"open, listed in signoff/pending: {detail}"))
     if not items:
         raise CheckFailed(f"{path} lists no item")
     return items
@@ -1171,7 +1177,7 @@ def main():
     tables["handoff_readback.rst"] = table(
         f"Read-back items of ``make handoff-check``{caption}", ["Item", "Result"],
         readback(read_handoff_check(run / args.handoff / "handoff_check.log")), [30, 64])
-    progress(f"hand-off: {len(files)} files, the judged layouts and views among them, read-back passed")
+    progress(f"hand-off: {len(files)} files, the judged layouts and views among them, read back")
 
     # Figures that the text quotes
     substitutions = {"release": args.release, "commit": commit, "run": label}
