@@ -109,6 +109,25 @@ All levels place 158,658 cells (157,090 without the 1,568 spares), against 156,7
 Pictures: ``bvh_engine_routed_1_3.png`` and ``bvh_builder_routed_1_3.png`` (routed levels of the
 clean rebuild) and ``bvh_builder_readme.png`` (the README's picture, from the same top).
 
+Release runs
+------------
+
+Commit 715447e adds the digests, the sign-off record and the document tables to 13e1fd0, and
+``signoff run --release`` judged all four configurations there on the clean rebuild's layouts,
+the engines' two side by side and then the tops' two (excerpts ``signoff_*_release_1_3.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS bvh_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvh_engine_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvh_builder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bvh_builder_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's record check passed 18 of 18, and each top's goals passed (at 1.1 GHz, the period at
+most 0.909 ns and 119.9 million primitives a second against at least 115). CI (``.ci/run`` with
+an empty HOME, four threads) passed 6 of 6 on 715447e in about 21 minutes, with the engines'
+release runs on the same machine.
+
 Hand-off
 --------
 

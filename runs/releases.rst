@@ -21,7 +21,7 @@ checkout of their commits, because the ECO now checks its base against the diges
    ======= ======= ========== ========== ================================================
    Release Commit  Layouts of Runs at    Signed off as a whole
    ======= ======= ========== ========== ================================================
-   1.3     13e1fd0 13e1fd0    13e1fd0    yes at both grades, a model gap listed
+   1.3     715447e 13e1fd0    715447e    yes at both grades, a model gap listed
    1.2.3   d488408 124192c    d488408    yes, nothing pending
    1.2.2   d488408 124192c    d488408    yes, nothing pending
    1.2.1   12777a6 01642d0    12777a6    no, clock figures of the top pending
@@ -42,7 +42,8 @@ leaf test's area side in two stages), and the one layout is closed at 909 ps and
 at SS is +25.5 and +24.5 ps, the top's +170.9 and +79.9 ps. The top's spread is 40.0 ps,
 the bound. The builder's timing model reads up to 3.8 ps off its netlist at three task inputs,
 which ``signoff/pending`` lists. From this release each release records the digests of its locked
-copies with those of its layouts (``signoff/release_1_3.digests``). Record ``release_1_3.rst``.
+copies with those of its layouts (``signoff/release_1_3.digests``). ``signoff run --release`` at
+715447e gave SIGNOFF PASS in all four configurations. Record ``release_1_3.rst``.
 
 Releases 1.2.2 and 1.2.3
 ------------------------

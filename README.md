@@ -50,8 +50,9 @@ The figures of earlier releases are on the [releases page](runs/releases.rst).
 ## Closed and open
 
 Release 1.3 is signed off at both grades: SIGNOFF PASS at `bvh_engine`, `bvh_builder`,
-`bvh_engine_1100` and `bvh_builder_1100` on one clean rebuild, flat timing at every engine pin at
-both periods, and every own check of `make signoff`. The hand-off read-back leaves one item open
+`bvh_engine_1100` and `bvh_builder_1100` on one clean rebuild and with `signoff run --release` at
+commit 715447e, flat timing at every engine pin at both periods, and every own check of `make
+signoff`. The hand-off read-back leaves one item open
 (below). Also closed are:
 
 - the specification, interface, design review, integration notes and reference model
@@ -105,7 +106,7 @@ figures come from the clean rebuild whose layouts the table names. The
 
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
-| 1.3 | (layouts 13e1fd0) | signed off at 1.0 and 1.1 GHz, to integrate | engine index in the RTL, two engine stages, 1.1 GHz grade |
+| 1.3 | 715447e (layouts 13e1fd0) | signed off at 1.0 and 1.1 GHz, to integrate | engine index in the RTL, two engine stages, 1.1 GHz grade |
 | 1.2.3 | d488408 (layouts 124192c) | signed off | 1.2.1's ECO made again on 1.2.2 |
 | 1.2.2 | d488408 (layouts 124192c) | signed off | top's routed clock trim corrected |
 | 1.2.1 | 12777a6 (layouts 01642d0) | top's clock figures open | engine index by a metal-only ECO |
