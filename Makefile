@@ -237,6 +237,7 @@ FIGURES_CHANNELS ?= build/bvh_builder/reports/route_channels.txt
 FIGURES_CLOCK_GROUPS ?= build/bvh_builder/reports/clock_final_groups.txt
 FIGURES_ENGINE_CLOCK_GROUPS ?= build/bvh_engine/reports/clock_final_groups.txt
 FIGURES_SPARE_CLOCKS ?= build/bvh_builder/reports/clock_final_spares.txt
+FIGURES_CLOCK_GATES ?= build/bvh_builder/reports/clock_final_gates.txt
 FIGURES_ENGINE_SPARE_CLOCKS ?= build/bvh_engine/reports/clock_final_spares.txt
 FIGURES_SRAM_PATHS ?= build/bvh_engine/reports/detail_place_sram_address.txt
 # Periods of the two grades in ns, 1.0 and 1.1 GHz, at which the port registers are judged
@@ -253,7 +254,7 @@ FIGURES = python3 scripts/figures.py --simulator $(SIMULATOR) --timer $(TIMER) -
   $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach lib,$(MODEL_LIBS),--model-lib $(lib)) \
   --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-lib $(FIGURES_ENGINE_VIEWS)/bvh_engine_slow.lib \
   --rc $(PLATFORM_DIR)/setRC.tcl --rcx $(PLATFORM_DIR)/rcx_patterns.rules --sram-paths $(FIGURES_SRAM_PATHS) \
-  --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT) \
+  --engine-layout $(FIGURES_ENGINE_LAYOUT) --top-layout $(FIGURES_TOP_LAYOUT) --clock-gates $(FIGURES_CLOCK_GATES) \
   $(foreach period,$(GRADE_PERIODS),--period-ns $(period))
 SHIFT_TIMING = python3 scripts/shift_timing.py --timer $(TIMER) --threads $(CHECK_THREADS) --scan-cell $(SCAN_FLOP) \
   $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
@@ -294,7 +295,8 @@ shift-timing:
 	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --out $(CHECKS_OUT)/shift_timing
 
 # Measure the targets that sign-off leaves out
-figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_CLOCKS) $(FIGURES_ENGINE_SPARE_CLOCKS)
+figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_CLOCK_GATES) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_CLOCKS) \
+  $(FIGURES_ENGINE_SPARE_CLOCKS)
 	@failed=0; \
 	$(FIGURES) --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --spare-clocks $(FIGURES_SPARE_CLOCKS) \
@@ -351,6 +353,15 @@ checks-bad-inputs:
 	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_trailing.txt \
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_lead > $(BAD)/figures_lead.log
 	grep -q "FAIL figures_link_capture_lead" $(BAD)/figures_lead.log
+	python3 scripts/bad_inputs.py off-schedule --report $(FIGURES_CLOCK_GROUPS) --schedule flow/bvh_builder/clock_schedule.toml \
+	  --group "srams east" --outside 6 --out $(BAD)/clock_groups_schedule.txt
+	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(BAD)/clock_groups_schedule.txt \
+	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --out $(BAD)/figures_schedule > $(BAD)/figures_schedule.log
+	grep -q "FAIL figures_clock_schedule: .*srams east +16.0 ps off at slow" $(BAD)/figures_schedule.log
+	sed '/name = "engines"/,/fast =/s/^slow = .*/slow = 20.0/' flow/bvh_builder/clock_schedule.toml \
+	  > $(BAD)/clock_schedule.toml
+	! python3 scripts/clock_schedule.py --schedule $(BAD)/clock_schedule.toml > $(BAD)/clock_schedule.log
+	grep -q "FAIL link groups at SS reach 44.0 ps ahead" $(BAD)/clock_schedule.log
 	python3 scripts/bad_inputs.py early-engine-link --report $(FIGURES_ENGINE_CLOCK_GROUPS) \
 	  --out $(BAD)/engine_clock_groups.txt
 	! $(FIGURES) --pending /dev/null --channels $(FIGURES_CHANNELS) --clock-groups $(FIGURES_CLOCK_GROUPS) \

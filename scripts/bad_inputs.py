@@ -177,6 +177,38 @@ def early_sink(args):
     sys.exit(f"{args.report} has no link group{f' of {args.engine}' if args.engine else ''} at the slow corner")
 
 
+def off_schedule(args):
+    # Move one clock group of a top clock group report at SS so that its lead over the mean of
+    # the strip and channel groups stands a given distance beyond its tolerance in the schedule
+    import tomllib
+    with open(args.schedule, "rb") as handle:
+        schedule = {group["name"]: group for group in tomllib.load(handle)["group"]}
+    if args.group not in schedule:
+        sys.exit(f"{args.schedule} has no group {args.group}")
+    target = schedule[args.group]
+    lines = Path(args.report).read_text().splitlines()
+    own = []
+    for line in lines[1:]:
+        fields = line.split()
+        if fields[-5] == "slow" and " ".join(fields[:-5]) in ("west", "east", "channel west", "channel east"):
+            own.append((int(fields[-4]), float(fields[-3])))
+    if not own:
+        sys.exit(f"{args.report} has no strip or channel group at the slow corner")
+    mean = sum(count * value for count, value in own) / sum(count for count, _ in own)
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split()
+        if " ".join(fields[:-5]) == args.group and fields[-5] == "slow":
+            lead = target["slow"] + target["tolerance_ps"] + args.outside
+            shift = mean - lead - float(fields[-3])
+            fields[-3:] = [f"{float(value) + shift:.1f}" for value in fields[-3:]]
+            lines[index] = " ".join(fields)
+            Path(args.out).write_text("\n".join(lines) + "\n")
+            print(f"wrote {args.out}: group {args.group} moved by {shift:+.1f} ps to lead the top's mean of "
+                  f"{mean:.1f} ps by {lead:.1f} ps at SS, {args.outside:.1f} ps beyond its tolerance")
+            return
+    sys.exit(f"{args.report} has no group {args.group} at the slow corner")
+
+
 def move_pin(args):
     # Move one pin of a placed DEF along x, in a copy
     text = Path(args.def_file).read_text()
@@ -318,6 +350,14 @@ def main():
     sink.add_argument("--ahead", type=float, default=46.0, help="lead over the top's mean at SS, in ps")
     sink.add_argument("--out", required=True)
     sink.set_defaults(run=early_sink)
+
+    off = commands.add_parser("off-schedule", help="top clock group report with one group outside its schedule")
+    off.add_argument("--report", required=True)
+    off.add_argument("--schedule", required=True)
+    off.add_argument("--group", required=True)
+    off.add_argument("--outside", type=float, default=6.0, help="distance beyond the tolerance, in ps")
+    off.add_argument("--out", required=True)
+    off.set_defaults(run=off_schedule)
 
     pin = commands.add_parser("move-pin", help="placed DEF with one pin moved")
     pin.add_argument("--def", dest="def_file", required=True)

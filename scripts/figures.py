@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spares  # noqa: E402
+from clock_schedule import ScheduleError, check as check_schedule, read_schedule  # noqa: E402
 from cell_models import build_models  # noqa: E402
 from checklib import (Checker, CheckFailed, design_files, main_wrapper, need_file, progress, run_tool,  # noqa: E402
                       stimulus_beats)
@@ -20,6 +21,7 @@ LOAD_LATENCY_PLANNED = 4
 ENGINE_COPIES = 4
 CHANNEL_LIMIT = 1.0
 TOP_SPREAD_LIMIT_PS = 40.0
+TOP_SPREAD_AIM_PS = 35.0
 PORT_REGISTER_SHARE = 0.05
 LINK_LAG_LIMIT_PS = 10.0
 ENGINE_SPREAD_AIM_PS = 30.0
@@ -384,20 +386,25 @@ def load_latency(args, checker, out):
                  f"the same for every engine)")
 
 
-def read_clock_groups(path):
-    """Count, mean, earliest and latest arrival of each clock group by group and corner."""
+def read_clock_groups(path, group_column=False):
+    """Count, mean, earliest and latest arrival of each clock group by group and corner, and with
+    group_column the group that each row's clock gate sits in."""
     groups = {}
     lines = need_file(path, "clock group report").read_text().splitlines()
-    if not lines or lines[0].split()[:2] != ["group", "corner"]:
-        raise CheckFailed(f"{path} has no clock group table")
+    head = ["gate", "corner"] if group_column else ["group", "corner"]
+    if not lines or lines[0].split()[:2] != head:
+        raise CheckFailed(f"{path} has no clock {head[0]} table")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
+        extra = fields[-1:] if group_column else []
+        if group_column:
+            fields = fields[:-1]
         if len(fields) < 6 or fields[-5] not in ("slow", "fast"):
             raise CheckFailed(f"{path} line {number} can't be read: {line!r}")
         name = " ".join(fields[:-5])
         corner = fields[-5]
         count, mean, earliest, latest = int(fields[-4]), *(float(value) for value in fields[-3:])
-        groups[(name, corner)] = (count, mean, earliest, latest)
+        groups[(name, corner)] = (count, mean, earliest, latest, *extra)
     return groups
 
 
@@ -472,8 +479,9 @@ def clock_group_figures(checker, path, periods):
             checker.item("top_clock_spread", spread <= TOP_SPREAD_LIMIT_PS,
                          f"the top's registers and SRAMs outside the link groups arrive over {spread:.1f} ps at SS, "
                          f"at most {TOP_SPREAD_LIMIT_PS:.0f}")
-        else:
-            print(f"FIGURE bvh_builder_clock_spread_fast {spread:.1f} ps outside the link groups")
+        checker.item(f"top_clock_spread_aim_{corner}", spread <= TOP_SPREAD_AIM_PS,
+                     f"the top's registers outside the early groups arrive over {spread:.1f} ps at {corner}, "
+                     f"aim at most {TOP_SPREAD_AIM_PS:.0f}")
 
     mean = means["slow"]
 
@@ -563,6 +571,77 @@ def clock_group_figures(checker, path, periods):
                  f"link capture registers of {len(engines)} engines lead their engine's registers by at least "
                  f"{LINK_CAPTURE_LEAD_MIN_PS:.0f} ps at SS and FF" + (f"; short: {', '.join(short)}" if short else ""))
 
+def schedule_figures(checker, path, gates_path, schedule_path):
+    """Every clock group of the routed top against its target and tolerance in the clock schedule."""
+    try:
+        rules, link, schedule = read_schedule(schedule_path)
+        _, feed, link_leads, failures = check_schedule(rules, link, schedule)
+    except ScheduleError as error:
+        raise CheckFailed(str(error)) from error
+    if failures:
+        raise CheckFailed(f"the clock schedule {schedule_path} does not fit: {failures[0]}")
+    groups = read_clock_groups(path)
+    gates = read_clock_groups(gates_path, group_column=True)
+    means = {}
+    for corner in ("slow", "fast"):
+        own = [values for (name, at), values in groups.items()
+               if at == corner and name in ("west", "east", "channel west", "channel east")]
+        if not own:
+            raise CheckFailed(f"{path} has no strip or channel group at the {corner} corner")
+        means[corner] = sum(values[0] * values[1] for values in own) / sum(values[0] for values in own)
+
+    # Leads of the groups ahead of the top's mean, of each engine's link group ahead of that
+    # engine, and of each gated tree's registers against the top's mean
+    rows = []
+    for name, target in schedule.items():
+        if name == "gated":
+            continue
+        members = [name] if name != "engines" else ["engines west", "engines east"]
+        if name == "top":
+            members = ["west", "east", "channel west", "channel east"]
+        for member in members:
+            leads = {}
+            for corner in ("slow", "fast"):
+                if (member, corner) not in groups:
+                    raise CheckFailed(f"{path} has no group {member} at the {corner} corner")
+                leads[corner] = means[corner] - groups[(member, corner)][1]
+            rows.append((member, leads, target, target["tolerance_ps"]))
+    engines = sorted({name.split()[1] for name, _ in groups if name.startswith("link ")})
+    if not engines:
+        raise CheckFailed(f"{path} has no link capture groups")
+    for engine in engines:
+        leads = {}
+        for corner in ("slow", "fast"):
+            for name in (f"engine {engine}", f"link {engine}"):
+                if (name, corner) not in groups:
+                    raise CheckFailed(f"{path} has no group {name} at the {corner} corner")
+            leads[corner] = groups[(f"engine {engine}", corner)][1] - groups[(f"link {engine}", corner)][1]
+        rows.append((f"link {engine}", leads, link_leads, link["tolerance_ps"]))
+    gated = schedule["gated"]
+    if not gates:
+        raise CheckFailed(f"{gates_path} lists no clock gate")
+    for (name, corner), values in sorted(gates.items()):
+        if corner == "slow" and values[4] in ("west", "east", "channel_west", "channel_east"):
+            leads = {at: means[at] - gates[(name, at)][1] for at in ("slow", "fast")}
+            rows.append((f"gated {name}", leads, gated, gated["tolerance_ps"]))
+    outside = []
+    for member, leads, target, tolerance in rows:
+        for corner in ("slow", "fast"):
+            off = leads[corner] - target[corner]
+            if not member.startswith("gated "):
+                print(f"FIGURE bvh_builder_schedule {member} {corner}: lead {leads[corner]:+.1f} ps, "
+                      f"target {target[corner]:+.1f} +- {tolerance:.1f}")
+            if abs(off) > tolerance:
+                outside.append(f"{member} {off:+.1f} ps off at {corner}")
+    gated_offsets = [leads[corner] for member, leads, _, _ in rows if member.startswith("gated ") for corner in leads]
+    print(f"FIGURE bvh_builder_schedule gated trees: {sum(1 for member, *_ in rows if member.startswith('gated '))} "
+          f"leads from {min(gated_offsets):+.1f} to {max(gated_offsets):+.1f} ps")
+    checker.item("clock_schedule", not outside,
+                 f"{len(rows)} clock groups of the top within their tolerance of the clock schedule at SS and FF, "
+                 f"link groups fed from the {feed}" + (f"; outside: {', '.join(outside[:12])}" +
+                 (f" and {len(outside) - 12} more" if len(outside) > 12 else "") if outside else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--engine-layout", required=True, help="DEF or database of the engine's latest stage")
@@ -580,6 +659,8 @@ def main():
     parser.add_argument("--rcx", required=True, help="extraction rules of the platform")
     parser.add_argument("--channels", required=True, help="channel report of the top's global route")
     parser.add_argument("--clock-groups", required=True, help="clock group report of the routed top")
+    parser.add_argument("--clock-gates", required=True, help="clock gate report of the routed top")
+    parser.add_argument("--clock-schedule", default="flow/bvh_builder/clock_schedule.toml")
     parser.add_argument("--engine-clock-groups", required=True, help="clock group report of the routed engine")
     parser.add_argument("--sram-paths", required=True, help="path report of the placed engine to the SRAM addresses")
     parser.add_argument("--spare-clocks", help="spare flop clock report of the routed top, for the FF arrivals")
@@ -608,6 +689,7 @@ def main():
     loop_figures(checker, args.sram_paths)
     engine_clock_figures(checker, args.engine_clock_groups)
     clock_group_figures(checker, args.clock_groups, args.period_ns)
+    schedule_figures(checker, args.clock_groups, args.clock_gates, args.clock_schedule)
 
     # Find the layouts and their views before any timing
     for path in (*args.lef, *args.lib, args.engine_lef, args.engine_lib, args.rc, args.rcx, args.engine_layout,

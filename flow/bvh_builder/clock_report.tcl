@@ -50,6 +50,7 @@ puts [string trim [read_file $reports/clock_engines.txt]]
 # Mean and spread of each clock group of the floorplan
 set link_registers [find_link_registers]
 report_clock_groups $reports/clock_${stage}_groups.txt $views
+report_gate_groups $reports/clock_${stage}_gates.txt
 
 # Leaf and arrival of each spare flop
 report_spare_clocks $reports/clock_${stage}_spares.txt
