@@ -92,6 +92,37 @@ def check_abstracts(checker, args, handoff):
                  + ", ".join(f"{name} on {' '.join(layers)}" for name, layers in sorted(supplies.items())))
 
 
+def output_net_pins(path):
+    """{output pin: [cell pins on its net]} of a DEF."""
+    text = need_file(path, "DEF").read_text()
+    pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not (pins and nets):
+        raise CheckFailed(f"{path} has no PINS or NETS section")
+    outputs = {}
+    for found in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)\s+\+\s+DIRECTION\s+OUTPUT", pins[1], re.M):
+        outputs[found[2]] = found[1]
+    connected = {}
+    for found in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*[^()]+?\s*\))*)", nets[1], re.M):
+        if found[1] in outputs:
+            ends = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found[2])
+            connected[outputs[found[1]]] = [f"{cell}/{pin}" for cell, pin in ends if cell != "PIN"]
+    missing = sorted(set(outputs.values()) - set(connected))
+    if not outputs or missing:
+        raise CheckFailed(f"{path}: {len(outputs)} output pins, no net found for {missing[:3]}")
+    return connected
+
+
+def check_output_nets(checker, handoff):
+    # The model holds its input checks at the largest output load, so an output net that also
+    # feeds logic inside makes those checks late
+    connected = output_net_pins(handoff / TOP / f"{TOP}.def")
+    shared = sorted(pin for pin, cells in connected.items() if len(cells) != 1)
+    checker.item("top_output_nets", not shared,
+                 f"{len(connected)} output pins of {TOP}.def, {len(shared)} whose net has more than its driver"
+                 + (": " + ", ".join(f"{pin} ({' '.join(connected[pin])})" for pin in shared[:5]) if shared else ""))
+
+
 def liberty_arcs(path):
     """Cell name and {pin: Counter of timing types} of a one-cell Liberty file."""
     text = need_file(path, "Liberty").read_text()
@@ -417,6 +448,7 @@ def main():
         checker.item("files", True, f"{len(files)} view files present and not empty")
     if "abstracts" in parts:
         check_abstracts(checker, args, handoff)
+        check_output_nets(checker, handoff)
     if "liberty" in parts:
         check_liberty(checker, handoff)
     if "gds" in parts:
