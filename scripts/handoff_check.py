@@ -123,19 +123,41 @@ def check_output_nets(checker, handoff):
                  + (": " + ", ".join(f"{pin} ({' '.join(connected[pin])})" for pin in shared[:5]) if shared else ""))
 
 
-def liberty_arcs(path):
-    """Cell name and {pin: Counter of timing types} of a one-cell Liberty file."""
+def liberty_pins(path):
+    """Cell name and {pin: body} of a one-cell Liberty file."""
     text = need_file(path, "Liberty").read_text()
     cells = re.findall(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text, re.M)
     if len(cells) != 1:
         raise CheckFailed(f"{path} holds {len(cells)} cells, not one")
-    arcs = {}
+    pins = {}
     for pin in re.finditer(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text, re.M):
         end = re.search(r"^\s*pin\s*\(|^\s*bus\s*\(|\Z", text[pin.end():], re.M)
-        body = text[pin.end():pin.end() + end.start()]
+        pins[pin[1]] = text[pin.end():pin.end() + end.start()]
+    return cells[0], pins
+
+
+def liberty_arcs(path):
+    """Cell name and {pin: (direction, Counter of timing types)} of a one-cell Liberty file."""
+    cell, pins = liberty_pins(path)
+    arcs = {}
+    for name, body in pins.items():
         direction = re.search(r"direction\s*:\s*(\w+)", body)
-        arcs[pin[1]] = (direction[1] if direction else "", Counter(re.findall(r"timing_type\s*:\s*(\w+)", body)))
-    return cells[0], arcs
+        arcs[name] = (direction[1] if direction else "", Counter(re.findall(r"timing_type\s*:\s*(\w+)", body)))
+    return cell, arcs
+
+
+def clock_to_output(path):
+    """{output: slowest clock-to-output delay at the tables' first slew and load} of a model."""
+    _, pins = liberty_pins(path)
+    delays = {}
+    for name, body in pins.items():
+        if not re.search(r"direction\s*:\s*output", body):
+            continue
+        for arc in re.split(r"\btiming\s*\(\s*\)", body)[1:]:
+            if re.search(r"timing_type\s*:\s*rising_edge", arc):
+                values = re.findall(r"cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(\s*\"\s*(-?[\d.]+)", arc)
+                delays[name] = max([delays.get(name, float("-inf"))] + [float(value) for value in values])
+    return delays
 
 
 def check_liberty(checker, handoff):
@@ -157,6 +179,20 @@ def check_liberty(checker, handoff):
                          + ", ".join(f"{count} {kind}" for kind, count in sorted(totals.items()))
                          + (f", {len(unchecked)} inputs without setup and hold such as {unchecked[0]}" if unchecked else "")
                          + (f", {len(undriven)} outputs without a clock arc such as {undriven[0]}" if undriven else ""))
+
+        # Each corner's model comes from a session that reads that corner alone. A session with
+        # several corners gives every model the slow clock-to-output, which hides hold at the top.
+        delays = [clock_to_output(handoff / level / f"{level}_{corner}.lib") for corner in CORNERS]
+        outputs = sorted(delays[0])
+        unordered = [name for name in outputs if not all(name in corner for corner in delays)
+                     or not delays[0][name] > delays[1][name] > delays[2][name]]
+        worst = max(outputs, key=lambda name: delays[0][name]) if outputs else None
+        checker.item(f"{level}_corner_order", outputs and not unordered,
+                     f"{len(outputs)} outputs with a clock arc, {len(unordered)} whose clock-to-output is not "
+                     f"slow > typical > fast"
+                     + (f" such as {unordered[0]}" if unordered else "")
+                     + (f", slowest {worst} at {' / '.join(f'{corner.get(worst, 0):.1f}' for corner in delays)} ps"
+                        if worst else ""))
 
 
 def read_sizes(paths):
