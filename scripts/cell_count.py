@@ -415,7 +415,7 @@ def classify(name, master, synthesized, level):
         if re.fullmatch(pattern, name):
             if key == "clock" and name.endswith("_clock_buffer") and not drives_block(level, name):
                 return None
-            if key == "port_buffer" and not driven_by_port(level, name):
+            if key == "port_buffer" and not (driven_by_port(level, name) or drives_port(level, name)):
                 return None
             return key
     return None
@@ -442,6 +442,24 @@ def driven_by_port(level, name):
         name = level.drivers.get(inputs[0])
         if name is None or not REPEATER_MASTER.match(level.netlist.cells[name][0]):
             return False
+    return False
+
+
+def drives_port(level, name):
+    """An output port buffer must drive an output port alone, through repair or hold buffers at most."""
+    ports = level.output_ports()
+    seen = set()
+    while name not in seen:
+        seen.add(name)
+        nets = level.outputs[name]
+        if len(nets) != 1:
+            return False
+        sinks = level.sinks[nets[0]]
+        if nets[0] in ports:
+            return not sinks
+        if len(sinks) != 1 or not REPEATER_MASTER.match(level.netlist.cells[sinks[0][0]][0]):
+            return False
+        name = sinks[0][0]
     return False
 
 
