@@ -114,44 +114,8 @@ foreach bterm [$block getBTerms] {
   $buffer setDoNotTouch 1
   incr buffered
 }
-
-# Put a buffer in front of each output port whose net also feeds logic inside. Without it the
-# outside load sets the slew at those gates, and the level's timing model, which holds its
-# input checks at the largest load of its output tables, reads those inputs several ps late.
-set isolated 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL" ||
-      [string match scan_* [$bterm getName]]} {
-    continue
-  }
-  set inside 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inside
-    }
-  }
-  if {!$inside} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]_port_buffer
-  set buffer [odb::dbInst_create $block $port_buffer $name]
-  set inner_net [odb::dbNet_create $block ${name}_in]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner_net
-  }
-  [$buffer findITerm A] connect $inner_net
-  [$buffer findITerm Y] connect $net
-  set pin [$bterm getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  incr isolated
-}
 connect_supplies
 puts "port registers: $buffered input ports buffered where they meet logic"
-puts "port registers: $isolated output ports buffered apart from the logic that their net feeds"
 
 # Find each port's register and the point of its pin. Clock and scan ports are left out,
 # since the scan chains are stitched by location later.
