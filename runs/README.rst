@@ -73,6 +73,12 @@ estimates.
    rebuild, 1.3                    off, PASS        +24.5                                                  54.6%
    top, clean rebuild,   13e1fd0   routed, signed   +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``release_1_3.rst``
    1.3                             off, PASS        +79.9                                                  75.8%
+   top, 1.3 from port    54fa4d5   routed, not      +60.1     0        +11.2     not recorded      not run 76%              ``handoff_model.rst``
+   registers, control              signed off       (flow)             (flow)
+   top, output buffers   35f3fa8   routed, not      +45.6     0        +11.1     not recorded      not run 76%              ``handoff_model.rst``
+   at port registers               signed off       (flow)             (flow)
+   top, output buffers   5b76b90   routed, not      +75.7     0        +12.0     not recorded      not run 76%              ``handoff_model.rst``
+   at detailed placement           signed off       (flow)             (flow)
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -123,6 +129,9 @@ Records
   of revision 1.3 that answer them.
 * ``top_clock_1_3.rst``: where the top's register spread is made, its balance moved into the
   clock stage, and the port register bound taken as 5% of the period (revision 1.3).
+* ``handoff_model.rst``: the builder model's setup gap at the task inputs, read to an output net
+  that also feeds logic inside, the output port buffers that remove it, and the timing views
+  written one corner a session.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit

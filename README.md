@@ -52,8 +52,7 @@ The figures of earlier releases are on the [releases page](runs/releases.rst).
 Release 1.3 is signed off at both grades: SIGNOFF PASS at `bvh_engine`, `bvh_builder`,
 `bvh_engine_1100` and `bvh_builder_1100` on one clean rebuild and with `signoff run --release` at
 commit 715447e, flat timing at every engine pin at both periods, and every own check of `make
-signoff`. The hand-off read-back leaves one item open
-(below). Also closed are:
+signoff`. The hand-off read-back of release 1.3 left one item open (below). Also closed are:
 
 - the specification, interface, design review, integration notes and reference model
 - the RTL with two lanes, the engine index of the end-of-task word and the register stages of
@@ -67,9 +66,12 @@ signoff`. The hand-off read-back leaves one item open
 
 Open:
 
-- `signoff/pending` lists one own check: the builder's timing model reads 3.7 to 3.8 ps less
-  setup slack than its netlist at `task_config`, `task_valid` and `task_last`, against the hand-off
-  read-back's 3 ps (`make handoff` ends HANDOFF CHECK OPEN). The model errs on the safe side.
+- On release 1.3's layout the builder's timing model reads 3.7 to 3.8 ps less setup slack than
+  its netlist at `task_config`, `task_valid` and `task_last`, against the hand-off read-back's
+  3 ps, because the net of the `task_ready` output also feeds the closing gate. The flow now
+  buffers such outputs at their pins. A rebuild of the top from detailed placement read at most
+  1.4 ps, so `signoff/pending` is empty and the read-back fails on release 1.3's layout (record
+  `handoff_model.rst`).
 - The top's clock spread is 40.0 ps at SS, exactly the bound, against an aim of 35 ps; three
   variants of the clock stage did not improve it (record `top_clock_1_3.rst`).
 - The worst flat hold is +0.6 ps at FF (release 1.2.2: +5.0 ps). It passes, with little to spare.
