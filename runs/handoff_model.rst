@@ -20,7 +20,7 @@ closing gate is the net ``task_ready`` itself, which the inverter ``_13719_`` dr
 output port and to ``_20507_/D`` and ``beat_ready``. The gate's output slew is the worst over its
 inputs, so the load at the ``task_ready`` port sets the slew through the rest of the path. The
 path of a falling ``task_valid`` to its port register ``beat_valid`` in the early task group
-reads 1186.1 ps through both, and every ``task_data`` input is within 0.1 ps, so the task group's
+reads 1186.1 ps through the model and the netlist, and every ``task_data`` input is within 0.1 ps, so the task group's
 clock is not involved.
 
 A Liberty check can't depend on an output's load. The model's input checks equal the netlist's
@@ -42,11 +42,13 @@ shows:
 
 The characterization itself is sound. The writing session reads the slow corner alone, with no
 driving cell, and gives the same arrival (189.9 ps), clock latency (388.6 ps) and setup time
-(26.1 ps) on that path as the netlist. Written without parasitics, where the slew at the gate is
-small, the model met the same session's timing to 0.0 ps. ``node_valid`` shares its net the same way (with
-``rebuffer682`` into the FIFO's read logic), which gave the largest hold gap, 2.2 ps. The
-dispatcher's RTL and this sharing are the same in release 1.2.2, which read at most 1.3 ps. No
-layout of 1.2.2 was at hand, so why the gap was smaller there was not read.
+(26.1 ps) on that path as the netlist. Written without parasitics, where the slew at the gate
+is small, the model met the same session's timing to 0.0 ps.
+
+``node_valid`` shares its net the same way (with ``rebuffer682`` into the node FIFO's logic),
+which gave the largest hold gap, 2.2 ps. The dispatcher's RTL is the same in release 1.2.2, which
+read at most 1.3 ps. No layout of 1.2.2 was at hand, so why the gap was smaller there was not
+read.
 
 Fix
 ---
