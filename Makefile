@@ -134,6 +134,42 @@ equiv: $(OUT)/detail_place.v
 early: $(OUT)/detail_place.def
 	$(early_signoff)
 
+# Repair and SLVT cells of the routed level by the path group of their worst setup path
+FACTS_OUT ?= $(OUT)/facts
+.PHONY: facts-repair
+facts-repair:
+	@mkdir -p $(FACTS_OUT)/logs
+	python3 scripts/repair_cells.py --netlist $(OUT)/final.v --synth $(NETLIST) --module $(TOP) \
+	  --out $(FACTS_OUT)/$(TOP)_cells.csv
+	FACTS_CELLS=$(FACTS_OUT)/$(TOP)_cells.csv FACTS_OUT=$(FACTS_OUT) $(PNR) -threads $(THREADS) -no_init \
+	  -no_splash -log $(FACTS_OUT)/logs/repair_groups.log -exit scripts/repair_groups.tcl
+
+# Engine insertion and worst hold paths, engine alone, top alone and flat, on sign-off's
+# extraction, with one named hold path in the top's sessions
+FACTS_PATH_FROM ?= rst_n
+FACTS_PATH_TO ?= rst_n_port$$_DFF_P_/D
+.PHONY: facts-flat
+facts-flat:
+	python3 scripts/flat_clock.py --timer $(TIMER) --threads $(THREADS) \
+	  $(foreach lib,$(SLOW_LIB_FILES),--slow-lib $(lib)) $(foreach lib,$(FAST_LIB_FILES),--fast-lib $(lib)) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF) --engine-lef $(BLOCK_LEFS) \
+	  --engine-slow-lib $(BLOCK_SLOW_LIBS) --engine-fast-lib $(BLOCK_FAST_LIBS) \
+	  --path-from '$(FACTS_PATH_FROM)' --path-to '$(FACTS_PATH_TO)' --out $(FACTS_OUT)/flat
+
+# Tables of clock groups, gated trees, insertion, hold and repair cells from the runs above,
+# the top's clock report of the engines and the build's own checks
+.PHONY: facts-tables
+facts-tables:
+	python3 scripts/facts_tables.py --hold-buffers $(CHECKS_OUT)/figures/cell_count/hold_buffers.csv \
+	  --engine-groups build/bvh_engine/facts/bvh_engine_groups.csv \
+	  --top-groups build/bvh_builder/facts/bvh_builder_groups.csv --clock build/bvh_builder/facts \
+	  --engines-report build/bvh_builder/reports/clock_engines.txt \
+	  --engine-slow-lib $(BLOCK_SLOW_LIBS) --engine-fast-lib $(BLOCK_FAST_LIBS) --flat $(FACTS_OUT)/flat \
+	  --flat-ports $(CHECKS_OUT)/flat_timing/flat_func_FF.csv \
+	  --alone-ports $(CHECKS_OUT)/flat_timing/engine_func_FF.csv --out $(FACTS_OUT)/tables.rst
+
 # Rules of a level's own, such as the views of a hardened partition
 -include flow/$(LEVEL)/rules.mk
 

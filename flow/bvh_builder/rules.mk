@@ -59,3 +59,20 @@ $(ENGINE_CLOCK_REPORTS) &:
 
 # The routed ECO stage trims the top's clock groups first
 $(OUT)/eco.odb: flow/bvh_builder/eco_clock.tcl
+
+# Clock groups of the top at each stage from the clock stage on, and its gated trees when
+# routed. Routed stages read their own extraction, the one before the clock trim and the
+# final one. The repaired placement is read on its stale global routes and on placement
+# estimates, because repair leaves new nets without a route.
+FACTS_OUT ?= $(OUT)/facts
+FACTS_CLOCK_STAGES := clock_tree: timing_repair: timing_repair:placement global_route: detail_route:clock_trim_before final:final
+.PHONY: facts-clock
+facts-clock:
+	@mkdir -p $(FACTS_OUT)/logs
+	for entry in $(FACTS_CLOCK_STAGES); do \
+	  stage=$${entry%%:*}; spef=$${entry#*:}; \
+	  case $$spef in ""|placement|/*) ;; *) spef=$(OUT)/$$spef.spef ;; esac; \
+	  FACTS_STAGE=$$stage FACTS_SPEF=$$spef FACTS_OUT=$(FACTS_OUT) \
+	    $(PNR) -threads $(THREADS) -no_init -no_splash -log $(FACTS_OUT)/logs/clock_$$stage.log \
+	    -exit scripts/clock_stages.tcl || exit 1; \
+	done
