@@ -131,9 +131,9 @@ Clock groups by stage
 The top's mean used throughout is the one of the figures check and the routed trim: the mean of
 the top's registers and SRAMs in the groups west, east, channel west and channel east, each taken
 midway between its early and late arrival. It leaves out the groups clocked early on purpose
-(task, SRAMs, link) and the credit registers. Sign-off's mean (``mean_clock_arrival`` of the
-sign-off's constraint procedures, against which ``at_mean_arrival`` ranks) takes every register of the
-top, the early groups included, and no SRAM or engine. On the routed top it is 5.0 ps earlier
+(task, SRAMs, link) and the credit registers. Sign-off's mean (``mean_clock_arrival`` of
+sign-off's constraint procedures, against which ``at_mean_arrival`` ranks) takes every register
+of the top, the early groups included, and no SRAM or engine. On the routed top it is 5.0 ps earlier
 than the top's mean at SS and 3.1 ps earlier at FF. An engine's registers are the arrival at its
 ``clk`` pin plus the insertion that its view gives at that pin's slew, as the top's clock report
 reads them. The next sections give the insertion that flat timing measures.
@@ -209,11 +209,11 @@ FF, from the west strip's earliest register (-15.0 ps) to the channel east slot 
 to 38.8 ps at FF, and their earliest register (``link u_engine2`` at FF) is 42.1 ps ahead, 3.4 ps
 inside sign-off's 45.45 ps at 909 ps. The task group leads by 32.4 ps at SS but by 17.1 ps at FF.
 
-On sign-off's extraction the routed top's clock is later: the top's mean is 437.3 ps at SS
-(+4.4 ps) and 281.6 ps at FF (+5.5 ps), sign-off's mean 433.4 and 279.5 ps, the spread 37.6 ps at
-SS, and the task group leads by 23.8 ps at SS, 8.6 ps less than the figures check reads. Sign-off
-sets the cut layers' resistance (6.3 to 17.2 ohm a cut) before it extracts, and the flow's
-extraction, which the figures check and the trim read, leaves it out.
+On sign-off's extraction the routed top's clock is later: the top's mean is 437.3 ps at SS (+4.4
+ps) and 281.6 ps at FF (+5.5 ps), sign-off's mean 433.4 and 279.5 ps, the spread 37.6 ps at SS,
+and the task group leads by 23.8 ps at SS, 8.6 ps less than the figures check reads. Sign-off sets
+the resistance of the cut layers V1 to V9 (6.3 to 17.2 ohm a cut) before it extracts, and the
+flow's extraction, which the figures check and the trim read, leaves it out.
 
 Gated trees
 -----------
@@ -254,15 +254,14 @@ Engine insertion delay
 ----------------------
 
 The engine's timing view carries its clock as two arcs of its ``clk`` pin, ``min_clock_tree_path``
-and ``max_clock_tree_path``, by input slew: the earliest sink with the early derate and the
-latest with the late one. The top's clock report and clock stage take the insertion as midway
-between the two at the pin's slew, and that is not the mean of the registers. Alone, the engine
-is timed on sign-off's extraction from its ``clk`` port. Flat, both levels are timed on sign-off's
-extraction, as the flat timing check reads them (``scripts/flat_timing.py`` and
-``scripts/port_timing.tcl``). The ``clk`` pin of an engine is no timing node in the flat netlist,
-so alone and flat are read from the input of ``clock_trunk_south``, the first cell on the
-engine's clock, which the port or the top's buffer reaches in 1 to 4 ps. The mean is over the
-engine's 6,108 registers, without its seven SRAMs.
+and ``max_clock_tree_path``, by input slew, for its earliest and its latest sink. The top's clock
+report and clock stage take the insertion as midway between the two at the pin's slew, and that is
+not the mean of the registers. Alone, the engine is timed on sign-off's extraction from its
+``clk`` port. Flat, both levels are timed on sign-off's extraction, as the flat timing check reads
+them (``scripts/flat_timing.py`` and ``scripts/port_timing.tcl``). The ``clk`` pin of an engine is
+no timing node in the flat netlist, so alone and flat are read from the input of
+``clock_trunk_south``, the first cell on the engine's clock, which the port or the top's buffer
+reaches in 1 to 4 ps. The mean is over the engine's 6,108 registers, without its seven SRAMs.
 
 
 .. table:: Engine insertion delay to the mean of its registers, ps: the view from the clk pin, alone and flat from the input of clock_trunk_south
