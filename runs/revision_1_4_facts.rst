@@ -23,7 +23,7 @@ threads and under 2 GB:
    make LEVEL=bvh_builder THREADS=4 facts-repair
    make LEVEL=bvh_builder THREADS=4 facts-flat
    make LEVEL=bvh_builder facts-tables
-   python3 scripts/signoff_steps.py --log SIGNOFF_LOG --start START_FILE --build BUILD \
+   python3 scripts/step_times.py --log SIGNOFF_LOG --start START_FILE --build BUILD \
      --repeat REPEATED_STEP_LOG
 
 Hold buffers by what they protect
@@ -362,7 +362,7 @@ func, where ``scan_en`` is held.
 Run time of the make signoff steps
 ----------------------------------
 
-The log of ``make signoff`` stamps no step, so ``scripts/signoff_steps.py`` takes each step's end
+The log of ``make signoff`` stamps no step, so ``scripts/step_times.py`` takes each step's end
 from the newest file that the step wrote in the build folder and its start from the end of the
 step before, with the run's start at 04:38:15. For the sign-off steps, the time after which the
 last check finished comes from the checks' own lines. Peak memory is the largest value that any
