@@ -141,31 +141,35 @@ clean:
 	rm -rf $(OUT) $(SYNTH_DIR)/$(LEVEL)*
 
 # Every level from its RTL to GDS and sign-off, the engine first, then the own checks on those
-# layouts. Each step runs even when an earlier one fails, and the target fails at the end if any
-# step did.
+# layouts. A step is written NAME|AFTER|COMMAND, where AFTER names the earlier steps whose output
+# it reads. Each step runs even when an earlier one fails, and the target fails at the end if any
+# step did. A step starts only when the recorded peaks of the running steps and its own fit in
+# the memory then free, and a step without a recorded peak runs alone.
+# The top's sign-off steps take the engine's run as it stands (make -o), so that a failed
+# engine run is never repeated inside them.
+ENGINE_RUN := build/signoff/bvh_engine_full/report.json
 SIGNOFF_STEPS := \
-  "engine to GDS and views|$(MAKE) LEVEL=bvh_engine gds views" \
-  "engine sign-off at both grades|$(MAKE) -j 2 LEVEL=bvh_engine level-signoff-grades" \
-  "top to GDS|$(MAKE) LEVEL=bvh_builder gds" \
-  "top sign-off at both grades|$(MAKE) -j 2 LEVEL=bvh_builder level-signoff-grades" \
-  "engine scan shift|$(MAKE) LEVEL=bvh_engine scan-shift" \
-  "top scan shift|$(MAKE) LEVEL=bvh_builder scan-shift" \
-  "reset simulation|$(MAKE) reset-sim" \
-  "flat timing|$(MAKE) flat-timing" \
-  "shift timing|$(MAKE) shift-timing" \
-  "figures|$(MAKE) LEVEL=bvh_builder figures" \
-  "bad inputs|$(MAKE) checks-bad-inputs" \
-  "hand-made mutants|$(MAKE) hand-mutants" \
-  "load probe bench|$(MAKE) probe-bench"
+  "engine to GDS and views||$(MAKE) LEVEL=bvh_engine gds views" \
+  "engine sign-off|engine to GDS and views|$(MAKE) LEVEL=bvh_engine level-signoff" \
+  "engine sign-off at 1.1 GHz|engine to GDS and views|$(MAKE) LEVEL=bvh_engine GRADE=1100 level-signoff" \
+  "top to GDS|engine to GDS and views|$(MAKE) LEVEL=bvh_builder gds" \
+  "top sign-off|top to GDS,engine sign-off|$(MAKE) LEVEL=bvh_builder -o $(ENGINE_RUN) level-signoff" \
+  "top sign-off at 1.1 GHz|top to GDS,engine sign-off,engine sign-off at 1.1 GHz|$(MAKE) LEVEL=bvh_builder -o $(ENGINE_RUN) GRADE=1100 level-signoff" \
+  "engine scan shift|engine to GDS and views|$(MAKE) LEVEL=bvh_engine scan-shift" \
+  "top scan shift|top to GDS|$(MAKE) LEVEL=bvh_builder scan-shift" \
+  "reset simulation|engine to GDS and views|$(MAKE) reset-sim" \
+  "flat timing|engine sign-off,top sign-off|$(MAKE) flat-timing" \
+  "shift timing|engine sign-off,top sign-off|$(MAKE) shift-timing" \
+  "figures|top to GDS|$(MAKE) LEVEL=bvh_builder figures" \
+  "bad inputs|engine sign-off,top sign-off|$(MAKE) checks-bad-inputs" \
+  "hand-made mutants||$(MAKE) hand-mutants" \
+  "load probe bench||$(MAKE) probe-bench"
+SIGNOFF_PEAKS ?= flow/signoff_peaks.toml
+SIGNOFF_STEPS_OUT ?= build/signoff_steps
+SIGNOFF_STEPS_OPTIONS ?=
 signoff:
-	@failed=0; total=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%|*}; command=$${step#*|}; total=$$((total + 1)); \
-	  echo "signoff: $$name"; \
-	  if $$command; then echo "signoff: $$name passed"; else echo "signoff: $$name FAILED"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "signoff: $$failed of $$total steps failed"; \
-	test $$failed -eq 0
+	python3 scripts/signoff_steps.py $(if $(SIGNOFF_PEAKS),--peaks $(SIGNOFF_PEAKS)) --out $(SIGNOFF_STEPS_OUT) \
+	  $(SIGNOFF_STEPS_OPTIONS) $(SIGNOFF_STEPS)
 
 # Continuous integration: the function checks with coverage at the base grade, the 1.1 GHz
 # grade's design files, lock, design and bench, the hand-made mutants on one run, the bump feed
