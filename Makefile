@@ -412,10 +412,25 @@ LOAD_PROBE = --extra-file tb/engine_load_probe.sv --plusarg +load_probe
 MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
 MUTANT_RUNS ?=
 MUTANTS_OUT := $(CHECKS_OUT)/mutants
-.PHONY: probe-bench hand-mutants
+.PHONY: probe-bench hand-mutants lanes-bench
 
 probe-bench:
 	$(BENCH) $(LOAD_PROBE) --name probe_bench --out $(CHECKS_OUT)/probe_bench
+
+# Every testbench run with another lane count, on a copy of the RTL, so that the design keeps
+# its two lanes, and the workload run again at the 1.1 GHz grade's period. The workload runs
+# print the cycles a task and the primitives a second.
+BENCH_LANES ?= 3
+LANES_OUT = $(CHECKS_OUT)/lanes_$(BENCH_LANES)
+lanes-bench:
+	rm -rf $(LANES_OUT)
+	mkdir -p $(LANES_OUT)
+	cp -r rtl $(LANES_OUT)/
+	sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = $(BENCH_LANES);/' $(LANES_OUT)/rtl/bvh_pkg.sv
+	grep -q "localparam int LANES = $(BENCH_LANES);" $(LANES_OUT)/rtl/bvh_pkg.sv
+	$(BENCH) --rtl-replacement $(LANES_OUT)/rtl --name lanes_$(BENCH_LANES) --out $(LANES_OUT)/bench
+	$(BENCH) --rtl-replacement $(LANES_OUT)/rtl --runs workload --plusarg +period_ns=0.909 \
+	  --name lanes_$(BENCH_LANES)_1100 --out $(LANES_OUT)/bench_1100
 
 hand-mutants:
 	@failed=0; \
