@@ -78,11 +78,11 @@ A second reading of the plan against the requirements found four more cases.
         in both modes.                              parasitics, OCV and scan_en free, that fails the second routed pass*): every scan flop
                                                     on a scan flop without a clock or an         clocked and every scan path checked.
                                                     unchecked scan path.
-   S3   Four full passes a node miss 6,400 cycles   One-cycle bitmap fill, a tag pass over the   ``+test=workload``. Three lanes take about
-        a task on random boxes.                     smaller side only, no gaps between passes,   6,180 cycles; the two lanes chosen by cell
-                                                    the next pass started before the leaf        count take about 9,300 (110 million a
-                                                    decision, and single leaf children captured  second), which meets the two-lane goal of
-                                                    during the partition.                        105 million.
+   S3   Four full passes a node miss 6,400 cycles   One-cycle bitmap fill, a tag pass over the   ``+test=workload``. Three lanes take 6,294
+        a task on random boxes.                     smaller side only, no gaps between passes,   cycles (``make lanes-bench``); the two lanes
+                                                    the next pass started before the leaf        chosen by cell count take 9,382 (109.1
+                                                    decision, and single leaf children captured  million a second), which meets the two-lane
+                                                    during the partition.                        goal of 105 million.
    S4   The end-of-task word does not name its      The end-of-task word carries the task's node ``+test=order``
         task, and tasks finish out of order.        and reference base addresses; tasks may
                                                     complete in any order.

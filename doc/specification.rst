@@ -281,19 +281,26 @@ the tree is the same. A level then costs about ``6n`` cycles.
 Measured on the engine RTL against the model, a 256-entry task of random boxes at leaf size 4
 takes about 9,380 cycles from its header beat to ``done`` with two lanes.
 
-.. table:: Workload run of sign-off's bench check, two lanes, four engines
+.. table:: Workload run of the testbench, four engines, 256-entry tasks at leaf size 4
 
-   ==================== ========= ================ ===========================================
-   Configuration        Clock     Cycles a task    Million primitives per second
-   ==================== ========= ================ ===========================================
-   ``bvh_builder``      1.0 GHz   9,382            109.1 (goal at least 105)
-   ``bvh_builder_1100`` 1.1 GHz   9,382            119.9 (goal at least 115)
-   ==================== ========= ================ ===========================================
+   ==================== ======= ========= ================ =================================
+   Configuration        Lanes   Clock     Cycles a task    Million primitives per second
+   ==================== ======= ========= ================ =================================
+   ``bvh_builder``      2       1.0 GHz   9,382            109.1 (goal at least 105)
+   ``bvh_builder_1100`` 2       1.1 GHz   9,382            119.9 (goal at least 115)
+   ``LANES = 3``        3       1.0 GHz   6,294            162.7 (budget 6,400 cycles)
+   ``LANES = 3``        3       1.1 GHz   6,294            178.8
+   ==================== ======= ========= ================ =================================
 
-Release 1.2.3's RTL took 9,299 cycles in the same run (110.1 and 121 million), so the seventh
-drain cycle costs 83 cycles a task, 0.9%. With three lanes release 1.2.3's RTL took about 6,180
-cycles a task (about 166 million primitives per second, four engines behind a merge that takes
-one word every second cycle) and about 10,200 at leaf size 1. These were not measured again.
+The two-lane rows come from sign-off's bench check. The three-lane rows were measured on the
+RTL of release 1.3 at commit 7d79847 with ``make lanes-bench``, which runs every testbench run on
+a copy of the RTL with ``LANES = 3`` (all passed) and the workload run again at 0.909 ns. The
+design itself keeps two lanes. With ``BENCH_LANES=2`` the same command gives the two-lane rows
+exactly. The testbench's output memory holds about ten tasks at leaf size 1, too few for a
+steady-state window, so no figure is given for that leaf size.
+
+Release 1.2.3's RTL took 9,299 cycles with two lanes (110.1 and 121 million), so the seventh
+drain cycle costs 83 cycles a task, 0.9%.
 
 The partition loop
 ~~~~~~~~~~~~~~~~~~
@@ -832,7 +839,7 @@ at leaf size 4 (``C_t = C_i = 1``) the tree has about 84 swept nodes whose sizes
 cycle of it adds one cycle for each swept node, about 84 a task. With a 3-cycle gap after every
 pass and a 13-cycle drain, and every pass reading all its entries, a task takes about 7,370
 cycles (139 million primitives per second on four engines). With 1-cycle gaps and a 10-cycle
-drain it takes about 6,660 (154 million). The engine reached about 6,180 with three lanes only
+drain it takes about 6,660 (154 million). The engine takes 6,294 with three lanes only
 because its passes have no gaps, the suffix pass skips entry 0, the next pass starts before the
 leaf decision and single leaf children are captured during the partition. The estimate is
 printed by ``python3 model/bvh_model.py``.
@@ -855,8 +862,8 @@ every register kept.
    ============= ========== ========== ========== ======================================
 
 With two lanes the engine is 10% over its planned count, and the whole builder has about 128,000
-cells against the requirements' 118,000. Two lanes cost throughput: about 110 million primitives
-per second against about 166 million with three. The throughput goal follows the lane count that
+cells against the requirements' 118,000. Two lanes cost throughput: 109.1 million primitives
+per second against 162.7 million with three, on the RTL of release 1.3. The throughput goal follows the lane count that
 this synthesis set, so it is at least 105 million primitives per second with two lanes (the
 requirements give about 110 million for two lanes). The top's registers exceed the plan's 2,500, because the four merge buffers of 24
 beats hold about 3,200 of them. The engine's registers exceed the plan's 4,400, because
