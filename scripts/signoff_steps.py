@@ -154,8 +154,9 @@ def main():
     parser.add_argument("--peaks", help="TOML file of recorded peaks in GiB, table [peaks] by step name")
     parser.add_argument("--out", default="build/signoff_steps", help="folder of the report and step logs")
     parser.add_argument("--margin-gb", type=float, default=4.0, help="memory left free beyond the peaks, in GiB")
-    parser.add_argument("--unrecorded-gb", type=float, default=0.0,
-                        help="memory that a step without a recorded peak needs free before it starts alone, in GiB")
+    parser.add_argument("--unrecorded-gb", type=float,
+                        help="memory that a step without a recorded peak needs before it starts alone, in GiB "
+                             "(default the largest recorded peak)")
     parser.add_argument("--free-gb", type=float,
                         help="test option: memory free for the steps, in GiB, in place of MemAvailable")
     parser.add_argument("--interval", type=float, default=1.0, help="seconds between memory samples")
@@ -176,7 +177,10 @@ def main():
              + (f" ({peaks_run})" if peaks_run else "") + f", margin {arguments.margin_gb:g} GiB")
     total = arguments.free_gb * GIB if arguments.free_gb is not None else meminfo("MemTotal")
 
+    unrecorded = (arguments.unrecorded_gb * GIB if arguments.unrecorded_gb is not None
+                  else max(peaks.values(), default=0))
     origin = time.time()
+    last_report = origin
     waiting_note = {}
     running = []
 
@@ -215,13 +219,14 @@ def main():
                     step.ready_time = time.time()
                 if any(other.name not in peaks for other in running):
                     break
-                held = sum(other.current for other in running)
+                # Count what the running steps hold now as free for them, because their recorded
+                # peaks are counted in full
                 if arguments.free_gb is not None:
                     free = arguments.free_gb * GIB
                 else:
-                    free = meminfo("MemAvailable") + held
+                    free = meminfo("MemAvailable") + sum(other.current for other in running)
                 alone = step.name not in peaks
-                own = arguments.unrecorded_gb * GIB if alone else peaks[step.name]
+                own = unrecorded if alone else peaks[step.name]
                 need = sum(peaks[other.name] for other in running) + own + margin
                 if alone and running:
                     reason = "no recorded peak, waits to run alone"
@@ -243,6 +248,9 @@ def main():
                 if alone:
                     break
 
+            if running and time.time() - last_report > 60:
+                write_report(folder, steps, origin, arguments)
+                last_report = time.time()
             time.sleep(arguments.interval)
     except KeyboardInterrupt:
         for step in running:
