@@ -33,6 +33,32 @@ on a bad input. The other targets are:
 
 ``make signoff`` keeps going past a failing step and fails at the end if any step did. The
 layouts repeat exactly at a fixed thread count, which the make include sets to eight.
+
+Sign-off steps and memory
+-------------------------
+
+``make signoff`` hands its steps to ``scripts/signoff_steps.py``. The Makefile names each step
+together with the earlier steps whose output it reads, and a step becomes ready when those have
+ended, passed or failed. A ready step starts only when the recorded peaks of the steps already
+running and its own, plus a margin of 4 GiB, fit in the memory free at that moment. The free
+memory is ``MemAvailable`` of ``/proc/meminfo`` plus what the running steps hold, because their
+peaks are counted in full. A step without a recorded peak runs alone, and waits until the largest
+recorded peak fits. A step whose peak cannot fit in the machine at all also runs alone, so that
+on a small machine the steps run one after another. No step is ever repeated.
+
+The recorded peaks are in ``flow/signoff_peaks.toml``, with the run that measured them. Every run
+samples the resident memory of each step's process tree once a second and writes
+``build/signoff_steps/report.txt`` (result, wait, run time, peak, and the largest single
+process) and one log a step. ``build/signoff_steps/peaks.toml`` holds the peaks of the steps
+that passed, in the format of the recorded file. To measure them again, run every step alone:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_PEAKS= SIGNOFF_STEPS_OPTIONS="--unrecorded-gb 21"
+
+``--unrecorded-gb`` sets what a step without a record waits for (here 21 GiB plus the margin).
+``--free-gb N`` takes ``N`` GiB as the free memory in place of ``MemAvailable``, which shows the
+order that a machine of that size would give.
 ``make handoff`` builds every view for chip integration into ``build/handoff/`` from the routed
 databases, lists each file with the command that made it, and reads each view back. It never
 rebuilds a level, so build both levels first.

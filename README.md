@@ -93,8 +93,9 @@ reset checks. The full sign-off runs outside CI:
     make signoff    # every level to GDS, sign-off at both grades, every own check
     make handoff    # hand-off views of the routed levels, read back
 
-`make signoff` keeps going past a failing step and fails at the end if any step did. `make
-handoff` never rebuilds a level, so you must build both first. The documents are in `doc/`, the
+`make signoff` keeps going past a failing step and fails at the end if any step did. It starts
+a step only when the recorded memory peaks of the running steps and its own fit in the memory
+then free (doc/build.rst). `make handoff` never rebuilds a level, so you must build both first. The documents are in `doc/`, the
 run records in `runs/`.
 
 ## Releases
