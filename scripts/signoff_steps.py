@@ -134,8 +134,7 @@ def write_report(folder, steps, origin, arguments):
     (folder / "report.txt").write_text("\n".join(lines) + "\n")
 
     # Write the measured peaks in the format that --peaks reads, from the steps that passed
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    run = f"commit {commit or 'unknown'}, THREADS={os.environ.get('THREADS', 'unset')}"
+    run = f"commit {arguments.commit or 'unknown'}, THREADS={os.environ.get('THREADS', 'unset')}"
     if arguments.run_note:
         run += f", {arguments.run_note}"
     peaks = [f"# Written by scripts/signoff_steps.py from one make signoff run. Peaks are the",
@@ -162,6 +161,8 @@ def main():
     parser.add_argument("--interval", type=float, default=1.0, help="seconds between memory samples")
     parser.add_argument("--run-note", default="", help="words on the run that the peaks file names")
     arguments = parser.parse_args()
+    arguments.commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                                      text=True).stdout.strip()
 
     steps = [Step(index, text) for index, text in enumerate(arguments.steps)]
     names = {step.name: step for step in steps}
@@ -170,6 +171,9 @@ def main():
             if name not in names or names[name].index >= step.index:
                 raise SystemExit(f"signoff: FAIL: step '{step.name}' follows '{name}', which is no earlier step")
     peaks, peaks_run = read_peaks(arguments.peaks)
+    unknown = sorted(set(peaks) - set(names))
+    if unknown:
+        progress(f"note: {arguments.peaks} records {len(unknown)} peaks of no step here: {', '.join(unknown)}")
     margin = arguments.margin_gb * GIB
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
