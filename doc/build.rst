@@ -44,7 +44,14 @@ running and its own, plus a margin of 4 GiB, fit in the memory free at that mome
 memory is ``MemAvailable`` of ``/proc/meminfo`` plus what the running steps hold, because their
 peaks are counted in full. A step without a recorded peak runs alone, and waits until the largest
 recorded peak fits. A step whose peak cannot fit in the machine at all also runs alone, so that
-on a small machine the steps run one after another. No step is ever repeated.
+on a small machine the steps run one after another. A waiting step says so every ten minutes, and
+no step is ever repeated.
+
+The margin of 4 GiB is a sixth of the largest peak (23.5 GiB, the top's sign-off). It covers
+growth between two samples, the spread between runs (up to 0.3 GiB when the own checks were
+measured twice), and the page cache for the files that the steps read, which ``MemAvailable``
+counts as free. On an idle machine of 47 GiB the rule starts both engine runs together and keeps
+the two top runs apart.
 
 The recorded peaks are in ``flow/signoff_peaks.toml``, with the run that measured them. Every run
 samples the resident memory of each step's process tree once a second and writes

@@ -73,6 +73,10 @@ estimates.
    rebuild, 1.3                    off, PASS        +24.5                                                  54.6%
    top, clean rebuild,   13e1fd0   routed, signed   +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``release_1_3.rst``
    1.3                             off, PASS        +79.9                                                  75.8%
+   engine, 1.3 layouts,  2a8f91d   signed off, PASS +25.5 /   0        +8.1      not recorded      0       5,287 um2 cells, ``signoff_memory.rst``
+   peaks measured                                   +24.5                                                  54.6%
+   top, 1.3 layouts,     2a8f91d   signed off, PASS +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``signoff_memory.rst``
+   peaks measured                                   +79.9                                                  75.8%
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -117,6 +121,8 @@ Records
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
 * ``release_1_3.rst``: release 1.3, the engine index in the RTL, the engine's register stages
   and the 1.1 GHz grade, with its clean rebuild, hand-off and release runs.
+* ``signoff_memory.rst``: the peak memory and run time of every ``make signoff`` step on the
+  layouts of release 1.3, and the rule that starts a step only when the peaks fit.
 * ``releases.rst``: every release with its commit, verdict, changes and release runs, and the
   figures of releases 1.2.2 and 1.2.3 in full.
 * ``engine_stages_1_3.rst``: the engine's limiting groups at 0.909 ns, and the register stages
