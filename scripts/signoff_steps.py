@@ -137,8 +137,8 @@ def write_report(folder, steps, origin, arguments):
     run = f"commit {arguments.commit or 'unknown'}, THREADS={os.environ.get('THREADS', 'unset')}"
     if arguments.run_note:
         run += f", {arguments.run_note}"
-    peaks = [f"# Written by scripts/signoff_steps.py from one make signoff run. Peaks are the",
-             f"# sampled resident memory of each step's process tree in GiB.",
+    peaks = ["# Written by scripts/signoff_steps.py from one make signoff run. Peaks are the",
+             "# sampled resident memory of each step's process tree in GiB.",
              f"run = \"{run}\"",
              "",
              "[peaks]"]
