@@ -17,6 +17,7 @@ on a bad input. The other targets are:
    make release-digests RELEASE=<name>         # digests of the layouts and the locked copies
    make probe-bench                            # every testbench run with the load probe
    make hand-mutants                           # the hand-made mutants, each must fail the testbench
+   make lanes-bench BENCH_LANES=3              # every testbench run with three lanes, on a copy of the RTL
    make LEVEL=bvh_engine spare-image           # routed picture with the spare clusters marked
    make LEVEL=bvh_builder readme-image         # the README's picture of the routed top
    make doc-tables COMMIT=<sha> RELEASE=<name> RUN=<build folder>   # tables of the integration notes
