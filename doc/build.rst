@@ -17,6 +17,7 @@ on a bad input. The other targets are:
    make release-digests RELEASE=<name>         # digests of the layouts and the locked copies
    make probe-bench                            # every testbench run with the load probe
    make hand-mutants                           # the hand-made mutants, each must fail the testbench
+   make lanes-bench BENCH_LANES=3              # every testbench run with three lanes, on a copy of the RTL
    make LEVEL=bvh_engine spare-image           # routed picture with the spare clusters marked
    make LEVEL=bvh_builder readme-image         # the README's picture of the routed top
    make doc-tables COMMIT=<sha> RELEASE=<name> RUN=<build folder>   # tables of the integration notes
@@ -44,7 +45,14 @@ running and its own, plus a margin of 4 GiB, fit in the memory free at that mome
 memory is ``MemAvailable`` of ``/proc/meminfo`` plus what the running steps hold, because their
 peaks are counted in full. A step without a recorded peak runs alone, and waits until the largest
 recorded peak fits. A step whose peak cannot fit in the machine at all also runs alone, so that
-on a small machine the steps run one after another. No step is ever repeated.
+on a small machine the steps run one after another. A waiting step says so every ten minutes, and
+no step is ever repeated.
+
+The margin of 4 GiB is a sixth of the largest peak (23.5 GiB, the top's sign-off). It covers
+growth between two samples, the spread between runs (up to 0.3 GiB when the own checks were
+measured twice), and the page cache for the files that the steps read, which ``MemAvailable``
+counts as free. On an idle machine of 47 GiB the rule starts both engine runs together and keeps
+the two top runs apart.
 
 The recorded peaks are in ``flow/signoff_peaks.toml``, with the run that measured them. Every run
 samples the resident memory of each step's process tree once a second and writes

@@ -9,10 +9,8 @@ estimates.
 
 .. table:: Runs
 
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
-   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold ps   Overflow          DRC     Area             Record
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
-   engine, LANES = 3     before    placed, repaired +45.5     0        not run   not routed        none    15,483 um2, 58%  ``engine_placement.rst``
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold ps   Overflow          DRC     Area             Record
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================   engine, LANES = 3     before    placed, repaired +45.5     0        not run   not routed        none    15,483 um2, 58%  ``engine_placement.rst``
                          8433cfa
    engine, LANES = 2     03652e4   global placement +4.7      0        not run   not routed        none                     ``engine_placement.rst``
    engine, LANES = 2     03652e4   placed, repaired +44.9     0        not run   not routed        none    14,899 um2, 56%  ``engine_placement.rst``
@@ -79,8 +77,11 @@ estimates.
    at port registers               signed off       (flow)             (flow)
    top, output buffers   5b76b90   routed, not      +75.7     0        +12.0     not recorded      not run 76%              ``handoff_model.rst``
    at detailed placement           signed off       (flow)             (flow)
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
-
+   engine, 1.3 layouts,  2a8f91d   signed off, PASS +25.5 /   0        +8.1      not recorded      0       5,287 um2 cells, ``signoff_memory.rst``
+   peaks measured                                   +24.5                                                  54.6%
+   top, 1.3 layouts,     2a8f91d   signed off, PASS +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``signoff_memory.rst``
+   peaks measured                                   +79.9                                                  75.8%
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================
 The area is the design area that the placer reports (standard cells, taps and macros) with the
 utilization of the core, or for the signed-off runs the sign-off's cell area and utilization.
 The top's own area excludes the engines and SRAMs. The DRC count is that of the sign-off deck on
@@ -123,6 +124,8 @@ Records
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
 * ``release_1_3.rst``: release 1.3, the engine index in the RTL, the engine's register stages
   and the 1.1 GHz grade, with its clean rebuild, hand-off and release runs.
+* ``signoff_memory.rst``: the peak memory and run time of every ``make signoff`` step on the
+  layouts of release 1.3, and the rule that starts a step only when the peaks fit.
 * ``releases.rst``: every release with its commit, verdict, changes and release runs, and the
   figures of releases 1.2.2 and 1.2.3 in full.
 * ``engine_stages_1_3.rst``: the engine's limiting groups at 0.909 ns, and the register stages
