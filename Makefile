@@ -34,7 +34,7 @@ export HOLD_BUFFER_PERCENT HOLD_MARGIN
 export OUT_DIR := $(OUT)
 
 .PHONY: synth floorplan place image routed-image spare-image readme-image equiv early clean
-.PHONY: clock_tree timing_repair global_route detail_route route gds level-signoff signoff
+.PHONY: clock_tree timing_repair global_route detail_route eco leakage final route gds level-signoff signoff
 
 synth: $(NETLIST)
 floorplan: $(OUT)/floorplan.odb
@@ -43,6 +43,9 @@ clock_tree: $(OUT)/clock_tree.odb
 timing_repair: $(OUT)/timing_repair.odb
 global_route: $(OUT)/global_route.odb
 detail_route: $(OUT)/detail_route.odb
+eco: $(OUT)/eco.odb
+leakage: $(OUT)/leakage.odb
+final: $(OUT)/final.odb
 route: $(OUT)/final.def
 gds: $(OUT)/final.gds
 
@@ -77,7 +80,8 @@ $(OUT)/timing_repair.odb: $(OUT)/clock_tree.odb flow/common/corners.tcl
 $(OUT)/global_route.odb: $(OUT)/timing_repair.odb flow/common/corners.tcl
 $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/common/corners.tcl
 $(OUT)/eco.odb: $(OUT)/detail_route.odb flow/common/corners.tcl
-$(OUT)/final.odb: $(OUT)/eco.odb
+$(OUT)/leakage.odb: $(OUT)/eco.odb flow/common/corners.tcl
+$(OUT)/final.odb: $(OUT)/leakage.odb
 $(OUT)/%.odb: flow/common/load.tcl $$(call stage_script,$$*)
 	$(call run_stage,$*,$(call stage_script,$*))
 $(OUT)/detail_place.def $(OUT)/detail_place.v: $(OUT)/detail_place.odb ;

@@ -42,6 +42,11 @@ HOLD_MARGIN := 8
 # stage's groups the repairs add about 1,570 (5% of 33,300).
 HOLD_BUFFER_PERCENT := 8
 
+# Leakage recovery: least setup slack at SS that a flavor swap may leave, in ps at the closing
+# period
+LEAKAGE_SETUP_FLOOR := 15
+export LEAKAGE_SETUP_FLOOR
+
 # Scan chain ends: registers that the clock stage puts in the data path's early groups or the
 # link's late group never end a chain, because their scan output would start early or late and
 # the port path's inside share has no room for the difference

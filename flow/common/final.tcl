@@ -2,7 +2,7 @@
 
 source flow/common/load.tcl
 source flow/common/corners.tcl
-load_stage_corners eco
+load_stage_corners leakage
 set reports [file join $out_dir reports]
 
 # Fill every gap in the rows with plain filler cells of each threshold flavour, since a
