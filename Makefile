@@ -158,6 +158,7 @@ SIGNOFF_STEPS := \
   "flat timing|$(MAKE) flat-timing" \
   "shift timing|$(MAKE) shift-timing" \
   "figures|$(MAKE) LEVEL=bvh_builder figures" \
+  "power in three parts|$(MAKE) power-parts" \
   "bad inputs|$(MAKE) checks-bad-inputs" \
   "hand-made mutants|$(MAKE) hand-mutants" \
   "load probe bench|$(MAKE) probe-bench"
@@ -265,7 +266,9 @@ SHIFT_TIMING = python3 scripts/shift_timing.py --timer $(TIMER) --threads $(CHEC
 CELL_COUNT = python3 scripts/cell_count.py $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
   --engine-lef $(FIGURES_ENGINE_VIEWS)/bvh_engine.lef --engine-synth $(SYNTH_DIR)/bvh_engine.v \
   --top-synth $(SYNTH_DIR)/bvh_builder.v --top-netlist $(call latest_netlist,bvh_builder)
-.PHONY: scan-shift reset-sim flat-timing shift-timing figures checks-bad-inputs formal
+POWER_RUNS ?= build/signoff
+POWER_PARTS = python3 scripts/power_parts.py --level bvh_engine --level bvh_builder --grade 1100
+.PHONY: scan-shift reset-sim flat-timing shift-timing figures power-parts checks-bad-inputs formal
 
 # Formal proofs that the surviving mutants change no output
 formal:
@@ -308,6 +311,11 @@ figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_
 	  || failed=1; \
 	test $$failed -eq 0
 
+# Power at TT of each level and grade in three parts (SRAMs, the logic's dynamic power and its
+# leakage), from the whole sign-off runs
+power-parts:
+	$(POWER_PARTS) --signoff-dir $(POWER_RUNS) --out $(CHECKS_OUT)/power_parts
+
 # Each check must fail on a bad input, judged without the pending list, so that an item that
 # signoff/pending lists still fails here: a chain file with two flops swapped, a netlist with one
 # chain link tied low, an RTL copy with one control register left out of the reset, missing
@@ -316,8 +324,9 @@ figures: $(FIGURES_CLOCK_GROUPS) $(FIGURES_ENGINE_CLOCK_GROUPS) $(FIGURES_SPARE_
 # and inside 5% of 1.0 ns), a link capture group behind its engine and early engine link
 # registers, a scan flop whose clock is tied low, scan output delays counted from a data pin, a
 # netlist with one cell renamed out of every class, a netlist with one spare cell of the wrong
-# cell and a layout with one spare flop behind a clock gate. The last is timed on the level's own
-# parasitics, since the moved pin leaves its net open for extraction.
+# cell, a layout with one spare flop behind a clock gate and a sign-off power table with one
+# SRAM's row left out. The spare flop's layout is timed on the level's own parasitics, since the
+# moved pin leaves its net open for extraction.
 BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
@@ -384,6 +393,11 @@ checks-bad-inputs:
 	  --engine-clock-groups $(FIGURES_ENGINE_CLOCK_GROUPS) --engine-layout $(BAD)/gated_spare.def \
 	  --engine-spef build/bvh_engine/final.spef --out $(BAD)/figures_spare > $(BAD)/figures_spare.log
 	grep -q "FAIL figures_bvh_engine_spare_clocks: .* behind clock gate" $(BAD)/figures_spare.log
+	python3 scripts/bad_inputs.py drop-sram-power --signoff-run $(POWER_RUNS)/bvh_engine_full \
+	  --out $(BAD)/power_runs/bvh_engine_full
+	! python3 scripts/power_parts.py --level bvh_engine --signoff-dir $(BAD)/power_runs --out $(BAD)/power_parts \
+	  > $(BAD)/power_parts.log
+	grep -q "FAIL power_parts_bvh_engine_sum" $(BAD)/power_parts.log
 	@echo "every own check fails on its bad input, as it must"
 
 # Own checks in CI: the scan shift through the placed engine's chains and the four-state reset

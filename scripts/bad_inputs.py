@@ -263,6 +263,21 @@ def gated_spare(args):
     sys.exit(f"{args.def_file} has no net driven by a clock gate")
 
 
+def drop_sram_power(args):
+    # Copy a sign-off run's report and power table with one SRAM's row left out
+    run = Path(args.signoff_run)
+    out = Path(args.out)
+    (out / "power").mkdir(parents=True, exist_ok=True)
+    (out / "report.json").write_text((run / "report.json").read_text())
+    lines = (run / "power" / "instances.tsv").read_text().splitlines()
+    rows = [index for index, line in enumerate(lines) if f"\t{args.cell}\t" in line]
+    if not rows:
+        sys.exit(f"{run / 'power' / 'instances.tsv'} has no {args.cell}")
+    dropped = lines.pop(rows[0])
+    (out / "power" / "instances.tsv").write_text("\n".join(lines) + "\n")
+    print(f"wrote {out}: the power row of {dropped.split()[0]} left out")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -349,6 +364,12 @@ def main():
     gated.add_argument("--def", dest="def_file", required=True)
     gated.add_argument("--out", required=True)
     gated.set_defaults(run=gated_spare)
+
+    power = commands.add_parser("drop-sram-power", help="sign-off power table with one SRAM's row left out")
+    power.add_argument("--signoff-run", required=True)
+    power.add_argument("--cell", default="fakeram_256x128")
+    power.add_argument("--out", required=True)
+    power.set_defaults(run=drop_sram_power)
 
     args = parser.parse_args()
     args.run(args)
