@@ -59,6 +59,13 @@ export ROUTE_SETUP_MARGIN
 # stream's port registers.
 HOLD_BUFFER_PERCENT := 20
 
+# Leakage recovery: least setup slack at SS that a flavor swap may leave, in ps at the closing
+# period. Sign-off reads 79.9 ps on release 1.3's top, and the top's own timing reads up to
+# 17.0 ps more than sign-off at an endpoint (the load bus into the east engines' views), so a
+# floor of 97 ps keeps sign-off at 79.9 ps or more.
+LEAKAGE_SETUP_FLOOR := 97
+export LEAKAGE_SETUP_FLOOR
+
 # Pictures
 ROUTED_RESOLUTION := 0.45
 
