@@ -25,6 +25,7 @@ on a bad input. The other targets are:
    make LEVEL=bvh_engine GRADE=1100 level-signoff  # the same layout signed off at 1.1 GHz
    make LEVEL=bvh_builder gds level-signoff    # top to GDS and sign-off, engine first
    make scan-shift reset-sim flat-timing shift-timing figures   # own checks (LEVEL=bvh_builder for the top)
+   make power-parts                            # power at TT in three parts, from the sign-off runs
    make formal                                 # proofs behind the surviving mutants
    python3 tests/gen_cases.py                  # regenerate the testbench's cases
    python3 scripts/grade_designs.py            # regenerate the 1.1 GHz grade's design files

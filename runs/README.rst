@@ -73,6 +73,10 @@ estimates.
    rebuild, 1.3                    off, PASS        +24.5                                                  54.6%
    top, clean rebuild,   13e1fd0   routed, signed   +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``release_1_3.rst``
    1.3                             off, PASS        +79.9                                                  75.8%
+   engine, leakage       55b8922   routed, signed   +25.9 /   0        +8.0      not recorded      0       5,287 um2 cells, ``leakage_recovery_1_4.rst``
+   recovery on 1.3                 off, PASS        +20.3                                                  54.6%
+   top, leakage          ec51f1f   leakage stage    +60.5     0        +11.2     not recorded      not run 76%              ``leakage_recovery_1_4.rst``
+   recovery on 1.3                 (flow)           (flow)             (flow)
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
@@ -123,6 +127,8 @@ Records
   of revision 1.3 that answer them.
 * ``top_clock_1_3.rst``: where the top's register spread is made, its balance moved into the
   clock stage, and the port register bound taken as 5% of the period (revision 1.3).
+* ``leakage_recovery_1_4.rst``: the leakage recovery stage after routing, tried on release 1.3's
+  routed engine and top, and power at TT in three parts (revision 1.4).
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit
