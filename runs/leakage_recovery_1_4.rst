@@ -109,8 +109,12 @@ Top on release 1.3
 On a copy of release 1.3's routed top, timed with the new engine views, the stage took SLVT from
 2,566 to 779 cells (12.0% to 3.7%) and the top logic's leakage at SS from 0.663 to 0.460 mW, with
 the flow's setup at +60.5 ps (scan_out) and hold at +11.2 ps at FF and +21.1 ps at SS as before.
-Over all levels with both stages, SLVT would be 10,031 of 158,658 cells (6.3%, 1.3: 17.7%). The
-top's final stage and sign-off were not run on that result.
+The final stage left the clock figures as in 1.3 (insertion 427.9 ps at SS and 273.0 ps at FF,
+spread 123.3 and 71.3 ps). Sign-off's slack and electrical checks at 1.1 GHz (``signoff run
+signoff/bvh_builder_1100.toml --only slack,electrical``) passed in 4 minutes, with setup at
++80.0 ps at ``u_node_fifo.node_ready_seen`` (1.3: +79.9 ps) and hold at +10.7 ps at FF (1.3:
++10.7 ps). Over all levels with both stages, SLVT would be 10,031 of 158,658 cells (6.3%, 1.3:
+17.7%).
 
 Power in three parts
 --------------------
@@ -141,6 +145,8 @@ and internal power. Its main gain is the SLVT share.
 Not run
 -------
 
-The top's final stage, its sign-off and the flat timing on a top built with the stage, the scan
-shift simulation and the figures check on the new engine, and a ``make signoff`` from a clean
-checkout (whose schedule has no recorded peak for the new stage other than the 0.95 GB above).
+The top's whole sign-off and power after the stage, flat timing on a top built with the stage,
+the scan shift simulation and the figures check on the new engine, and a ``make signoff`` from a
+clean checkout (whose schedule has no recorded peak for the new stage other than the engine's
+0.95 GB above). The top's stage ran on release 1.3's routed top with the new engine views, not on
+a top laid out around them.
