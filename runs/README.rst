@@ -75,8 +75,8 @@ estimates.
    1.3                             off, PASS        +79.9                                                  75.8%
    engine, leakage       55b8922   routed, signed   +25.9 /   0        +8.0      not recorded      0       5,287 um2 cells, ``leakage_recovery_1_4.rst``
    recovery on 1.3                 off, PASS        +20.3                                                  54.6%
-   top, leakage          ec51f1f   final, slack     +60.5 /   0        +10.7     not recorded      not run 76%              ``leakage_recovery_1_4.rst``
-   recovery on 1.3                 checks PASS      +80.0
+   top, leakage          ec51f1f   final, 1.1 GHz   +80.0     0        +10.7     not recorded      not run 76%              ``leakage_recovery_1_4.rst``
+   recovery on 1.3                 slack PASS
    ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
 
 The area is the design area that the placer reports (standard cells, taps and macros) with the
