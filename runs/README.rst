@@ -9,8 +9,10 @@ estimates.
 
 .. table:: Runs
 
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold ps   Overflow          DRC     Area             Record
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================   engine, LANES = 3     before    placed, repaired +45.5     0        not run   not routed        none    15,483 um2, 58%  ``engine_placement.rst``
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
+   Run                   Commit    Stage reached    WNS ps    TNS ps   Hold ps   Overflow          DRC     Area             Record
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
+   engine, LANES = 3     before    placed, repaired +45.5     0        not run   not routed        none    15,483 um2, 58%  ``engine_placement.rst``
                          8433cfa
    engine, LANES = 2     03652e4   global placement +4.7      0        not run   not routed        none                     ``engine_placement.rst``
    engine, LANES = 2     03652e4   placed, repaired +44.9     0        not run   not routed        none    14,899 um2, 56%  ``engine_placement.rst``
@@ -71,17 +73,22 @@ estimates.
    rebuild, 1.3                    off, PASS        +24.5                                                  54.6%
    top, clean rebuild,   13e1fd0   routed, signed   +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``release_1_3.rst``
    1.3                             off, PASS        +79.9                                                  75.8%
+   engine, leakage       55b8922   routed, signed   +25.9 /   0        +8.0      not recorded      0       5,287 um2 cells, ``leakage_recovery_1_4.rst``
+   recovery on 1.3                 off, PASS        +20.3                                                  54.6%
+   top, leakage          ec51f1f   final, 1.1 GHz   +80.0     0        +10.7     not recorded      not run 76%              ``leakage_recovery_1_4.rst``
+   recovery on 1.3                 slack PASS
+   engine, 1.3 layouts,  2a8f91d   signed off, PASS +25.5 /   0        +8.1      not recorded      0       5,287 um2 cells, ``signoff_memory.rst``
+   peaks measured                                   +24.5                                                  54.6%
+   top, 1.3 layouts,     2a8f91d   signed off, PASS +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``signoff_memory.rst``
+   peaks measured                                   +79.9                                                  75.8%
    top, 1.3 from port    54fa4d5   routed, not      +60.1     0        +11.2     not recorded      not run 76%              ``handoff_model.rst``
    registers, control              signed off       (flow)             (flow)
    top, output buffers   35f3fa8   routed, not      +45.6     0        +11.1     not recorded      not run 76%              ``handoff_model.rst``
    at port registers               signed off       (flow)             (flow)
    top, output buffers   5b76b90   routed, not      +75.7     0        +12.0     not recorded      not run 76%              ``handoff_model.rst``
    at detailed placement           signed off       (flow)             (flow)
-   engine, 1.3 layouts,  2a8f91d   signed off, PASS +25.5 /   0        +8.1      not recorded      0       5,287 um2 cells, ``signoff_memory.rst``
-   peaks measured                                   +24.5                                                  54.6%
-   top, 1.3 layouts,     2a8f91d   signed off, PASS +170.9 /  0        +10.7     not recorded      0       3,869 um2 own,   ``signoff_memory.rst``
-   peaks measured                                   +79.9                                                  75.8%
-   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ====================
+   ===================== ========= ================ ========= ======== ========= ================= ======= ================ ===========================
+
 The area is the design area that the placer reports (standard cells, taps and macros) with the
 utilization of the core, or for the signed-off runs the sign-off's cell area and utilization.
 The top's own area excludes the engines and SRAMs. The DRC count is that of the sign-off deck on
@@ -120,6 +127,8 @@ Records
   the clean rebuild, hand-off and release runs of 1.2.
 * ``release_1_2_1.rst``: the metal-only ECO of the top (engine index in the end-of-task word),
   its patched bench and mutants, its sign-off, own checks, hand-off and release runs.
+* ``leakage_recovery_1_4.rst``: the leakage recovery stage after routing, tried on release 1.3's
+  routed engine and top, and power at TT in three parts (revision 1.4).
 * ``release_1_2_2.rst``: the top's routed clock trim corrected (release 1.2.2), the ECO made
   again on that base (release 1.2.3), and their clean rebuild, hand-off and release runs.
 * ``release_1_3.rst``: release 1.3, the engine index in the RTL, the engine's register stages
