@@ -230,6 +230,8 @@ ci-function:
 	diff -r $(CI_OUT)/cases tests/cases
 	python3 scripts/bump_sources.py --output $(CI_OUT)/bumps.toml
 	diff $(CI_OUT)/bumps.toml signoff/bvh_builder.bumps.toml
+	python3 scripts/clock_schedule.py --rst $(CI_OUT)/clock_schedule.rst
+	diff $(CI_OUT)/clock_schedule.rst doc/generated/clock_schedule.rst
 	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_builder_function
 	signoff run signoff/bvh_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/bvh_engine_function
 	python3 scripts/grade_designs.py --out $(CI_OUT)/designs

@@ -7,7 +7,7 @@ covers it. Test runs are those of the top-level testbench (see ``tests/README.rs
 their ``+test`` argument. A run that is planned but does not exist yet says so.
 
 First review
-------------
+-----------------
 
 .. table:: Serious findings
 
@@ -259,8 +259,8 @@ began.
         and an earlier release judged against the   against the copies of its own commit.        commit.
         new lock fails it.
    G3   Port registers must lie within 5% of the    The figures check and the routed trim take   The figures check at both grades, and its
-        period from the mean, 45.45 ps at 0.909 ns, the bound as a share of the period and      bad input with a group 46 ps ahead at
-        but the figures check kept 50 ps and the    judge the earliest sink of each group.       0.909 ns.
+        period from the mean, 45.45 ps at 0.909 ns, the bound as a share of the period and judge bad input with a group 46 ps ahead at
+        but the figures check kept 50 ps and the    the earliest sink of each group.             0.909 ns.
         trim acted on a group's mean; link groups
         were 44.8 ps ahead in release 1.2.2.
    G4   With the leaf decision a stage later, the   The leaf test's area side is split into two  The locked testbench's word-by-word check
@@ -269,4 +269,48 @@ began.
         the record unit before the node turns out   neither a cancel nor a wait. The added       no cancel or wait), which every run
         to be a leaf, and that word carries a       stage in the lanes costs one drain cycle a   fails.
         stray ID.                                   prefix pass, 83 cycles a task.
+   ==== =========================================== ============================================ ==========================================
+
+Revision 1.4 plan
+-----------------
+
+The plan of revision 1.4 (a scheduled top clock, hold and leakage recovery, a clean hand-off and a
+build within the machine's memory) was reviewed by reading alone, given the requirements and the
+plan at release 1.3. Two serious and three minor cases were taken into the plan before the work
+began.
+
+.. table:: Review of the revision 1.4 plan
+
+   ==== =========================================== ============================================ ==========================================
+   ID   Failing case                                Fix                                          Covered by
+   ==== =========================================== ============================================ ==========================================
+   H1   The schedule named no corner for the link   The schedule is written at FF first: each    The schedule check that runs before the
+        groups' lead or for the 40.45 ps ceiling,   link group's lead is the 5% derate's share   clock stage, seen to fail on a table with
+        so a lead met at one corner could fall      of the engine's unshared clock path at FF    the engines 20 ps ahead (44.0 ps at SS);
+        short at the other, and an engine 19 ps     (17.5 ps from the trunk's centre), taken to  the figures check of every group at SS
+        ahead with its link group could pass        SS by the ratio of the groups' leads in the  and FF, with a bad input 6 ps outside a
+        45.45 ps.                                   release 1.3 clock reports (1.03). The check  tolerance; flat timing at every engine
+                                                    fails if an engine's lead, its link group's  pin.
+                                                    lead and both tolerances pass 40.45 ps at
+                                                    either corner. The table fits with the
+                                                    groups fed from the trunk's centre, so no
+                                                    tap on the engine branches is needed.
+   H2   Shift paths between groups that the         The post-route shift check with ``scan_en``  The shift timing step of ``make signoff``
+        schedule clocks at different times need     free reads the final database, after the     on the release build, with its worst
+        padding that sign-off does not see, since   routed trim and the leakage recovery, at SS  scan-input hold at SS and FF in the
+        it passes no clock through a gate whose     and FF.                                      record.
+        test enable is held at 1.
+   H3   The engines came out 12 to 19 ps early      The engine branch is set from the engines'   The figures check's engine groups at SS
+        against a routing allowance, and part of    arrival as the top's timing reads it         and FF; the record compares that arrival
+        the error lies between the engine view's    through their views, with no allowance, and  with flat timing.
+        latency and the arrival that the routed     corrected once on the routed layout.
+        top measures.
+   H4   The task group's lead and the staging       None: the input minimum counts from the      Hold buffers by class before and after.
+        SRAMs' lead only move padding along the     register nearest the top's mean arrival,
+        task path if the input minimum counts from  so the leads take padding off.
+        the clock port.
+   H5   Steps tested in pairs can start three       A step starts only when the recorded peaks   One ``make signoff`` from a clean
+        steps of a third of the memory each, and a  of the running steps and its own fit in the  checkout with no step repeated, its peaks
+        new step has no recorded peak.              memory then free with room to spare, and a   recorded.
+                                                    step with no record runs alone.
    ==== =========================================== ============================================ ==========================================

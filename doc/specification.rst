@@ -519,91 +519,64 @@ sinks form groups, each with its own tree from a root:
 
 A link or credit group is fed from a run of its own at the trunk's centre, so that a delay in
 front of one group's root loads no net that another group shares. A link group's tree starts at
-that run, so that the tree builder buffers the way to the engine's edge and its lead does not
-grow at SS against the engine's tree, which is mostly cells. A scan chain's last flop stays with
-its strip.
+that run, so that the tree builder buffers the way to the engine's edge. A scan chain's last flop
+stays with its strip.
+
+Clock schedule
+^^^^^^^^^^^^^^
+
+The groups are clocked to a schedule, kept in ``flow/bvh_builder/clock_schedule.toml``. Each
+group has a lead ahead of the mean arrival at the strip and channel registers at SS and at FF, and
+a tolerance. A link group's lead is counted from its own engine's registers.
+
+.. include:: generated/clock_schedule.rst
+
+The link groups' lead is set at FF first. Flat, the capture clock of a link group is derated late
+and the engine's launch clock early on the path that the two do not share, from the trunk's centre
+(184 ps at FF in release 1.3). The group leads by the derate's share of that path, 17.5 ps, so that
+its derated clock stays at or ahead of the engine's and the engine's link output hold budget keeps
+its margin. At SS the lead is taken from the ratio of the link groups' leads at the two corners in
+the release 1.3 clock reports (1.03). The engines' lead, the link groups' lead and both tolerances
+must stay within 40.45 ps of the mean at both corners, 5 ps inside 5% of 0.909 ns. The schedule
+is checked before the clock stage runs (``scripts/clock_schedule.py``), and the stage fails if it
+does not fit. If it did not fit, each link group would be fed from a tap on its own engine's
+branch, so that the shared path takes most of the derate.
+
+Building to the schedule
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each clock gate's tree is built before the groups' trees, in LVT only, with the gate placed at the
+centre of its registers. A gate of up to 40 registers drives one leaf buffer, so that every merge
+slot gate's 32 registers stand one level below it. A larger gate drives leaves of up to 40
+registers within 80 um under buffers of up to four. These trees are held while the tree builder
+builds each group's tree from its root, so that the tree builder can't turn them to SLVT. Trees of
+one threshold voltage move alike between SS and FF.
 
 The groups are balanced on global routes with delay buffers in front of their roots and a
-smaller root cell for the last few picoseconds. The strip and channel groups aim at the latest
-of them at SS. Inside those groups, the tree builder balances a clock gate as a sink and sees the
-tree behind it only coarsely (78 to 112 ps behind the output merge's slot gates at SS), so each
-gate is then balanced against its group's mean: a gate whose registers come out a step (12 ps)
-or more late moves one level up its group's tree, one a step or more early gets a delay buffer of
-its own, and one more than 3 ps off has the buffer at the head of the tree behind it sized one
-step. Then each leaf buffer of those groups is sized one step a round toward its group's mean,
-never below BUFx4, and a late leaf of plain registers whose buffer is the largest already moves
-up a level; a buffer that a move leaves without loads is removed. Registers two steps ahead of
-their group get a delay buffer on their leaf net, and a link group's registers one step ahead of
-theirs, since a link group already leads the top's mean by its lead.
+smaller root cell for the last few picoseconds. The strip and channel groups aim at the latest of
+them at SS, and wait for the task group, which can only be delayed, to lead by its lead. The task
+group, the SRAMs, the credit groups, each engine branch and each link group are then set to the
+schedule on the mean of the two corners' error, by delay buffers and then a smaller head cell of
+at least BUFx4. The engines' arrival is read through their timing views, with no allowance for
+routing. Inside the strip and channel groups, each clock gate and then each leaf buffer is
+balanced against its group's mean, and a last pass sizes leaves in fine steps toward the mean of
+all their registers. These steps keep the LVT flavor.
 
-These steps are 5 to 18 ps against a band of 3 ps, so they do not settle, and the tree builder
-gives the trees behind the clock gates SLVT buffers, which a size step cannot slow. A last pass
-therefore balances every leaf of the strip and channel groups against the mean of all their
-registers in fine steps: the next threshold voltage on the same footprint (SLVT, LVT, RVT) first
-and a size (BUFx2 to BUFx16f) after it. A clock gate whose registers are off as a whole has the
-buffer in front of it, or else the head of the tree behind it, stepped instead, and a leaf with no
-useful step left passes the step to the buffer that feeds it. A step is kept only where it brings
-its registers nearer the mean and the slew behind it stays at most 45 ps at SS. In the working
-runs of the record Top clock of revision 1.3 this pass took the spread on the global routes from
-37.5 to 29.5 ps at SS, and the routed top's from 29.7 to 26.7 ps after the trim.
+Routed and extracted, the groups come out earlier than the global routes say by different amounts:
+in release 1.3 the channel west group by 38 ps against the mean, the link groups by about 15 ps
+and the engines about 8 ps later. The routed ECO stage therefore corrects each engine branch once,
+by taking out a delay buffer in front of it or giving it the next threshold voltage, and then
+each link group once, by a delay buffer or the next threshold voltage of its root. It trims the
+strip and channel groups, their leaves and the task and link groups' earliest registers as in
+release 1.3, and lists every change.
 
-The task group's lead takes that much off the hold padding of the 0 ps input minimum and stays
-well inside the 5% of the period that sign-off allows a port register. The SRAMs' lead covers
-their 50 ps input hold. The credit registers stand next to the engine pins with almost no wire
-between, so their clock alone holds the engine's 20 ps input minimum flat; clocked early in the
-east strip, one read 2.9 ps less hold flat than alone at FF.
-
-Each engine branch is set so that the engine's registers, at the insertion delay of the engine's
-timing view, are clocked with the top's registers on the mean of the slow and fast corners.
-Routed and extracted, the top's trees come out about 43 ps earlier than the global routes say
-and the engines about 22 ps earlier, so the branch and the groups measured against the engines
-are set with an allowance of 21 ps. Each link group is delayed until it leads its engine's
-registers by 35 ps at the weaker corner on the global routes and by no more than 45 ps at SS,
-because routed, a group's lead came out up to 23 ps below that figure.
-
-Routed and extracted, the top's groups come out earlier than the global routes say by different
-amounts: in one run the channel east group 50 ps and the west strip 23 ps. The routed ECO stage
-therefore trims the strip and channel groups first, on the extracted routes at SS: a group a
-delay step (18 ps) or more ahead of the latest of them gets delay buffers in front of its root,
-and in up to three rounds each leaf whose registers arrive more than 10 ps after the mean of the
-top's registers outside the link groups has its buffer sized up (or, for plain registers at the
-largest size, moved up a level), each leaf more than 14 ps before it sized down, and each clock
-gate whose registers are more than 10 ps late has the head of its tree sized up or moves up a
-level. The changed nets are routed again after each round.
-
-A size step keeps a leaf's threshold voltage and stops at BUFx4. On the routed layout of release
-1.2.2 before its trim, 47 of the 51 leaves more than 12 ps before the mean were SLVT leaves of the
-output merge's gated trees (the earliest 20.6 ps before it), and the latest registers were those
-of one merge slot gate behind the delay buffer that the clock stage had put in front of it (up to
-23.9 ps after the mean). The spread is therefore settled in the clock stage, and the trim only
-touches up. After the rounds, in up to two more, a leaf whose registers arrive more than half a
-delay step (9 ps) before the mean, or whose earliest register stands more than 38 ps before the
-latest of those groups' registers, gets a delay buffer in front of its buffer, as long as its
-latest register stays before the latest one. The 38 ps leave 2 ps of the 40 ps spread for the
-repair that follows.
-
-Those delays move the mean later, so the task and link groups are trimmed last, in up to eight
-rounds on the extracted routes. A group whose earliest register leads the top's mean at SS or FF
-by more than 5% of the period less 4 ps (41.45 ps at 0.909 ns) takes one step a round. Where the
-leaf of its earliest registers stands more than 4 ps before the group's mean, that leaf takes the
-next slower threshold voltage. Otherwise the group takes a delay buffer in front of its root where
-that leaves the task group nearer its lead and a link group at least 15 ps ahead of its engine at
-both corners, else a root one size smaller, else one of the delay buffers in front of its root in
-its RVT flavor, else its root in the RVT flavor. A buffer delays the clock by about 18 ps at SS
-and 10 ps at FF, and the RVT flavor by about 6 ps at SS and 2 ps at FF, a finer step on the same
-footprint. A smaller root also loads the buffers in front of it less, so a root that makes its
-group earlier takes its size back. The stage's hold and setup repair then reads the trimmed
-layout.
-
-The figures check reads the groups of the routed top. The top's registers outside the task, SRAM,
-credit and link groups must arrive within 40 ps of each other at SS. Each link group must lead its
-engine's registers by at least 10 ps at SS and at FF, about the least lead at which the engine's
-link output hold budget was derived (section Budgets). The SRAMs must stay within 100 ps ahead of
-the mean and the credit registers no earlier than their engines at either corner. The port
-registers are judged at the period of each grade, which the check takes as an option (1.0 and
-0.909 ns from the Makefile), at SS and at FF. Every register of the task group and the earliest
-register of each link group must stay within 5% of the period of the top's mean, and no link
-register may arrive more than 10 ps after it.
+The figures check reads the groups of the routed top at SS and FF. Every group and every gated
+tree must stay within its tolerance of the schedule, and the top's registers outside the task,
+SRAM, credit and link groups must arrive within 40 ps of each other at SS (the limit) and within
+35 ps at SS and FF (the aim). The port registers are judged at the period of each grade (1.0 and
+0.909 ns): every register of the task group and the earliest register of each link group must
+stay within 5% of the period of the top's mean, and no link register may arrive more than 10 ps
+after it.
 
 Outline
 ~~~~~~~

@@ -97,8 +97,8 @@ def write_rst(path, rules, link, groups, leads, feed, ceiling):
     for name, group in groups.items():
         rows.append((name, group["sinks"], f"{group['slow']:+.0f} / {group['fast']:+.0f} ps",
                      f"{group['tolerance_ps']:.0f} ps", group["reason"]))
-    rows.append(("link u_engineN", "the 35 registers that capture engine N's link outputs",
-                 f"{leads['slow']:+.1f} / {leads['fast']:+.1f} ps over engine N",
+    rows.append(("link u_engineN", "capture of engine N's link outputs",
+                 f"{leads['slow']:+.1f} / {leads['fast']:+.1f} over N",
                  f"{link['tolerance_ps']:.0f} ps", link["reason"]))
     heads = ("Group", "Sinks", "Lead at SS / FF", "Tolerance", "Reason")
     widths = [max(len(head), *(len(row[index]) for row in rows)) for index, head in enumerate(heads)]

@@ -197,7 +197,7 @@ proc gate_arrivals {corner} {
 # A buffer of a group's tree, below the group's root and the runs above it
 proc tree_buffer {inst} {
   return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] &&
-    ![regexp {^clock_(root|run|trunk|engine|sram)_} [$inst getName]]}]
+    ![regexp {^clock_(root|run|trunk|engine|sram|plain|gates)_} [$inst getName]]}]
 }
 # Remove a tree buffer that a move left without loads, and so on up the tree
 proc remove_unloaded {inst} {
@@ -267,4 +267,35 @@ proc move_leaf_up {leaf} {
   $input connect [[$feeder findITerm A] getNet]
   remove_unloaded $feeder
   return 1
+}
+
+# Write the count, mean, earliest and latest arrival of each clock gate's registers at both
+# corners, with the gate's group
+proc report_gate_groups {path} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  puts $channel [format "%-60s %6s %6s %8s %8s %8s %s" gate corner count mean earliest latest group]
+  foreach corner {slow fast} {
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set arrivals {}
+      foreach pin [get_fanout -from [get_pins [$inst getName]/GCLK] -endpoints_only -flat] {
+        if {[get_property $pin is_clock] || [llength [get_property $pin clocks]]} {
+          lassign [pin_arrival $pin $corner] early late
+          if {[string is double -strict $early]} {
+            lappend arrivals [expr {($early + $late) / 2}]
+          }
+        }
+      }
+      if {![llength $arrivals]} {
+        continue
+      }
+      puts $channel [format "%-60s %6s %6d %8.1f %8.1f %8.1f %s" [$inst getName] $corner [llength $arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] [string map {" " _} [register_group $inst CLK]]]
+    }
+  }
+  close $channel
 }

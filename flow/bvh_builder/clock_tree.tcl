@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/common/corners.tcl
 source $::env(PLAN)
+source $::env(CLOCK_SCHEDULE)
 source flow/bvh_builder/clock_groups.tcl
 source flow/bvh_builder/channels.tcl
 load_stage_corners detail_place
@@ -199,23 +200,127 @@ foreach group {{srams west} {srams east}} {
   }
 }
 
-# Build the trees behind the clock gates first, and then each group's tree from its root.
-# A group's tree is balanced against the time behind its gates only when it can see it. The
-# groups are balanced against each other below, so no tree is made to wait for another.
-set gated_nets {}
+# Build each clock gate's tree in LVT from its fanout, with the gate at the centre of its
+# registers: one leaf buffer for up to 40 registers, so that every merge slot gate's 32
+# registers stand one level below it, and for the large gates leaves of up to 40 registers
+# within 80 um under buffers of up to four. The tree builder's own gated trees mixed SLVT and
+# LVT over two to five levels for 32 registers, so that their registers moved against the rest
+# by up to 10 ps between SS and FF.
+proc split_sinks {iterms parts {gaps 1}} {
+  if {$parts <= 1} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y $iterm
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set sorted [lmap point $points {lindex $point 2}]
+  set low [expr {$parts / 2}]
+  set cut [expr {round([llength $sorted] * double($low) / $parts)}]
+
+  # Cut at a gap of more than 20 um between sinks, so that no share spans it
+  set gap 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      lassign [list $step $i] gap gap_at
+    }
+  }
+  if {$gaps && [microns $gap] > 20.0} {
+    set cut $gap_at
+    set low [expr {min($parts - 1, max(1, round($parts * double($cut) / [llength $sorted])))}]
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low $gaps] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $low}] $gaps]]
+}
+proc sinks_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+proc build_tree {name input iterms leaf_size span branching {gaps 1} {depth 0}} {
+  if {!$depth} {
+    set shares [expr {[llength $iterms] / double($leaf_size)}]
+    set depth [expr {1 + ($shares > 1 ? int(ceil(log($shares) / log($branching) - 1e-9)) : 0)}]
+  }
+  lassign [centre_of $iterms] x y
+  set x [expr {$x + $::tree_offset}]
+  if {$depth == 1} {
+    set net [trunk_buffer $name BUFx8_ASAP7_75t_L $input $x $y]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return 1
+  }
+
+  # Every leaf stands at the same depth: a share that would fit a leaf higher up gets a buffer of
+  # each level above it all the same
+  set net [trunk_buffer $name BUFx12f_ASAP7_75t_L $input $x $y]
+  set parts 1
+  if {[llength $iterms] > $leaf_size || [sinks_span $iterms] > $span} {
+    set parts [expr {min($branching, max(2, int(ceil([llength $iterms] / double($leaf_size)))))}]
+  }
+  set count 0
+  set index 0
+  foreach share [split_sinks $iterms $parts $gaps] {
+    incr count [build_tree ${name}_[incr index] $net $share $leaf_size $span $branching $gaps [expr {$depth - 1}]]
+  }
+  return $count
+}
+set tree_offset 0.0
+set gate_index 0
+set gate_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_index
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set registers [lmap iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  lassign [centre_of $registers] gate_x gate_y
+  $inst setLocation [dbu $gate_x] [dbu $gate_y]
+  if {[llength $registers] <= 40} {
+    build_tree clock_gate_tree_$gate_index $gated_net $registers 40 1000.0 1 0
+  } else {
+    build_tree clock_gate_tree_$gate_index $gated_net $registers 40 80.0 4
   }
 }
+foreach inst [$block getInsts] {
+  if {[string match clock_gate_tree_* [$inst getName]]} {
+    lappend gate_buffers $inst
+    $inst setDoNotTouch 1
+  }
+}
+puts "clock tree: trees of their own for $gate_index clock gates, [llength $gate_buffers] buffers"
+
+# Build each group's tree from its root, with the clock gates as sinks, whose trees stay as
+# built. The groups are balanced against each other below, so no tree is made to wait for
+# another.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -clk_nets $gated_nets {*}$::env(TREE_OPTIONS)
-puts "clock tree: trees behind [llength $gated_nets] clock gates"
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $buffers -no_tree_balance \
   -clk_nets [lmap group $groups {
     if {[string match srams* $group]} continue
     $root_nets($group) getName
   }] {*}$::env(TREE_OPTIONS)
+foreach inst $gate_buffers {
+  $inst setDoNotTouch 0
+}
 
 connect_supplies
 
@@ -248,7 +353,9 @@ proc corner_means {{estimate 1}} {
   }
   set means [dict create]
   foreach corner {slow fast} {
-    dict set means $corner [clock_group_means $corner $::views]
+    dict for {group mean} [clock_group_means $corner $::views] {
+      dict set means $corner $group [expr {$mean + [route_offset $corner $group]}]
+    }
   }
   puts "clock tree: group means [join [lmap {group mean} [dict get $means slow] {
     format "%s %.1f/%.1f" $group $mean [dict get $means fast $group]}] {, }] ps at SS/FF"
@@ -265,8 +372,47 @@ set top_groups [lmap group {west {channel west} {channel east} east} {
   set group
 }]
 set step_ps 12.0
+# Read every group once on a detailed route of this layout, and take the difference from the
+# global routes' reading as each group's offset from here on. Routed and extracted, release 1.3's
+# groups came out from 38 ps earlier (channel west) to 8 ps later (the engines) against the mean
+# than its global routes said, so a schedule set on the global routes alone missed by that much.
+# The wires are taken off again, and the later stages route the layout as before.
+set ::route_offsets [dict create]
+proc route_offset {corner group} {
+  if {[dict exists $::route_offsets $corner $group]} {
+    return [dict get $::route_offsets $corner $group]
+  }
+  return 0.0
+}
+set global_means [corner_means]
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/clock_tree_drc.rpt -verbose 0
+set routed_spef [file join $out_dir clock_tree_routed.spef]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $routed_spef
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
+foreach corner {slow fast} {
+  dict for {group mean} [clock_group_means $corner $views] {
+    dict set ::route_offsets $corner $group [expr {$mean - [dict get $global_means $corner $group]}]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "clock tree: routed less global reading [join [lmap {group offset} [dict get $::route_offsets slow] {
+  format "%s %+.1f/%+.1f" $group $offset [dict get $::route_offsets fast $group]}] {, }] ps at SS/FF"
+
 set means [dict get [corner_means] slow]
 set target [tcl::mathfunc::max {*}[lmap group $top_groups {dict get $means $group}]]
+
+# The task group can only be delayed, so the top's groups wait for it to lead by its aim
+if {"task" in $groups} {
+  set target [expr {max($target, [dict get $means task] + [dict get $::clock_schedule task slow])}]
+}
 puts [format "clock tree: the top's groups are balanced to %.1f ps at the slow corner" $target]
 for {set step 0} {$step < 12} {incr step} {
   set late [lmap group $top_groups {
@@ -283,10 +429,10 @@ for {set step 0} {$step < 12} {incr step} {
 # Trim a buffer one size smaller, and return 0 when it is the smallest of the list already
 set trim_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-proc trim_buffer {name} {
+proc trim_buffer {name {floor BUFx2_ASAP7_75t_L}} {
   set inst [[ord::get_db_block] findInst $name]
   set size [lsearch $::trim_cells [[$inst getMaster] getName]]
-  if {$size < 0 || $size + 1 >= [llength $::trim_cells]} {
+  if {$size < 0 || $size + 1 > [lsearch $::trim_cells $floor]} {
     return 0
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $::trim_cells [expr {$size + 1}]]]
@@ -311,121 +457,67 @@ for {set step 0} {$step < [llength $trim_cells]} {incr step} {
 }
 set means [corner_means]
 
-# Delay the task group and the SRAMs until each leads the top's groups by its own lead at the
-# slow corner, first by small buffers and then by a smaller root cell. The task group's lead
-# takes the same time off the hold padding that the task stream's 0 ps input minimum asks for,
-# and stays well within the 5% of the period that sign-off allows a port register. The staging
-# SRAMs lead the task group, which writes them, by the SRAM lead, and the node FIFO's SRAM
-# leads its writers.
-set task_lead_ps $::env(TASK_LEAD)
-set sram_lead_ps $::env(SRAM_LEAD)
-set leads [dict create task $task_lead_ps {srams west} [expr {$task_lead_ps + $sram_lead_ps}] \
-  {srams east} $sram_lead_ps]
-dict for {group lead} $leads {
-  if {$group ni $groups} {
-    continue
+# Lead of a group against the top's mean at each corner, and its aim in the clock schedule; a
+# link group's lead counts from its own engine, whose registers the top reads through the
+# engine's view
+proc schedule_aim {group corner} {
+  if {[string match link* $group]} {
+    return [dict get $::clock_schedule_link_lead $corner]
   }
-  set aim [expr {$target - $lead}]
-  for {set step 0} {$step < 16 && $aim - [dict get $means slow $group] >= 0.75 * $coarse_ps} {incr step} {
-    delay_roots [root_name $group] $branch_delay_cell
-    set means [corner_means]
+  set key [expr {[string match "engines *" $group] ? "engines" : $group}]
+  return [dict get $::clock_schedule $key $corner]
+}
+proc group_lead {means group corner} {
+  if {[string match link* $group]} {
+    set reference [dict get $means $corner "engine [lindex $group 1]"]
+  } else {
+    set reference [dict get $means $corner top]
   }
-  while {$aim - [dict get $means slow $group] > $trim_ps && [trim_buffer [root_name $group]]} {
-    set means [corner_means]
-  }
-  puts [format "clock tree: group %s at %.1f ps at SS, %.1f ps ahead of the top's groups" $group \
-    [dict get $means slow $group] [expr {$target - [dict get $means slow $group]}]]
+  return [expr {$reference - [dict get $means $corner $group]}]
 }
 
-# Delay each engine branch until the engines' registers are clocked with the top's, first by
-# small buffers and then by a smaller branch buffer. One buffer drives both engines of a
-# column. The engines' own trees are faster at the fast corner than the top's, so the branch
-# is set by the mean of the two corners' gaps. Routed and extracted, the top's trees come out
-# about 43 ps earlier than the global routes say, and the engines, whose trees come from their
-# views, about 22 ps earlier, so the gap is counted less that difference.
-set routing_allowance_ps 21.0
-proc branch_gap {means side} {
-  set gaps [lmap corner {slow fast} {
-    expr {[dict get $means $corner top] - [dict get $means $corner "engines $side"] - $::routing_allowance_ps}
+# Lead beyond the aim, on the mean of the two corners, since one cell in front of a head moves
+# both
+proc lead_excess {means group} {
+  set excess [lmap corner {slow fast} {
+    expr {[group_lead $means $group $corner] - [schedule_aim $group $corner]}
   }]
-  return [expr {[tcl::mathop::+ {*}$gaps] / 2}]
+  return [expr {[tcl::mathop::+ {*}$excess] / 2}]
+}
+
+# Set a branch to its aim: delay buffers in front of its head while it leads by most of a
+# buffer's delay too much, then a smaller head cell down to BUFx4, since a head drives a long
+# run or two engine clock pins
+proc set_lead {group head} {
+  global means
+  for {set step 0} {$step < 16 && [lead_excess $means $group] >= 0.75 * $::coarse_ps} {incr step} {
+    delay_roots $head $::branch_delay_cell
+    set means [corner_means]
+  }
+  while {[lead_excess $means $group] > $::trim_ps && [trim_buffer $head BUFx4_ASAP7_75t_L]} {
+    set means [corner_means]
+  }
+  puts [format "clock tree: %s leads by %.1f ps at SS and %.1f ps at FF, aim %.1f and %.1f" $group \
+    [group_lead $means $group slow] [group_lead $means $group fast] [schedule_aim $group slow] \
+    [schedule_aim $group fast]]
+}
+
+# Set the task group, the SRAMs and the credit groups to the schedule, then each engine branch
+# from the engines' arrival at their registers through their views, and last each link group
+# against its own engine. The task group's lead takes padding off the task inputs' 0 ps input
+# minimum, and each SRAM's lead covers its 50 ps input hold.
+foreach group {task {srams west} {srams east} {credit west} {credit east}} {
+  if {$group in $groups} {
+    set_lead $group [root_name $group]
+  }
 }
 foreach side {west east} {
-  for {set step 0} {$step < 16 && [branch_gap $means $side] >= 0.75 * $coarse_ps} {incr step} {
-    delay_roots clock_engine_$side $branch_delay_cell
-    set means [corner_means]
-  }
-  while {[branch_gap $means $side] > $trim_ps && [trim_buffer clock_engine_$side]} {
-    set means [corner_means]
-  }
-}
-
-# Delay the registers that drive the engines' credit inputs until they trail the engines'
-# registers by 45 ps at SS on the global routes; routed, the east ones came out 34 ps earlier
-# than that against the engines. Each stands next to its engine's pin with almost no wire between, so
-# its clock alone holds the input's 20 ps minimum flat. Clocked early in the east strip, one read
-# 2.9 ps less hold flat than alone at FF.
-set credit_lag_ps 45.0
-foreach side {west east} {
-  set group "credit $side"
-  if {$group ni $groups} {
-    continue
-  }
-  set aim [expr {[dict get $means slow "engines $side"] + $routing_allowance_ps + $credit_lag_ps}]
-  for {set step 0} {$step < 16 && $aim - [dict get $means slow $group] >= 0.75 * $coarse_ps} {incr step} {
-    delay_roots [root_name $group] $branch_delay_cell
-    set means [corner_means]
-  }
-  while {$aim - [dict get $means slow $group] > $trim_ps && [trim_buffer [root_name $group]]} {
-    set means [corner_means]
-  }
-  puts [format "clock tree: group %s at %.1f ps at SS against the engines' %.1f ps" $group \
-    [dict get $means slow $group] [dict get $means slow "engines $side"]]
-}
-
-# Delay each engine's link capture group until it leads that engine's own registers by the
-# stated lead at the weaker corner, and by at most 45 ps at SS. The lead keeps the capture
-# clock ahead of the engine's output registers, so that flat hold at the link outputs is no
-# worse than the engine's budget, and the routing allowance above counts here too. A group's
-# run is mostly wire, which the corners leave alike, and the engine's tree mostly cells, so
-# the lead is larger at SS. Sign-off holds these registers within 5% of the period of the
-# top's mean, 45.45 ps at 0.909 ns, and a step is never taken that leaves less than the lower
-# bound at either corner. The next step is taken to move the weaker corner as far as the
-# largest step so far.
-set link_lead_ps $::env(LINK_CAPTURE_LEAD)
-set link_lead_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
-set link_lead_slow_max_ps 45.0
-proc link_leads {means group} {
-  set engine [lindex $group 1]
-  return [lmap corner {slow fast} {
-    expr {[dict get $means $corner "engine $engine"] + $::routing_allowance_ps - [dict get $means $corner $group]}
-  }]
+  set_lead "engines $side" clock_engine_$side
 }
 foreach group $groups {
-  if {![string match link* $group]} {
-    continue
+  if {[string match link* $group]} {
+    set_lead $group [root_name $group]
   }
-  set drop [expr {0.6 * $coarse_ps}]
-  for {set step 0} {$step < 24} {incr step} {
-    lassign [link_leads $means $group] slow fast
-    set weaker [expr {min($slow, $fast)}]
-    set after_step [expr {$weaker - $drop}]
-    if {$after_step < $link_lead_ps && ($slow <= $link_lead_slow_max_ps || $after_step < $link_lead_floor_ps)} {
-      break
-    }
-    delay_roots [root_name $group] $branch_delay_cell
-    set means [corner_means]
-    set now [tcl::mathfunc::min {*}[link_leads $means $group]]
-    set drop [expr {max($drop, $weaker - $now)}]
-  }
-  while {1} {
-    lassign [link_leads $means $group] slow fast
-    if {min($slow, $fast) <= $link_lead_ps + $trim_ps || ![trim_buffer [root_name $group]]} {
-      break
-    }
-    set means [corner_means]
-  }
-  puts [format "clock tree: %s leads its engine by %.1f ps at SS and %.1f ps at FF" $group {*}[link_leads $means $group]]
 }
 
 # Balance each clock gate's registers against the mean of its group as it stands here. The
@@ -600,13 +692,15 @@ proc leaf_offsets {reference} {
     if {$driver eq "NULL"} {
       continue
     }
-    dict lappend leaves [[$driver getInst] getName] [expr {($early + $late) / 2 - $reference}]
+    dict lappend leaves [[$driver getInst] getName] [expr {($early + $late) / 2 + [route_offset slow $group] - $reference}]
   }
   dict for {gate mean} [gate_arrivals slow] {
     set inst [$block findInst $gate]
-    if {![regexp {^(west|east|channel (west|east))$} [register_group $inst CLK]]} {
+    set group [register_group $inst CLK]
+    if {![regexp {^(west|east|channel (west|east))$} $group]} {
       continue
     }
+    set mean [expr {$mean + [route_offset slow $group]}]
     set net [[$inst findITerm CLK] getNet]
     set driver [$net getFirstOutput]
     set heads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -628,7 +722,7 @@ proc leaf_offsets {reference} {
 
 # Next slower master of a tree buffer, by threshold voltage and then by size at the slowest
 # one, or "" when it has none; a negative direction gives the next faster one
-set flavors {SL L R}
+set flavors {L}
 set fine_sizes {x16f x12f x10 x8 x6f x5 x4f x4 x3 x2}
 proc next_master {master direction} {
   if {![regexp {^BUF(x[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} $master -> size flavor]} {
@@ -650,9 +744,10 @@ estimate_parasitics -global_routing
 lassign [list 0.0 0] sum count
 foreach pin [all_registers -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
-  if {[regexp {^(west|east|channel (west|east))$} [register_group $inst [lindex [split [get_full_name $pin] /] end]]]} {
+  set group [register_group $inst [lindex [split [get_full_name $pin] /] end]]
+  if {[regexp {^(west|east|channel (west|east))$} $group]} {
     lassign [pin_arrival $pin slow] early late
-    set sum [expr {$sum + ($early + $late) / 2}]
+    set sum [expr {$sum + ($early + $late) / 2 + [route_offset slow $group]}]
     incr count
   }
 }

@@ -9,29 +9,10 @@
 # setup repair that follows reads the layout after this trim.
 
 source $::env(PLAN)
+source $::env(CLOCK_SCHEDULE)
 source flow/bvh_builder/clock_groups.tcl
 set trim_cell BUFx2_ASAP7_75t_L
 set trim_step_ps 18.0
-
-read_extraction clock_trim_before
-set views [dict create slow $::env(BLOCK_SLOW_LIBS) fast $::env(BLOCK_FAST_LIBS)]
-set means [clock_group_means slow $views]
-set own [lmap group {west east {channel west} {channel east}} {
-  if {![dict exists $means $group]} continue
-  set group
-}]
-set latest [tcl::mathfunc::max {*}[lmap group $own {dict get $means $group}]]
-set block [ord::get_db_block]
-set trims [dict create]
-foreach group $own {
-  set gap [expr {$latest - [dict get $means $group]}]
-  set buffers [expr {int(($gap + 0.25 * $trim_step_ps) / $trim_step_ps)}]
-  puts [format "eco clock: group %s at %.1f ps at SS, %.1f ps ahead of the latest, %d buffers" \
-    $group [dict get $means $group] $gap $buffers]
-  if {$buffers > 0} {
-    dict set trims $group $buffers
-  }
-}
 
 # Legalize the cells of a list with every other cell locked, take the wires off the nets of a
 # list and of those cells' pins, and route them again; stop on any violation that the router
@@ -78,6 +59,59 @@ proc route_changes {cells nets} {
   set violations [llength [lsearch -all [split [read_file $::reports/eco_clock_drc.rpt] "\n"] "violation type:*"]]
   if {$violations} {
     error "eco clock: the router left $violations violations, see $::reports/eco_clock_drc.rpt"
+  }
+}
+
+read_extraction clock_trim_before
+set views [dict create slow $::env(BLOCK_SLOW_LIBS) fast $::env(BLOCK_FAST_LIBS)]
+set means [clock_group_means slow $views]
+set own [lmap group {west east {channel west} {channel east}} {
+  if {![dict exists $means $group]} continue
+  set group
+}]
+set block [ord::get_db_block]
+
+# Take one delay buffer out in front of the root of each group that came out a step or more
+# after the median of the groups, so that the others need not wait for it: every other group
+# and scheduled branch would otherwise move a step ahead of the top's mean together
+set ordered [lsort -real [lmap group $own {dict get $means $group}]]
+set median [expr {([lindex $ordered [expr {([llength $ordered] - 1) / 2}]] + [lindex $ordered [expr {[llength $ordered] / 2}]]) / 2}]
+set removed {}
+global_route -start_incremental
+foreach group $own {
+  set root [$block findInst clock_root_[string map {" " _} $group]]
+  set feeder [[[$root findITerm A] getNet] getFirstOutput]
+  if {[dict get $means $group] - $median < 0.75 * $trim_step_ps || $feeder eq "NULL" ||
+      ![string match clock_root_*_delay* [[$feeder getInst] getName]]} {
+    continue
+  }
+  set delay [$feeder getInst]
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $input
+  puts [format "eco clock: group %s at %.1f ps at SS, %.1f ps after the median, %s taken out" \
+    $group [dict get $means $group] [expr {[dict get $means $group] - $median}] [$delay getName]]
+  lappend removed [$input getName]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+if {[llength $removed]} {
+  route_changes {} $removed
+  read_extraction clock_trim_late
+  set means [clock_group_means slow $views]
+} else {
+  global_route -end_incremental
+}
+set latest [tcl::mathfunc::max {*}[lmap group $own {dict get $means $group}]]
+set trims [dict create]
+foreach group $own {
+  set gap [expr {$latest - [dict get $means $group]}]
+  set buffers [expr {int(($gap + 0.25 * $trim_step_ps) / $trim_step_ps)}]
+  puts [format "eco clock: group %s at %.1f ps at SS, %.1f ps ahead of the latest, %d buffers" \
+    $group [dict get $means $group] $gap $buffers]
+  if {$buffers > 0} {
+    dict set trims $group $buffers
   }
 }
 
@@ -277,6 +311,132 @@ for {set round 0} {$round < 2} {incr round} {
   route_changes $added $changed_nets
 }
 
+# Correct each engine branch once to the schedule on the routed layout, after the top's own
+# groups are trimmed, where the engines' registers arrive as the top's timing reads them
+# through the views. A delay buffer goes in front of the branch or is taken out, or else the
+# branch takes the next threshold voltage; that moves the engines about 18 ps, or 5 to 6 ps,
+# at SS.
+set engine_aim [dict get $::clock_schedule engines]
+set engine_tolerance [dict get $engine_aim tolerance]
+read_extraction clock_trim_engines
+set means [clock_group_means slow $views]
+set fast_means [clock_group_means fast $views]
+set branch_changes {}
+set branch_nets {}
+global_route -start_incremental
+foreach side {west east} {
+  set excess [expr {(([dict get $means top] - [dict get $means "engines $side"] - [dict get $engine_aim slow]) +
+    ([dict get $fast_means top] - [dict get $fast_means "engines $side"] - [dict get $engine_aim fast])) / 2}]
+  set branch [$block findInst clock_engine_$side]
+  set master [[$branch getMaster] getName]
+  set delays [lmap inst [$block getInsts] {
+    if {![string match clock_engine_${side}_delay* [$inst getName]]} continue
+    set inst
+  }]
+  set action none
+  if {$excess > 12.0} {
+    lassign [$branch getLocation] x y
+    lappend branch_nets [[[$branch findITerm A] getNet] getName]
+    set before [lmap other [$block getInsts] {$other getName}]
+    insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins clock_engine_$side/A]] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name clock_engine_${side}_trim -net_name clock_engine_${side}_trim
+    lappend branch_nets [[[$branch findITerm A] getNet] getName]
+    foreach other [$block getInsts] {
+      if {[$other getName] ni $before} {
+        lappend branch_changes [$other getName]
+      }
+    }
+    set action "delay buffer"
+  } elseif {$excess < -$engine_tolerance && [llength $delays] && $excess < -12.0} {
+    set delay [lindex $delays 0]
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    set action "[$delay getName] taken out"
+    lappend branch_nets [$input getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+  } elseif {$excess < -$engine_tolerance && [regsub {_L$} $master _SL faster]} {
+    $branch swapMaster [[ord::get_db] findMaster $faster]
+    set action "branch in $faster"
+    lappend branch_changes [$branch getName]
+  } elseif {$excess > $engine_tolerance && [regsub {_L$} $master _R slower]} {
+    $branch swapMaster [[ord::get_db] findMaster $slower]
+    set action "branch in $slower"
+    lappend branch_changes [$branch getName]
+  }
+  puts [format "eco clock: engines %s lead %+.1f ps beyond the schedule on the mean of SS and FF, %s" \
+    $side $excess $action]
+}
+if {[llength $branch_changes] || [llength $branch_nets]} {
+  route_changes $branch_changes $branch_nets
+  read_extraction clock_trim_branch
+  set means [clock_group_means slow $views]
+  set fast_means [clock_group_means fast $views]
+} else {
+  global_route -end_incremental
+}
+
+# Correct each link group once to its lead over its own engine in the schedule: a delay buffer
+# in front of its root where it leads by more than a buffer's delay too much, else the root's
+# next threshold voltage either way
+set link_aim $::clock_schedule_link_lead
+set link_changes {}
+set link_nets {}
+set units [expr {double([$block getDbUnitsPerMicron])}]
+global_route -start_incremental
+foreach group [dict keys $means] {
+  if {![string match "link *" $group]} {
+    continue
+  }
+  set engine "engine [lindex $group 1]"
+  set excess [expr {(([dict get $means $engine] - [dict get $means $group] - [dict get $link_aim slow]) +
+    ([dict get $fast_means $engine] - [dict get $fast_means $group] - [dict get $link_aim fast])) / 2}]
+  set root clock_root_[string map {" " _} $group]
+  set inst [$block findInst $root]
+  set master [[$inst getMaster] getName]
+  set action none
+  if {$excess > 12.0} {
+    lassign [$inst getLocation] x y
+    lappend link_nets [[[$inst findITerm A] getNet] getName]
+    set before [lmap other [$block getInsts] {$other getName}]
+    insert_buffer -buffer_cell $trim_cell -load_pins [list [get_pins $root/A]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name ${root}_trim -net_name ${root}_trim
+    lappend link_nets [[[$inst findITerm A] getNet] getName]
+    foreach other [$block getInsts] {
+      if {[$other getName] ni $before} {
+        lappend link_changes [$other getName]
+      }
+    }
+    set action "delay buffer"
+  } elseif {$excess > $::clock_schedule_link_tolerance && [regsub {_(L|SL)$} $master {} base]} {
+    set flavor [expr {[string match *_SL $master] ? "L" : "R"}]
+    $inst swapMaster [[ord::get_db] findMaster ${base}_$flavor]
+    lappend link_changes $root
+    set action "root in ${base}_$flavor"
+  } elseif {$excess < -$::clock_schedule_link_tolerance && [regsub {_(L|R)$} $master {} base]} {
+    set flavor [expr {[string match *_R $master] ? "L" : "SL"}]
+    $inst swapMaster [[ord::get_db] findMaster ${base}_$flavor]
+    lappend link_changes $root
+    set action "root in ${base}_$flavor"
+  }
+  puts [format "eco clock: %s leads its engine %+.1f ps beyond the schedule on the mean of SS and FF, %s" \
+    $group $excess $action]
+}
+if {[llength $link_changes]} {
+  route_changes $link_changes $link_nets
+  read_extraction clock_trim_links
+  set means [clock_group_means slow $views]
+} else {
+  global_route -end_incremental
+}
+
 # Delay buffers in front of a group's root that are still of the clock's flavor, nearest the
 # root first. The same cell of the next higher threshold voltage, on the same footprint and
 # pins, delays the clock a few picoseconds more, a finer step than a buffer or a root size.
@@ -343,8 +503,8 @@ proc earliest_leaves {} {
 set port_register_bound_ps [expr {0.05 * $::env(FUNC_PERIOD)}]
 set port_register_aim_ps [expr {$port_register_bound_ps - 4.0}]
 set leaf_band_ps 4.0
-set link_floor_ps $::env(LINK_CAPTURE_LEAD_MIN)
-set task_lead_ps $::env(TASK_LEAD)
+set link_floor_ps [expr {[dict get $::clock_schedule_link_lead fast] - $::clock_schedule_link_tolerance}]
+set task_lead_ps [dict get $::clock_schedule task slow]
 set lead_rounds {}
 set lead_last [dict create]
 set lead_done {}
@@ -494,3 +654,8 @@ puts $channel "leaves sized or moved by round: [join $leaf_rounds { }]"
 puts $channel "early leaves delayed by round: [join $early_leaves { }]"
 puts $channel "task and link roots changed by round: [join $lead_rounds { }]"
 close $channel
+
+# Read the constraints again on the trimmed clock, so that the port budgets count from the
+# register nearest the mean as it now stands. Counted from the register of the clock before
+# the trim, the repair left an input's hold 8.6 ps short of what the final reading gave.
+read_constraints

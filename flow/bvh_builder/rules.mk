@@ -46,7 +46,8 @@ clock-report: $(OUT)/$(CLOCK_STAGE).odb flow/bvh_builder/clock_report.tcl flow/b
 	$(call run_stage,clock_report,flow/bvh_builder/clock_report.tcl)
 
 # Clock groups and spare flop clocks of the routed top, which the figures check reads
-TOP_CLOCK_REPORTS := $(OUT)/reports/clock_final_groups.txt $(OUT)/reports/clock_final_spares.txt
+TOP_CLOCK_REPORTS := $(OUT)/reports/clock_final_groups.txt $(OUT)/reports/clock_final_spares.txt \
+  $(OUT)/reports/clock_final_gates.txt
 $(TOP_CLOCK_REPORTS): export CLOCK_STAGE := final
 $(TOP_CLOCK_REPORTS) &: $(OUT)/final.odb flow/bvh_builder/clock_report.tcl flow/bvh_builder/clock_groups.tcl \
   flow/common/clock_groups.tcl
@@ -76,3 +77,9 @@ facts-clock:
 	    $(PNR) -threads $(THREADS) -no_init -no_splash -log $(FACTS_OUT)/logs/clock_$$stage.log \
 	    -exit scripts/clock_stages.tcl || exit 1; \
 	done
+
+# The clock schedule is checked, and written for the clock stage, before the stage runs
+$(OUT)/clock_schedule.tcl: flow/bvh_builder/clock_schedule.toml scripts/clock_schedule.py
+	python3 scripts/clock_schedule.py --schedule $< --tcl $@
+$(OUT)/clock_tree.odb: $(OUT)/clock_schedule.tcl
+$(OUT)/eco.odb: $(OUT)/clock_schedule.tcl

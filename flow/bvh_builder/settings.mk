@@ -22,20 +22,10 @@ PLAN_DEPS = $(BLOCK_LEFS)
 SIGNAL_LAYERS := M2-M7
 PLACE_DENSITY := 0.5
 
-# Clock stage: lead of each engine's link capture registers ahead of that engine's own
-# registers at the weaker corner on the global routes, and the least lead at either corner, in
-# ps. Routed, a group's lead came out up to 23 ps below the global routes' figure, and the
-# figures check holds each to at least 10 ps.
-LINK_CAPTURE_LEAD := 35
-LINK_CAPTURE_LEAD_MIN := 15
-export LINK_CAPTURE_LEAD LINK_CAPTURE_LEAD_MIN
-
-# Clock stage: leads ahead of the top's groups at SS, in ps. The task stream's port registers
-# and the staging SRAMs' write data lead, and each SRAM leads the registers that write it,
-# because every SRAM input holds for 50 ps after the clock at every corner, 55 with the derate.
-TASK_LEAD := 30
-SRAM_LEAD := 40
-export TASK_LEAD SRAM_LEAD
+# Clock stage: the schedule of the clock groups, checked and written from
+# flow/bvh_builder/clock_schedule.toml before the stage runs
+CLOCK_SCHEDULE = $(OUT)/clock_schedule.tcl
+export CLOCK_SCHEDULE
 
 # Spare cell clusters of 14 cells each, about 1% of the level's 22,160 placed cells in
 # release 1.1.1, on a square grid over the rows that hold logic

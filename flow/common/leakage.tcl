@@ -384,11 +384,13 @@ foreach corner {slow fast} {
     lappend failures "hold $hold ps at $corner"
   }
 }
+# An endpoint already under its bound may move by a tenth of a picosecond, as a swap beside
+# its path changes a pin's load, but no further
 dict for {check slacks} [endpoint_figures] {
   set floor [dict get {setup_slow setup_floor hold_slow hold_margin hold_fast hold_margin} $check]
   dict for {endpoint slack} $slacks {
     set was [expr {[dict exists $endpoints_before $check $endpoint] ? [dict get $endpoints_before $check $endpoint] : 1e9}]
-    if {$slack < min([set $floor], $was) - 1e-3} {
+    if {$slack < min([set $floor], $was) - 0.1} {
       lappend failures [format "%s at %s %.2f ps, before %.2f ps" $check $endpoint $slack $was]
     }
   }
