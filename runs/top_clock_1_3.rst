@@ -98,7 +98,9 @@ flavor.
    ============================================== ========= ========= =========
 
 Run fine3 gave 29.4 ps after the trim, with one slot gate 27.5 ps late before it. The routed
-spread therefore varies by a few picoseconds between runs that differ in small steps.
+spread therefore varies between runs that differ in small steps, and by more than a few
+picoseconds: the clean rebuild of release 1.3 (13e1fd0, eight threads) ran the clock stage of run
+fine2 and came out at 40.0 ps after the trim, 13.3 ps above fine2's 26.7 ps (record *Release 1.3*).
 
 Port registers
 --------------
