@@ -383,26 +383,53 @@ if {[llength $branch_changes] || [llength $branch_nets]} {
   global_route -end_incremental
 }
 
-# Correct each link group once to its lead over its own engine in the schedule: a delay buffer
-# in front of its root where it leads by more than a buffer's delay too much, else the root's
-# next threshold voltage either way
-set link_aim $::clock_schedule_link_lead
+# Correct each link group once to its lead over its own engine in the schedule, and each
+# credit group to its lead over the top's mean. Of a delay buffer in front of its root, taking
+# one out, and the root's next threshold voltage either way, the step that leaves the group
+# nearest its aim is taken; on the mean of the corners they move it by about 14 ps and 3.5 ps.
 set link_changes {}
 set link_nets {}
 set units [expr {double([$block getDbUnitsPerMicron])}]
 global_route -start_incremental
 foreach group [dict keys $means] {
-  if {![string match "link *" $group]} {
+  if {[string match "link *" $group]} {
+    set engine "engine [lindex $group 1]"
+    set excess [expr {(([dict get $means $engine] - [dict get $means $group] - [dict get $::clock_schedule_link_lead slow]) +
+      ([dict get $fast_means $engine] - [dict get $fast_means $group] - [dict get $::clock_schedule_link_lead fast])) / 2}]
+    set tolerance $::clock_schedule_link_tolerance
+  } elseif {[string match "credit *" $group]} {
+    set aim [dict get $::clock_schedule $group]
+    set excess [expr {(([dict get $means top] - [dict get $means $group] - [dict get $aim slow]) +
+      ([dict get $fast_means top] - [dict get $fast_means $group] - [dict get $aim fast])) / 2}]
+    set tolerance [dict get $aim tolerance]
+  } else {
     continue
   }
-  set engine "engine [lindex $group 1]"
-  set excess [expr {(([dict get $means $engine] - [dict get $means $group] - [dict get $link_aim slow]) +
-    ([dict get $fast_means $engine] - [dict get $fast_means $group] - [dict get $link_aim fast])) / 2}]
   set root clock_root_[string map {" " _} $group]
   set inst [$block findInst $root]
   set master [[$inst getMaster] getName]
+  set feeder [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  set steps [dict create none 0.0]
+  dict set steps "delay buffer" -14.0
+  if {[regexp {_(delay|trim)[0-9]*$} [$feeder getName]]} {
+    dict set steps "[$feeder getName] taken out" 14.0
+  }
+  if {[regexp {_(L|SL)$} $master]} {
+    dict set steps slower -3.5
+  }
+  if {[regexp {_(L|R)$} $master]} {
+    dict set steps faster 3.5
+  }
   set action none
-  if {$excess > 12.0} {
+  dict for {step shift} $steps {
+    if {abs($excess + $shift) < abs($excess + [dict get $steps $action]) - 1.0} {
+      set action $step
+    }
+  }
+  if {abs($excess) <= $tolerance} {
+    set action none
+  }
+  if {$action eq "delay buffer"} {
     lassign [$inst getLocation] x y
     lappend link_nets [[[$inst findITerm A] getNet] getName]
     set before [lmap other [$block getInsts] {$other getName}]
@@ -414,22 +441,24 @@ foreach group [dict keys $means] {
         lappend link_changes [$other getName]
       }
     }
-    set action "delay buffer"
-  } elseif {$excess > $::clock_schedule_link_tolerance && [regsub {_(L|SL)$} $master {} base]} {
-    set flavor [expr {[string match *_SL $master] ? "L" : "R"}]
-    $inst swapMaster [[ord::get_db] findMaster ${base}_$flavor]
-    lappend link_changes $root
-    set action "root in ${base}_$flavor"
-  } elseif {$excess < -$::clock_schedule_link_tolerance && [regsub {_(L|R)$} $master {} base]} {
-    set flavor [expr {[string match *_R $master] ? "L" : "SL"}]
+  } elseif {[string match "* taken out" $action]} {
+    set input [[$feeder findITerm A] getNet]
+    set output [[$feeder findITerm Y] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $input
+    lappend link_nets [$input getName]
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $output
+  } elseif {$action in {slower faster}} {
+    regexp {^(.*)_(SL|L|R)$} $master -> base flavor
+    set flavor [dict get [expr {$action eq "slower" ? {SL L L R} : {R L L SL}}] $flavor]
     $inst swapMaster [[ord::get_db] findMaster ${base}_$flavor]
     lappend link_changes $root
     set action "root in ${base}_$flavor"
   }
-  puts [format "eco clock: %s leads its engine %+.1f ps beyond the schedule on the mean of SS and FF, %s" \
-    $group $excess $action]
+  puts [format "eco clock: %s leads %+.1f ps beyond the schedule on the mean of SS and FF, %s" $group $excess $action]
 }
-if {[llength $link_changes]} {
+if {[llength $link_changes] || [llength $link_nets]} {
   route_changes $link_changes $link_nets
   read_extraction clock_trim_links
   set means [clock_group_means slow $views]
