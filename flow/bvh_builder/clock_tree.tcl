@@ -201,9 +201,10 @@ foreach group {{srams west} {srams east}} {
 }
 
 # Build each clock gate's tree in LVT from its fanout, with the gate at the centre of its
-# registers: one leaf buffer for up to 40 registers, so that every merge slot gate's 32
-# registers stand one level below it, and for the large gates leaves of up to 40 registers
-# within 80 um under buffers of up to four. The tree builder's own gated trees mixed SLVT and
+# registers: leaves of equal shares of up to 16 registers under buffers of up to four, so that
+# every merge slot gate's 32 registers stand two levels below it, and for the large gates
+# leaves within 80 um. A leaf of 32 registers left their clock pins at 109 ps of slew at TT,
+# over the kit's 60 ps. The tree builder's own gated trees mixed SLVT and
 # LVT over two to five levels for 32 registers, so that their registers moved against the rest
 # by up to 10 ps between SS and FF.
 proc split_sinks {iterms parts {gaps 1}} {
@@ -296,9 +297,9 @@ foreach inst [$block getInsts] {
   lassign [centre_of $registers] gate_x gate_y
   $inst setLocation [dbu $gate_x] [dbu $gate_y]
   if {[llength $registers] <= 40} {
-    build_tree clock_gate_tree_$gate_index $gated_net $registers 40 1000.0 1 0
+    build_tree clock_gate_tree_$gate_index $gated_net $registers 16 1000.0 4 0
   } else {
-    build_tree clock_gate_tree_$gate_index $gated_net $registers 40 80.0 4
+    build_tree clock_gate_tree_$gate_index $gated_net $registers 16 80.0 4
   }
 }
 foreach inst [$block getInsts] {
