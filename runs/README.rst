@@ -144,6 +144,11 @@ Records
 * ``handoff_model.rst``: the builder model's setup gap at the task inputs, read to an output net
   that also feeds logic inside, the output port buffers that remove it, and the timing views
   written one corner a session.
+* ``revision_1_4_facts.rst``: the figures of release 1.3 that revision 1.4 is measured against,
+  with the scripts that read them.
+* ``top_clock_1_4.rst``: why the routed spread moved between runs, the routed reading in the clock
+  stage, and the working runs of revision 1.4's clock.
+* ``revision_1_4.rst``: revision 1.4's changes, its clean rebuild and its open items.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit

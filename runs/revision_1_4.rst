@@ -35,14 +35,29 @@ Clean rebuild
 -------------
 
 From a clean checkout of commit 4d2bc20, ``make signoff`` on eight threads rebuilt both levels
-once, with nothing else on the machine, and no step was repeated:
+once, with nothing else on the machine, and no step was repeated. The engine passed sign-off at
+both grades; the top failed sign-off's clock check, because one leaf buffer drove each merge slot
+gate's 32 registers:
 
 .. code-block:: text
 
-   SIGNOFF_RESULTS
+   SIGNOFF PASS bvh_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvh_engine_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       8 of 10 items passed, 731 s
+           fail slew/func/TT: 108.96 ps (at most 60), u_output_merge.g_buffer[2].u_buffer.g_word[4].g_beat[0].beat_data[23]$_DFF_P_/CLK; 2502 of 6015 pins over
+   SIGNOFF FAIL bvh_builder (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat_timing_func_FF_hold: worst flat hold slack 8.0 ps
+   PASS flat_timing_1100_func_FF_hold_ports: 1740 engine pins with a hold path alone, 0 worse flat
+   PASS shift_timing_flat_FF_hold: worst hold slack 8.0 ps at u_engine0/g_lane[0].u_lane.best_cost_q[14]$_DFFE_PP_/SI over 30335 scan inputs, 67.4 ps at scan_out[24] over 30 scan output ports
 
-The figures below come from that build unless a row names another. Power, IR drop and paths
-through an SRAM rest on the typical-only SRAM model and are estimates.
+The scan shift, reset, flat timing at both periods, shift timing, figures (with the clock
+schedule's item open), bad input, hand-made mutant and load probe steps passed. Commit 28b146f
+builds the gated trees in leaves of up to 16 registers. Its top (working run r32 on this
+commit's flow, eight threads) passed sign-off's clocks, slack and electrical checks at 0.909 ns,
+with setup +9.0 ps and hold +8.7 ps; it has had no whole sign-off and no clean rebuild. The
+clock table below is that of the clean rebuild (run r31 of the record *Top clock of revision
+1.4*), the other tables name their run. Power, IR drop and paths through an SRAM rest on the
+typical-only SRAM model and are estimates.
 
 Clock schedule
 --------------
@@ -75,3 +90,87 @@ The top's registers outside the early groups arrive over 23.2 ps at SS and 25.2 
 earliest link register by 37.7 ps, within 40.45 ps. The engines, the task group and the link
 groups of ``u_engine0`` and ``u_engine1`` stay outside their tolerance, which ``signoff/pending``
 lists with its cause.
+
+On the top of run r32 the spread is 35.4 ps at SS and 26.6 ps at FF, the gated trees stand from
+-10.3 to +9.5 ps, the engines lead by 19.7 and 22.2 ps at SS and 11.7 and 14.1 ps at FF, and the
+task group by 29.4 and 9.0 ps; ``signoff/pending`` lists what stays outside the schedule.
+
+Timing, power and cells
+-----------------------
+
+.. table:: Sign-off figures, release 1.3 against revision 1.4
+
+   =============================================== ====================== ===========================
+   Figure                                          Release 1.3            Revision 1.4
+   =============================================== ====================== ===========================
+   engine setup SS, 1.0 / 1.1 GHz                  +25.5 / +24.5 ps       +25.9 / +20.3 ps (4d2bc20)
+   engine hold SS / FF                             +23.3 / +8.1 ps        +23.3 / +8.0 ps (4d2bc20)
+   top setup SS, 1.0 GHz / 0.909 ns                +170.9 / +79.9 ps      +177.9 ps (4d2bc20) / +9.0
+                                                                          ps (r32)
+   top hold SS / FF                                +17.6 / +10.7 ps       +33.6 / +11.3 ps (4d2bc20),
+                                                                          FF +8.7 ps (r32)
+   worst flat hold at FF                           +0.6 ps                +8.0 ps (4d2bc20)
+   worst scan-input hold in shift, SS / FF         not recorded           +28.8 / +8.0 ps (4d2bc20)
+   throughput, 1.0 / 1.1 GHz                       109.1 / 119.9 M/s      109.1 / 119.9 M/s
+   engine power at TT, 1.0 / 1.1 GHz               61.1 / 64.2 mW         60.9 / 64.1 mW (4d2bc20)
+   engine SRAMs / logic dynamic / leakage, 1.0 GHz 47.92 / 13.06 /        47.92 / 12.97 / 0.051 mW
+                                                   0.089 mW               (record *Leakage recovery
+                                                                          after routing*)
+   top power at TT, 1.0 GHz                        279.1 mW               278.2 mW (4d2bc20)
+   IR drop, engine / top                           0.20 / 1.84%           0.20 / 1.84% (4d2bc20)
+   =============================================== ====================== ===========================
+
+.. table:: Cells by class, the top's own and each engine
+
+   ================================= ============== ============== ============== ==============
+   Class                             top, 1.3       top, r32       engine, 1.3    engine, 1.4
+   ================================= ============== ============== ============== ==============
+   synthesized in place              13,038         13,040         27,502         27,502
+   hold buffers                      3,971          3,815          1,708          1,708
+   setup and slew repair             1,642          1,710          3,936          3,936
+   clock tree                        1,124          859            425            425
+   placed                            21,306         20,878         34,338         34,338
+   SLVT share                        12.0%          0.5%           18.5%          6.7%
+   ================================= ============== ============== ============== ==============
+
+The top's hold buffers of run r32 by what they protect: 2,590 at ``beat_data`` (release 1.3:
+1,881), 250 at the merge slot registers (619), 111 at ``write_data_held`` (233), 257 at SRAM
+pins (502) and 472 at scan inputs. The task group leads by 9.0 ps at FF against 17.1 ps in
+release 1.3, so the task inputs take more padding.
+
+Steps of the clean rebuild
+--------------------------
+
+.. table:: ``make signoff`` of commit 4d2bc20, eight threads
+
+   ========================== ======= ======== ========
+   Step                       Minutes Peak GiB Started
+   ========================== ======= ======== ========
+   engine to GDS and views    2.5     1.2      0.0
+   engine sign-off            17.5    17.9     2.5
+   engine sign-off, 1.1 GHz   17.3    18.0     2.5
+   top to GDS                 4.3     1.6      19.9
+   top sign-off               31.8    20.9     24.2
+   top sign-off, 1.1 GHz      STEP6   STEP6P   56.0
+   own checks, each           0.2-2.1 0.5-2.8  24.2-56.0
+   ========================== ======= ======== ========
+
+The two engine sign-offs ran side by side; the top's layout step, which had no recorded peak,
+waited to run alone, and the top's two sign-offs ran one after the other, as their recorded
+peaks (23.5 and 21.5 GiB) do not fit together.
+
+Open
+----
+
+* Release 1.4 is not made: commit 28b146f needs a clean rebuild, ``make handoff``, ``signoff run
+  --release`` on all four configurations and its digests.
+* ``signoff/pending`` lists the clock schedule's misses, the spread of run r32 at SS (35.4 ps
+  against the aim of 35) and one scan output whose net a late repair shares.
+* The top's setup at 0.909 ns fell from +79.9 to +9.0 ps in run r32; the flow reads the worst
+  path from ``rst_n`` to its port register. The cause was not read.
+* The clock stage still holds release 1.3's gate, leaf and fine loops; they settle in a few
+  rounds but were not taken out, so the clock scripts did not get shorter.
+* The scan stitch does not yet avoid chain steps from an early group into a late one.
+* The engines' arrival is read through their views, which put it 12 ps early at SS and 8 ps at
+  FF against flat timing (record *Facts of release 1.3 ahead of revision 1.4*); the schedule does
+  not yet correct for that.

@@ -47,6 +47,25 @@ the typical-only SRAM model and are estimates.
 
 The figures of earlier releases are on the [releases page](runs/releases.rst).
 
+### Revision 1.4, not yet released
+
+Revision 1.4 schedules the top's clock, recovers leakage after routing, removes the hand-off
+model's gap at the task inputs and fits `make signoff` into the machine's memory (record
+`revision_1_4.rst`). Its clean rebuild of commit 4d2bc20 passed sign-off at both grades at the
+engine, but the top failed sign-off's clock check (2,502 clock pins over 60 ps of slew at TT,
+behind the new gated trees). Commit 28b146f builds those trees in leaves of 16 registers; its top
+is a working run (r32, eight threads), signed off only in part:
+
+| Figure | Release 1.3 | Revision 1.4, run r32 |
+|---|---|---|
+| Top spread at SS / FF (limit 40, aim 35) | 40.0 / 37.8 ps | 35.4 / 26.6 ps |
+| Top setup / hold at 909 ps, sign-off's slack check | +79.9 / +10.7 ps | +9.0 / +8.7 ps |
+| Engine setup at 1.0 / 1.1 GHz, hold SS / FF (whole sign-off) | +25.5 / +24.5, +23.3 / +8.1 ps | +25.9 / +20.3, +23.3 / +8.0 ps |
+| SLVT share, engine / top / all levels | 18.5 / 12.0 / 17.7% | 6.7 / 0.5 / 5.9% |
+| Top's hold buffers / placed cells | 3,971 / 21,306 | 3,815 / 20,878 |
+| Hand-off model against netlist, largest gap | 3.8 ps | 1.4 ps |
+| Engine power at TT, 1.0 / 1.1 GHz (estimates) | 61.1 / 64.2 mW | 60.9 / 64.1 mW |
+
 ## Closed and open
 
 Release 1.3 is signed off at both grades: SIGNOFF PASS at `bvh_engine`, `bvh_builder`,
@@ -66,15 +85,16 @@ signoff`. The hand-off read-back of release 1.3 left one item open (below). Also
 
 Open:
 
-- On release 1.3's layout the builder's timing model reads 3.7 to 3.8 ps less setup slack than
-  its netlist at `task_config`, `task_valid` and `task_last`, against the hand-off read-back's
-  3 ps, because the net of the `task_ready` output also feeds the closing gate. The flow now
-  buffers such outputs at their pins. A rebuild of the top from detailed placement read at most
-  1.4 ps, so `signoff/pending` is empty and the read-back fails on release 1.3's layout (record
-  `handoff_model.rst`).
-- The top's clock spread is 40.0 ps at SS, exactly the bound, against an aim of 35 ps; three
-  variants of the clock stage did not improve it (record `top_clock_1_3.rst`).
-- The worst flat hold is +0.6 ps at FF (release 1.2.2: +5.0 ps). It passes, with little to spare.
+- Release 1.4 is not made: the top of commit 28b146f has passed only sign-off's clocks, slack
+  and electrical checks at 0.909 ns, and no clean rebuild, `signoff run --release` or digests
+  stand for it.
+- `signoff/pending` lists three own checks of revision 1.4: the clock schedule, which the
+  engines, the task group at FF, the SRAMs, some link groups and gated trees miss; the top's
+  spread at SS, 35.4 ps against the aim of 35; and one scan output whose net a late repair
+  shares (the hand-off model itself reads within 1.4 ps).
+- Revision 1.4's top setup at 909 ps is +9.0 ps against release 1.3's +79.9 ps; the flow reads
+  its worst path from the rst_n input to its port register. Its cause was not read.
+- The worst flat hold of release 1.3 is +0.6 ps at FF, at the rst_n input, not at an engine pin.
 - Surviving mutants that no test can kill are listed with their proofs in `tests/README.rst`.
 
 ## Building and testing
