@@ -151,13 +151,14 @@ Steps of the clean rebuild
    engine sign-off, 1.1 GHz   17.3    18.0     2.5
    top to GDS                 4.3     1.6      19.9
    top sign-off               31.8    20.9     24.2
-   top sign-off, 1.1 GHz      STEP6   STEP6P   56.0
+   top sign-off, 1.1 GHz      29.8    21.5     56.0
    own checks, each           0.2-2.1 0.5-2.8  24.2-56.0
    ========================== ======= ======== ========
 
 The two engine sign-offs ran side by side; the top's layout step, which had no recorded peak,
 waited to run alone, and the top's two sign-offs ran one after the other, as their recorded
-peaks (23.5 and 21.5 GiB) do not fit together.
+peaks (23.5 and 21.5 GiB) do not fit together. The whole run took 86 minutes. The measured peaks
+of the layout and power steps now stand in ``flow/signoff_peaks.toml`` beside the earlier ones.
 
 Open
 ----
