@@ -53,8 +53,15 @@ gate's 32 registers:
 The scan shift, reset, flat timing at both periods, shift timing, figures (with the clock
 schedule's item open), bad input, hand-made mutant and load probe steps passed. Commit 28b146f
 builds the gated trees in leaves of up to 16 registers. Its top (working run r32 on this
-commit's flow, eight threads) passed sign-off's clocks, slack and electrical checks at 0.909 ns,
-with setup +9.0 ps and hold +8.7 ps; it has had no whole sign-off and no clean rebuild. The
+commit's flow, eight threads, on the clean rebuild's engine, whose layout it repeats exactly)
+passed sign-off's clocks, slack and electrical checks at 0.909 ns, with setup +9.0 ps and hold
++8.7 ps, and the whole sign-off at 1.0 GHz:
+
+.. code-block:: text
+
+   SIGNOFF PASS bvh_builder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It has had no clean rebuild. The
 clock table below is that of the clean rebuild (run r31 of the record *Top clock of revision
 1.4*), the other tables name their run. Power, IR drop and paths through an SRAM rest on the
 typical-only SRAM model and are estimates.
@@ -105,10 +112,8 @@ Timing, power and cells
    =============================================== ====================== ===========================
    engine setup SS, 1.0 / 1.1 GHz                  +25.5 / +24.5 ps       +25.9 / +20.3 ps (4d2bc20)
    engine hold SS / FF                             +23.3 / +8.1 ps        +23.3 / +8.0 ps (4d2bc20)
-   top setup SS, 1.0 GHz / 0.909 ns                +170.9 / +79.9 ps      +177.9 ps (4d2bc20) / +9.0
-                                                                          ps (r32)
-   top hold SS / FF                                +17.6 / +10.7 ps       +33.6 / +11.3 ps (4d2bc20),
-                                                                          FF +8.7 ps (r32)
+   top setup SS, 1.0 GHz / 0.909 ns                +170.9 / +79.9 ps      +100.0 / +9.0 ps (r32)
+   top hold SS / FF                                +17.6 / +10.7 ps       +31.9 / +8.7 ps (r32)
    worst flat hold at FF                           +0.6 ps                +8.0 ps (4d2bc20)
    worst scan-input hold in shift, SS / FF         not recorded           +28.8 / +8.0 ps (4d2bc20)
    throughput, 1.0 / 1.1 GHz                       109.1 / 119.9 M/s      109.1 / 119.9 M/s
@@ -116,8 +121,8 @@ Timing, power and cells
    engine SRAMs / logic dynamic / leakage, 1.0 GHz 47.92 / 13.06 /        47.92 / 12.97 / 0.051 mW
                                                    0.089 mW               (record *Leakage recovery
                                                                           after routing*)
-   top power at TT, 1.0 GHz                        279.1 mW               278.2 mW (4d2bc20)
-   IR drop, engine / top                           0.20 / 1.84%           0.20 / 1.84% (4d2bc20)
+   top power at TT, 1.0 GHz                        279.1 mW               278.5 mW (r32)
+   IR drop, engine / top                           0.20 / 1.84%           0.20 / 1.84% (r32)
    =============================================== ====================== ===========================
 
 .. table:: Cells by class, the top's own and each engine

@@ -53,8 +53,10 @@ Revision 1.4 schedules the top's clock, recovers leakage after routing, removes 
 model's gap at the task inputs and fits `make signoff` into the machine's memory (record
 `revision_1_4.rst`). Its clean rebuild of commit 4d2bc20 passed sign-off at both grades at the
 engine, but the top failed sign-off's clock check (2,502 clock pins over 60 ps of slew at TT,
-behind the new gated trees). Commit 28b146f builds those trees in leaves of 16 registers; its top
-is a working run (r32, eight threads), signed off only in part:
+behind the new gated trees). Commit 28b146f builds those trees in leaves of 16 registers. Its top,
+a working run (r32, eight threads) on the clean rebuild's engine, gives SIGNOFF PASS at
+`bvh_builder` (29 passed, setup +100.0 ps at 1.0 GHz) and passes the clocks, slack and electrical
+checks of `bvh_builder_1100`:
 
 | Figure | Release 1.3 | Revision 1.4, run r32 |
 |---|---|---|
@@ -85,8 +87,8 @@ signoff`. The hand-off read-back of release 1.3 left one item open (below). Also
 
 Open:
 
-- Release 1.4 is not made: the top of commit 28b146f has passed only sign-off's clocks, slack
-  and electrical checks at 0.909 ns, and no clean rebuild, `signoff run --release` or digests
+- Release 1.4 is not made: the top of commit 28b146f is a working run with a whole sign-off at
+  1.0 GHz and a partial one at 0.909 ns, and no clean rebuild, `signoff run --release` or digests
   stand for it.
 - `signoff/pending` lists three own checks of revision 1.4: the clock schedule, which the
   engines, the task group at FF, the SRAMs, some link groups and gated trees miss; the top's
