@@ -31,8 +31,12 @@ Top-level ports
 
 A beat moves on an edge where both valid and ready are high. ``task_valid`` may fall before its
 beat is taken. ``task_ready`` is a register output and does not depend on the beat that is
-offered. It falls in the cycle after a beat with ``task_last`` is taken. ``node_valid`` stays high and ``node_data`` stays stable until the word is
-taken. The presort unit and the memory writer are reset with the builder.
+offered. It falls in the cycle after a beat with ``task_last`` is taken. Outside reset,
+``task_ready`` is low only while staging holds a task that its load has not yet read.
+``node_valid`` stays high and ``node_data`` stays stable until the word is taken. When ``rst_n``
+is last sampled low at edge e, ``task_ready`` is low at edges e+1 to e+3 and high at e+4, the
+first edge at which the top's logic runs. A beat offered in any cycle after e is taken there.
+The presort unit and the memory writer are reset with the builder.
 
 Task stream
 -----------
@@ -60,7 +64,7 @@ An entry beat (``task_config`` low) carries one entry of each list: the x list's
 
 The bounds are unsigned and quantized to the task's box. The local IDs of a task of ``n``
 entries must be a permutation of 0 to ``n-1`` in each list, and one primitive has the same local
-ID and primitive ID in all three lists. A task has 1 to 256 entries and ends with the beat that
+ID, primitive ID and bounds in all three lists. A task has 1 to 256 entries and ends with the beat that
 has ``task_last`` set.
 
 Configuration packet
@@ -77,6 +81,9 @@ Configuration packet
    63:32      node base address      0
    95:64      reference base address 0
    ========== ====================== ===========
+
+The memory writer may keep node and reference words in one address space, where the reset bases
+overlap, so send a configuration packet with separate blocks before the first task.
 
 Other bits are ignored. A leaf size of 0 acts as 1.
 

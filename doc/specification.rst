@@ -79,7 +79,8 @@ addresses. An error task still takes a pending base address, so its end-of-task 
 the packet's addresses and the next task's blocks start there.
 
 The task stream waits (``task_ready`` low) while staging holds a task that has not yet been read
-out. This includes configuration packets, so a configuration packet that arrives while a task
+out. Outside reset, ``task_ready`` is low only while staging holds a task that its load has not
+yet read. This includes configuration packets, so a configuration packet that arrives while a task
 waits in staging is taken after that task's load and applies to the next task.
 
 Dispatch and allocation
@@ -194,7 +195,8 @@ after its address word.
 
 * An inner node sends one group: its address word (node base + offset) and its node word.
 * A leaf of ``m`` primitives first sends its reference words, five IDs a word in read order, in
-  groups of at most three words each, each group headed by the address of its first word. Then
+  groups of three words, the last group holding the rest, each group headed by the address of
+  its first word. Then
   it sends its node group.
 * The end of the task is one group of a single end-of-task word, without an address word.
 
@@ -267,21 +269,23 @@ reference group. The testbench fails on that fault, which ``tests/mutants/late_d
 makes.
 
 The cost pipeline cannot be bypassed, because the winning boundary is known only when the last
-boundary has left it. Every other turnaround is kept to a few cycles. The budget for the
-throughput case (256-entry tasks of random boxes at leaf size 4, four engines) is at most
-6,400 cycles a task in the steady state with three lanes, which gives 160 million primitives per
-second. With the two lanes that the first synthesis set (Sizes), the goal is at least 105
-million primitives per second, about 9,750 cycles a task. The measured figure is printed by the
-testbench's workload run and recorded in the README.
+boundary has left it. Every other turnaround is kept to a few cycles. The throughput case is the
+workload run: four engines, leaf size 4, 256-entry tasks whose boxes draw each axis's minimum
+uniformly from 0 to 65535 and its extent from 0 to 2047, clipped at 65535, with each list sorted
+by centre. The budget for the throughput case is at most 6,400 cycles a task in the steady state
+with three lanes, which gives 160 million primitives per second. With the two lanes that the
+first synthesis set (Sizes), the goal is at least 105 million primitives per second, about 9,750
+cycles a task. The measured figure is printed by the testbench's workload run and recorded in
+the README.
 
 With ``LANES = 2`` the passes run as suffix (x, y), prefix (x, y), suffix (z) and prefix (z),
 because the scratch has no write mask. The minimum is carried across the two prefix halves, and
 the tree is the same. A level then costs about ``6n`` cycles.
 
-Measured on the engine RTL against the model, a 256-entry task of random boxes at leaf size 4
-takes about 9,380 cycles from its header beat to ``done`` with two lanes.
+Measured on the engine RTL against the model, a task of the throughput case takes about 9,380
+cycles from its header beat to ``done`` with two lanes.
 
-.. table:: Workload run of the testbench, four engines, 256-entry tasks at leaf size 4
+.. table:: Workload run of the testbench (the throughput case)
 
    ==================== ======= ========= ================ =================================
    Configuration        Lanes   Clock     Cycles a task    Million primitives per second
@@ -361,8 +365,9 @@ in the node FIFO. The configuration returns to its reset values and the allocato
 The engines send ``done`` once they leave reset, which clears their busy bits.
 
 ``task_ready`` and ``node_valid`` are low from the first rising edge after the one that samples
-``rst_n`` low. ``task_ready`` rises again in the last cycle of the top's reset, so that a beat
-offered in the first cycle after reset is taken at the first edge at which the top's logic runs.
+``rst_n`` low. When ``rst_n`` is last sampled low at edge e, ``task_ready`` is low at edges
+e+1 to e+3 and high at e+4, the first edge at which the top's logic runs. A beat offered in any
+cycle after e is taken there.
 Beats taken at the first two edges of a reset are discarded by it. No port accepts a transfer
 while the logic behind it is in reset.
 
@@ -806,8 +811,8 @@ Throughput estimate
 ~~~~~~~~~~~~~~~~~~~
 
 The model counts the passes of every node of a task, so it estimates the cycles a task takes for
-a given gap after each pass and drain after each prefix pass. On 256-entry tasks of random boxes
-at leaf size 4 (``C_t = C_i = 1``) the tree has about 84 swept nodes whose sizes add up to about
+a given gap after each pass and drain after each prefix pass. On tasks of the throughput case
+(Engine passes; ``C_t = C_i = 1``) the tree has about 84 swept nodes whose sizes add up to about
 1,660, and about 85 leaves. The drain counts the cost pipeline and the leaf decision, so each
 cycle of it adds one cycle for each swept node, about 84 a task. With a 3-cycle gap after every
 pass and a 13-cycle drain, and every pass reading all its entries, a task takes about 7,370
