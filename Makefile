@@ -201,6 +201,7 @@ SIGNOFF_STEPS := \
   "flat timing|engine sign-off,top sign-off|$(MAKE) flat-timing" \
   "shift timing|engine sign-off,top sign-off|$(MAKE) shift-timing" \
   "figures|top to GDS|$(MAKE) LEVEL=bvh_builder figures" \
+  "top floorplan|top to GDS|$(MAKE) floorplan-top" \
   "power in three parts|engine sign-off,engine sign-off at 1.1 GHz,top sign-off,top sign-off at 1.1 GHz|$(MAKE) power-parts" \
   "bad inputs|engine sign-off,top sign-off|$(MAKE) checks-bad-inputs" \
   "hand-made mutants||$(MAKE) hand-mutants" \
@@ -220,6 +221,14 @@ CI_OUT := build/ci
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_engine --settings flow/bvh_engine/settings.mk \
   --chains build/bvh_engine/scan_chains.txt \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+# The top as handed over, after the last stage that adds cells or wires (final): its DEF with
+# every wire and via, and its GDS
+TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level bvh_builder --settings flow/bvh_builder/settings.mk \
+  --chains build/bvh_builder/scan_chains.txt --routed --layer-map $(LAYER_MAP_TECH) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) build/bvh_engine/views/bvh_engine.lef,--lef $(lef))
+TOP_FINAL := build/bvh_builder/final
+# The top's keep-out settings, which CI holds without a top layout
+KEEPOUT_SETTINGS_CHECK = python3 scripts/check_floorplan.py --level bvh_builder --site-lef $(firstword $(CELL_LEFS))
 .PHONY: ci ci-function ci-engine ci-top ci-floorplan ci-checks
 
 ci: ci-function ci-engine ci-top ci-floorplan ci-checks ci-pins
@@ -257,6 +266,24 @@ ci-floorplan: ci-engine
 	! $(FLOORPLAN_CHECK) --def $(CI_OUT)/turned_macro.def > $(CI_OUT)/turned_macro.log
 	grep -q "FAIL floorplan_bvh_engine_macro_orientation" $(CI_OUT)/turned_macro.log
 	@echo "floorplan check fails on a turned macro, as it must"
+	$(KEEPOUT_SETTINGS_CHECK) --keepout-settings flow/bvh_builder/floorplan.toml
+	sed 's/^center_fraction = .*/center_fraction = 0.5/' flow/bvh_builder/floorplan.toml > $(CI_OUT)/keepout_moved.toml
+	grep -q "^center_fraction = 0.5$$" $(CI_OUT)/keepout_moved.toml
+	! $(KEEPOUT_SETTINGS_CHECK) --keepout-settings $(CI_OUT)/keepout_moved.toml > $(CI_OUT)/keepout_moved.log
+	grep -q "FAIL floorplan_bvh_builder_keep_out_setting_centre" $(CI_OUT)/keepout_moved.log
+	sed '/dbObstruction_create/d' flow/bvh_builder/macros.tcl > $(CI_OUT)/macros_unblocked.tcl
+	! $(KEEPOUT_SETTINGS_CHECK) --keepout-settings flow/bvh_builder/floorplan.toml \
+	  --macros-script $(CI_OUT)/macros_unblocked.tcl > $(CI_OUT)/macros_unblocked.log
+	grep -q "FAIL floorplan_bvh_builder_keep_out_setting_blockages" $(CI_OUT)/macros_unblocked.log
+	@echo "keep-out settings check fails on a moved keep-out and on a missing obstruction, as it must"
+
+# The top's floorplan check on the top as handed over
+.PHONY: floorplan-top
+floorplan-top:
+	test -s $(TOP_FINAL).def && test -s $(TOP_FINAL).gds
+	@mkdir -p $(CHECKS_OUT)
+	$(TOP_FLOORPLAN_CHECK) --def $(TOP_FINAL).def --gds $(TOP_FINAL).gds | tee $(CHECKS_OUT)/floorplan_top.log; \
+	  exit $${PIPESTATUS[0]}
 
 # Own checks that sign-off does not make: scan shift, reset, flat timing and figures. Each
 # takes the level's newest layout, and the make variables below name other inputs.
@@ -375,6 +402,17 @@ BAD := $(CHECKS_OUT)/bad_inputs
 checks-bad-inputs: LEVEL := bvh_engine
 checks-bad-inputs:
 	@mkdir -p $(BAD)
+	python3 scripts/bad_inputs.py keepout-cell --def $(TOP_FINAL).def --out $(BAD)/keepout_cell.def
+	! $(TOP_FLOORPLAN_CHECK) --def $(BAD)/keepout_cell.def > $(BAD)/keepout_cell.log
+	grep -q "FAIL floorplan_bvh_builder_keep_out_clear" $(BAD)/keepout_cell.log
+	python3 scripts/bad_inputs.py keepout-wire --def $(TOP_FINAL).def --out $(BAD)/keepout_wire.def
+	! $(TOP_FLOORPLAN_CHECK) --def $(BAD)/keepout_wire.def > $(BAD)/keepout_wire.log
+	grep -q "FAIL floorplan_bvh_builder_keep_out_wires" $(BAD)/keepout_wire.log
+	python3 scripts/bad_inputs.py keepout-shape --gds $(TOP_FINAL).gds --layer-map $(LAYER_MAP_TECH) --layer M3 \
+	  --out $(BAD)/keepout_shape.gds
+	! $(TOP_FLOORPLAN_CHECK) --def $(TOP_FINAL).def --gds $(BAD)/keepout_shape.gds > $(BAD)/keepout_shape.log
+	grep -q "FAIL floorplan_bvh_builder_keep_out_gds" $(BAD)/keepout_shape.log
+	rm -f $(BAD)/keepout_cell.def $(BAD)/keepout_wire.def $(BAD)/keepout_shape.gds
 	python3 scripts/bad_inputs.py swap-flops --chains $(ENGINE_CHAIN_FILE) --chain 0 --out $(BAD)/swapped_chains.txt
 	! $(SCAN_SHIFT) --netlist $(ENGINE_NETLIST) --chains $(BAD)/swapped_chains.txt --out $(BAD)/swapped > $(BAD)/swapped.log
 	grep -q "FAIL scan_shift_bvh_engine_chain_0" $(BAD)/swapped.log

@@ -7,8 +7,8 @@ grade design files equal their generators' output, runs the sign-off function ch
 design, testbench, mutants, coverage) on both levels, the lock, design and testbench of the
 1.1 GHz grade and the hand-made mutants on one run, takes the engine through placement, proves its netlist equal
 to the RTL, runs early sign-off on both levels, holds the placed engine to the floorplan and scan
-targets and its pins to the pin order, and runs the scan shift and reset simulations, each also
-on a bad input. The other targets are:
+targets and its pins to the pin order, holds the top's monitor keep-out settings to the
+specification, and runs the scan shift and reset simulations, each also on a bad input. The other targets are:
 
 .. code-block:: sh
 
@@ -26,6 +26,7 @@ on a bad input. The other targets are:
    make LEVEL=bvh_engine GRADE=1100 level-signoff  # the same layout signed off at 1.1 GHz
    make LEVEL=bvh_builder gds level-signoff    # top to GDS and sign-off, engine first
    make scan-shift reset-sim flat-timing shift-timing figures   # own checks (LEVEL=bvh_builder for the top)
+   make floorplan-top                          # floorplan targets and keep-out of the top as handed over
    make power-parts                            # power at TT in three parts, from the sign-off runs
    make formal                                 # proofs behind the surviving mutants
    python3 tests/gen_cases.py                  # regenerate the testbench's cases

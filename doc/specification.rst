@@ -792,7 +792,12 @@ bench passes. Besides the sign-off command, the project's own checks are:
    Check                                        When
    ============================================ ===============================================
    floorplan and scan targets of the placed     every landing, on the engine's placed design
-   design and the flow settings
+   design and the flow settings                 and the top's keep-out settings (size, north
+                                                edge, centre, placement blockage, blockage on
+                                                each of M1 to M7)
+   floorplan and scan targets of the top as     ``make signoff``, on the top's final DEF and
+   handed over, with no cell, macro, pin, wire  GDS, after the last stage that adds cells or
+   or via of M1 to M7 in the monitor keep-out   wires
    equivalence of the flow's last netlist       every landing
    scan shift simulation through every chain    every landing on the placed engine, and
                                                 ``make signoff`` on both routed levels

@@ -310,6 +310,67 @@ def drop_sram_power(args):
     print(f"wrote {out}: the power row of {dropped.split()[0]} left out")
 
 
+def keepout_point(text):
+    # A point in the middle of the monitor keep-out, in DEF units: a third of the die width
+    # from the west edge and 12.5 um below the north edge
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+    die = [int(value) for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                             text).groups()]
+    return units, die[0] + (die[2] - die[0]) // 3, die[3] - round(12.5 * units)
+
+
+def keepout_cell(args):
+    # Move one placed logic cell into the middle of the keep-out, in a copy of a DEF
+    text = Path(args.def_file).read_text()
+    _, x, y = keepout_point(text)
+    found = re.search(r"^(\s*-\s+(\S+)\s+(?:BUF|INV)\w+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)", text, re.M)
+    if not found:
+        sys.exit(f"{args.def_file} has no placed buffer or inverter")
+    text = text[:found.start()] + f"{found[1]}( {x} {y} )" + text[found.end():]
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"wrote {args.out}: cell {found[2]} placed at ( {x} {y} ), inside the keep-out")
+
+
+def keepout_wire(args):
+    # Add a 10 um M3 wire through the middle of the keep-out to the first routed signal net, in a
+    # copy of a DEF
+    text = Path(args.def_file).read_text()
+    units, x, y = keepout_point(text)
+    nets = re.search(r"^NETS\s+\d+\s*;\s*$", text, re.M)
+    if not nets:
+        sys.exit(f"{args.def_file} has no NETS section")
+    found = re.compile(r"^\s*-\s+(\S+)[^;]*?\n(\s*\+\s+ROUTED[^\n]*\n)", re.M | re.S).search(text, nets.end())
+    if not found:
+        sys.exit(f"{args.def_file} has no routed net")
+    half = 5 * units
+    line = f"      NEW M3 ( {x} {y - half} ) ( * {y + half} )\n"
+    text = text[:found.end(2)] + line + text[found.end(2):]
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"wrote {args.out}: net {found[1]} has an M3 wire from ( {x} {y - half} ) to ( {x} {y + half} )")
+
+
+def keepout_shape(args):
+    # Draw one box on a metal layer in the middle of the keep-out, in a copy of a GDS
+    import klayout.db as kdb
+
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import keepout
+
+    layer, datatype = keepout.read_layer_map(args.layer_map)[args.layer]
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    box = top.dbbox()
+    x = box.left + box.width() / 3
+    y = box.top - 12.5
+    top.shapes(layout.layer(layer, datatype)).insert(kdb.DBox(x - 0.009, y - 5, x + 0.009, y + 5))
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    layout.write(args.out)
+    print(f"wrote {args.out}: a {args.layer} box of 0.018 x 10 um at ( {x:.3f} {y:.3f} ) in {top.name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -410,6 +471,23 @@ def main():
     power.add_argument("--cell", default="fakeram_256x128")
     power.add_argument("--out", required=True)
     power.set_defaults(run=drop_sram_power)
+
+    cell = commands.add_parser("keepout-cell", help="DEF with one cell moved into the monitor keep-out")
+    cell.add_argument("--def", dest="def_file", required=True)
+    cell.add_argument("--out", required=True)
+    cell.set_defaults(run=keepout_cell)
+
+    wire = commands.add_parser("keepout-wire", help="routed DEF with one wire through the monitor keep-out")
+    wire.add_argument("--def", dest="def_file", required=True)
+    wire.add_argument("--out", required=True)
+    wire.set_defaults(run=keepout_wire)
+
+    shape = commands.add_parser("keepout-shape", help="GDS with one metal box in the monitor keep-out")
+    shape.add_argument("--gds", required=True)
+    shape.add_argument("--layer-map", required=True)
+    shape.add_argument("--layer", default="M3")
+    shape.add_argument("--out", required=True)
+    shape.set_defaults(run=keepout_shape)
 
     args = parser.parse_args()
     args.run(args)

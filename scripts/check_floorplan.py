@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import defread  # noqa: E402
+import keepout  # noqa: E402
 
 # Targets of the specification (sections Floorplan, Modes, scan and clock gating)
 UTILIZATION_TARGET = 0.54
@@ -19,7 +20,6 @@ SRAM_ORIENTATIONS = {"FS", "S"}
 CHAIN_LIMIT = 1200
 SPARE_FLOP = re.compile(r"spare_\d\d_\d\d_dff")
 CHAINS = {"bvh_engine": 6, "bvh_builder": 6}
-KEEP_OUT = 25.0
 CHANNEL_LIMIT = 12.0
 ASPECT_LIMIT = 1.2
 PIN_SIDES = {
@@ -130,9 +130,14 @@ def check_utilization(checker, design, sizes):
         else:
             cells += width * height
     utilization = (cells + macros) / core if core else 0.0
+    figures = f"{utilization:.1%} (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core:.0f} um2)"
+    if checker.level != "bvh_engine":
+        # The 54% target is the partition's (requirements, Floorplan); the top's outline follows
+        # from the engines' and has no utilization target
+        print(f"INFO floorplan_{checker.level}_utilization: {figures}, no target at this level")
+        return utilization
     ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-    checker.item("utilization", ok, f"{utilization:.1%} (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-                 f"core {core:.0f} um2), target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%}")
+    checker.item("utilization", ok, f"{figures}, target {UTILIZATION_TARGET:.0%} within {UTILIZATION_TOLERANCE:.0%}")
     return utilization
 
 
@@ -200,30 +205,24 @@ def engine_macros(checker, design, sizes):
                  + (f"; above it: {pins[:3]}" if pins else ""))
 
 
-def top_floorplan(checker, design, sizes):
+def top_floorplan(checker, design, sizes, args):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
     aspect = max(width, height) / min(width, height)
     checker.item("aspect", aspect <= ASPECT_LIMIT, f"{width:.1f} x {height:.1f} um, aspect {aspect:.3f}")
-    centre = x0 + width / 3
-    keep_out = (centre - KEEP_OUT / 2, y1 - KEEP_OUT, centre + KEEP_OUT / 2, y1)
-    inside = [name for name, component in design.components.items() if component["x"] is not None
-              and component["master"] in sizes and overlap(defread.footprint(component, sizes), keep_out)]
-    checker.item("keep_out_clear", not inside, f"keep-out {keep_out}" + (f"; inside: {inside[:3]}" if inside else ""))
-    layers = {blockage["layer"] for blockage in design.blockages if blockage["layer"] and overlap(blockage["rect"], keep_out)}
-    placement = any(blockage["placement"] and overlap(blockage["rect"], keep_out) for blockage in design.blockages)
-    wanted = {f"M{index}" for index in range(1, 8)}
-    checker.item("keep_out_blockage", wanted <= layers and placement,
-                 f"routing blockages on {sorted(layers)}, placement blockage {placement}")
+    check_keep_out(checker, design, sizes, args)
     engines = {name: component for name, component in design.components.items() if component["master"] == "bvh_engine"}
     checker.item("engine_count", len(engines) == 4, f"{len(engines)} engines")
     if len(engines) != 4:
         return
     boxes = {name: defread.footprint(component, sizes) for name, component in engines.items()}
     orient = {name: component["orient"] for name, component in engines.items()}
-    north = [name for name, box in boxes.items() if box[1] > (y0 + y1) / 2 - 1]
-    wrong = [name for name in engines if (name in north) != (orient[name] == "N")]
-    checker.item("engine_orientation", not wrong, f"{orient}, north row R0 and south row MX")
+    # Rows by the engines' own places: the north row is the higher one (R0 is N in DEF, MX is FS)
+    top_row = max(box[1] for box in boxes.values())
+    north = [name for name, box in boxes.items() if abs(box[1] - top_row) < 1.0]
+    wrong = [name for name in engines if orient[name] != ("N" if name in north else "FS")]
+    checker.item("engine_orientation", len(north) == 2 and not wrong,
+                 f"{orient}, north row {sorted(north)} R0 (N) and south row MX (FS)")
     gaps = []
     names = list(boxes)
     for first in names:
@@ -236,15 +235,103 @@ def top_floorplan(checker, design, sizes):
     checker.item("channels", gaps and max(gaps) <= CHANNEL_LIMIT, f"channels {sorted(set(round(gap, 2) for gap in gaps))} um")
 
 
+def check_keep_out(checker, design, sizes, args):
+    """The monitor keep-out: blockages over the specified square, and no cell, macro, pin, wire
+    or via of M1 to M7 inside it, nor inside the flow's blockage where that is larger."""
+    wanted = keepout.square(design.die)
+    placement = [blockage["rect"] for blockage in design.blockages
+                 if blockage["placement"] and keepout.overlaps(blockage["rect"], wanted)]
+    by_layer = {layer: [blockage["rect"] for blockage in design.blockages
+                        if blockage["layer"] == layer and keepout.covers(blockage["rect"], wanted)]
+                for layer in keepout.LAYERS}
+    missing = [layer for layer, rects in by_layer.items() if not rects]
+    placement_ok = any(keepout.covers(rect, wanted) for rect in placement)
+    checker.item("keep_out_blockage", placement_ok and not missing,
+                 f"square {keepout.fmt(wanted)}: placement blockage {'covers it' if placement_ok else 'missing'}, "
+                 + (f"no routing blockage covering it on {missing}" if missing else "routing blockages cover it on M1 to M7"))
+    # Read the larger of the square and the flow's blockages over it
+    rects = [wanted] + placement + [rect for rects in by_layer.values() for rect in rects]
+    region = (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+              max(rect[2] for rect in rects), max(rect[3] for rect in rects))
+    inside = [name for name, component in design.components.items() if component["x"] is not None
+              and component["master"] in sizes and keepout.overlaps(defread.footprint(component, sizes), region)]
+    pins = [name for name, pin in design.pins.items() if pin["x"] is not None
+            and region[0] < pin["x"] < region[2] and region[1] < pin["y"] < region[3]]
+    checker.item("keep_out_clear", not inside and not pins,
+                 f"region {keepout.fmt(region)}: {len(inside)} cells or macros, {len(pins)} pins inside"
+                 + (f"; first {(inside + pins)[:3]}" if inside or pins else ""))
+
+    if args.routed or args.gds:
+        lef_widths, lef_vias = keepout.read_lef_routing(args.lef)
+        routing = keepout.read_def_routing(args.def_file, lef_widths, lef_vias, region,
+                                           keepout.LAYERS + keepout.CUT_LAYERS)
+        readable = not routing.unparsed and routing.routed > 0
+        hits = [f"{net} {layer} {what} {keepout.fmt(rect)}" for net, layer, rect, what in routing.hits]
+        checker.item("keep_out_wires", readable and not hits,
+                     f"{routing.routed} routed nets of {routing.nets}, {routing.shapes} wires, vias and patches read, "
+                     f"{len(hits)} on M1 to M7 or their vias inside {keepout.fmt(region)}"
+                     + (f"; {'; '.join(hits[:3])}" if hits else "")
+                     + (f"; {len(routing.unparsed)} statements not read, first {routing.unparsed[0]}" if routing.unparsed else "")
+                     + ("; no routed net" if not routing.routed else ""))
+    if args.gds:
+        try:
+            layer_map = keepout.read_layer_map(args.layer_map)
+            names = keepout.LAYERS + keepout.CUT_LAYERS
+            absent = [name for name in names if name not in layer_map]
+            top, shapes = keepout.gds_shapes(args.gds, layer_map, names, region)
+        except (OSError, ValueError, RuntimeError) as error:
+            checker.item("keep_out_gds", False, f"{args.gds} not read: {error}")
+            return
+        found = [f"{name} {keepout.fmt(rect)}" for name, rects in shapes.items() for rect in rects]
+        checker.item("keep_out_gds", not found and not absent,
+                     f"{args.gds} cell {top}: {len(found)} shapes on M1 to M7 or V0 to V7 inside {keepout.fmt(region)}"
+                     + (f"; {'; '.join(found[:3])}" if found else "")
+                     + (f"; layer map has no {absent}" if absent else ""))
+
+
+def check_settings(checker, args):
+    site = defread.read_lef_sizes([args.site_lef]).get(args.site)
+    if site is None:
+        checker.item("keep_out_settings", False, f"no site {args.site} in {args.site_lef}")
+        return
+    for name, ok, detail in keepout.settings_items(args.keepout_settings, args.plan_script, args.macros_script,
+                                                   site[:2]):
+        checker.item(name, ok, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True, help="the level's flow settings (make include)")
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF of the level")
+    parser.add_argument("--settings", help="the level's flow settings (make include)")
     parser.add_argument("--lef", action="append", default=[], help="LEF files with cell and macro sizes")
     parser.add_argument("--chains", help="chain file of the scan stitch stage")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: read every wire and via")
+    parser.add_argument("--gds", help="the level's GDS, read for shapes in the keep-out")
+    parser.add_argument("--layer-map", help="KLayout technology file with the GDS layer map")
+    parser.add_argument("--keepout-settings", help="top floorplan settings: check the keep-out settings alone")
+    parser.add_argument("--plan-script", default="flow/bvh_builder/plan.py")
+    parser.add_argument("--macros-script", default="flow/bvh_builder/macros.tcl")
+    parser.add_argument("--site-lef", help="cell LEF with the row site")
+    parser.add_argument("--site", default="asap7sc7p5t")
     args = parser.parse_args()
+
+    if args.keepout_settings:
+        print(f"checking the keep-out settings of {args.keepout_settings}, {args.plan_script} and {args.macros_script}")
+        checker = Checker(args.level, read_pending(args.pending))
+        if not args.site_lef:
+            parser.error("--keepout-settings needs --site-lef")
+        check_settings(checker, args)
+        if checker.failed:
+            print(f"KEEP-OUT SETTINGS FAIL: {len(checker.failed)} items")
+            return 1
+        print("KEEP-OUT SETTINGS PASS")
+        return 0
+    if not args.def_file or not args.settings:
+        parser.error("--def and --settings are needed")
+    if args.gds and not args.layer_map:
+        parser.error("--gds needs --layer-map")
 
     print(f"checking {args.def_file} of {args.level}")
     design = defread.read_def(args.def_file)
@@ -260,7 +347,7 @@ def main():
     if args.level == "bvh_engine":
         engine_macros(checker, design, sizes)
     else:
-        top_floorplan(checker, design, sizes)
+        top_floorplan(checker, design, sizes, args)
 
     if checker.failed:
         print(f"FLOORPLAN FAIL: {len(checker.failed)} items")
