@@ -149,6 +149,8 @@ Records
 * ``top_clock_1_4.rst``: why the routed spread moved between runs, the routed reading in the clock
   stage, and the working runs of revision 1.4's clock.
 * ``revision_1_4.rst``: revision 1.4's changes, its clean rebuild and its open items.
+* ``top_keepout.rst``: the monitor keep-out read on the top as handed over (cells, pins, wires,
+  vias and GDS shapes), the faults of the top floorplan check's first run, and its bad inputs.
 
 Pictures: ``bvh_engine_placed.png`` and ``bvh_builder_placed.png`` (placed, before the pin
 move), ``bvh_engine_routed.png`` and ``bvh_builder_routed.png`` (routed, clean rebuild of commit

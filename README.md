@@ -37,7 +37,7 @@ the typical-only SRAM model and are estimates.
 | Engine utilization | 54% | 54.6% on 156 x 185 um | one layout |
 | Top outline | near-square, at most 1.2:1 | 400 x 413 um (1.03), `closure.rst`, 9600272 | one layout |
 | Channels | at most 12 um | 11.6 and 11.8 um, worst cut 83% of M4 | one layout |
-| Keep-out | no cells, macros or M1 to M7 | clear, `top_placement.rst`, 03652e4 | one layout |
+| Keep-out | no cells, macros or M1 to M7 | clear in the top as handed over (cells, pins, every wire and via of its DEF, every M1 to M7 shape of its GDS): `make signoff` at 81f6a81 on the top of the clean rebuild of 0e663b6, and release 1.3's top rebuilt from 13e1fd0 with the release's digests, `top_keepout.rst` | one layout |
 | SLVT share | at most 25% | 18.5% engine, 12.0% top, 17.7% over all | one layout |
 | Static IR drop | 0.5% engine, 2.5% top | 0.20% engine, 1.84% top, estimates | 0.22% engine, 1.94% top, estimates |
 | Top clock | within 40 ps at SS | 40.0 ps (no margin) | the same |
@@ -84,6 +84,8 @@ signoff`. The hand-off read-back of release 1.3 left one item open (below). Also
 - both levels to GDS, with spare clusters on a fixed grid and clock stages designed from each
   floorplan and balanced on what the layout measures
 - the own scan shift, reset, flat timing, shift timing and figures checks, and the hand-off views
+- the floorplan check of the top as handed over, with the monitor keep-out read for cells, pins,
+  wires, vias and GDS shapes (`make signoff`), and the top's keep-out settings in CI
 
 Open:
 
@@ -111,8 +113,8 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the function checks at both grades and the hand-made mutants, the engine through
-placement with its equivalence proof, early sign-off, and the floorplan, pin, scan shift and
-reset checks. The full sign-off runs outside CI:
+placement with its equivalence proof, early sign-off, the floorplan, pin, scan shift and reset
+checks, and the top's keep-out settings. The full sign-off runs outside CI:
 
     make signoff    # every level to GDS, sign-off at both grades, every own check
     make handoff    # hand-off views of the routed levels, read back
