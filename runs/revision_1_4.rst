@@ -165,10 +165,34 @@ waited to run alone, and the top's two sign-offs ran one after the other, as the
 peaks (23.5 and 21.5 GiB) do not fit together. The whole run took 86 minutes. The measured peaks
 of the layout and power steps now stand in ``flow/signoff_peaks.toml`` beside the earlier ones.
 
+Clean rebuild of 0e663b6
+------------------------
+
+Commit 0e663b6 carries the layout flow of 28b146f. Both levels were built from a clean checkout of
+it on eight threads, and ``make signoff`` ran on those layouts at commit 81f6a81, which adds the
+top floorplan step (record *Monitor keep-out of the top as handed over*) and changes no layout
+input. All 17 steps passed in 70 minutes, with nothing else on the machine but one CI run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bvh_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvh_engine_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvh_builder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvh_builder_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat_timing_func_FF_hold: worst flat hold slack 8.0 ps
+   PASS shift_timing_flat_FF_hold: worst hold slack 8.0 ps at u_engine0/g_lane[0].u_lane.best_cost_q[14]$_DFFE_PP_/SI over 30335 scan inputs, 51.3 ps at scan_out[24] over 30 scan output ports
+   FIGURES OPEN: 2 items listed in signoff/pending (figures_top_clock_spread_aim_slow, figures_clock_schedule)
+
+The top reads as run r32: setup +100.0 ps at 1.0 GHz and +9.0 ps at 0.909 ns, hold +8.7 ps at FF,
+power 278.5 and 292.9 mW at TT (estimates), spread 35.4 ps at SS. The engine reads as the clean
+rebuild of 4d2bc20 (setup +25.9 / +20.3 ps, hold +8.0 ps at FF). The top's sign-off at 1.1 GHz
+peaked at 24.1 GiB against the 21.5 GiB recorded; the scheduler ran it after the base one, as
+the recorded peaks already ask.
+
 Open
 ----
 
-* Release 1.4 is not made: commit 28b146f needs a clean rebuild, ``make handoff``, ``signoff run
+* Release 1.4 is not made: the clean rebuild of 0e663b6 needs ``make handoff``, ``signoff run
   --release`` on all four configurations and its digests.
 * ``signoff/pending`` lists the clock schedule's misses, the spread of run r32 at SS (35.4 ps
   against the aim of 35) and one scan output whose net a late repair shares.

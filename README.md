@@ -56,7 +56,11 @@ engine, but the top failed sign-off's clock check (2,502 clock pins over 60 ps o
 behind the new gated trees). Commit 28b146f builds those trees in leaves of 16 registers. Its top,
 a working run (r32, eight threads) on the clean rebuild's engine, gives SIGNOFF PASS at
 `bvh_builder` (29 passed, setup +100.0 ps at 1.0 GHz) and passes the clocks, slack and electrical
-checks of `bvh_builder_1100`:
+checks of `bvh_builder_1100`. A clean rebuild of commit 0e663b6 (the layout flow of 28b146f),
+with `make signoff` run at commit 81f6a81, passed all 17 steps: SIGNOFF PASS at `bvh_engine`,
+`bvh_builder`, `bvh_engine_1100` and `bvh_builder_1100` (top setup +100.0 / +9.0 ps at 1.0 /
+1.1 GHz, hold +8.7 ps at FF, power 278.5 / 292.9 mW, estimates), with the figures check open on
+its pending items. Its top reads as r32 in setup, hold, power and spread:
 
 | Figure | Release 1.3 | Revision 1.4, run r32 |
 |---|---|---|
@@ -89,9 +93,8 @@ signoff`. The hand-off read-back of release 1.3 left one item open (below). Also
 
 Open:
 
-- Release 1.4 is not made: the top of commit 28b146f is a working run with a whole sign-off at
-  1.0 GHz and a partial one at 0.909 ns, and no clean rebuild, `signoff run --release` or digests
-  stand for it.
+- Release 1.4 is not made: `make signoff` passed on the clean rebuild of 0e663b6, but `make
+  handoff`, `signoff run --release` and the digests have not run on it.
 - `signoff/pending` lists three own checks of revision 1.4: the clock schedule, which the
   engines, the task group at FF, the SRAMs, some link groups and gated trees miss; the top's
   spread at SS, 35.4 ps against the aim of 35; and one scan output whose net a late repair
