@@ -30,9 +30,11 @@ Top-level ports
    ================== ===== ======= ============================================================
 
 A beat moves on an edge where both valid and ready are high. ``task_valid`` may fall before its
-beat is taken. ``task_ready`` is a register output and does not depend on the beat that is
-offered. It falls in the cycle after a beat with ``task_last`` is taken. Outside reset,
-``task_ready`` is low only while staging holds a task that its load has not yet read.
+beat is taken. ``task_data``, ``task_config`` and ``task_last`` may change while their beat waits.
+The beat is what the bus holds at the edge that takes it. ``task_ready`` is a register output and
+does not depend on the beat that is offered. It falls in the cycle after a beat with
+``task_last`` is taken. Outside reset, ``task_ready`` is low only while staging holds a task that
+its load has not yet read.
 ``node_valid`` stays high and ``node_data`` stays stable until the word is taken. When ``rst_n``
 is last sampled low at edge e, ``task_ready`` is low at edges e+1 to e+3 and high at e+4, the
 first edge at which the top's logic runs. A beat offered in any cycle after e is taken there.
@@ -144,8 +146,8 @@ word. Fields not listed are zero.
    ========== ====================================================================
    Bits       Field
    ========== ====================================================================
-   31:0       the task's node base address
-   63:32      the task's reference base address
+   31:0       the task's node base address (an error task: the allocator's current one)
+   63:32      the task's reference base address (an error task: the allocator's current one)
    73:64      node count (node words sent for the task)
    82:74      reference word count
    91:83      entry count, capped at 256
@@ -169,7 +171,9 @@ Order on the node stream
 * The groups of one task come in the order the specification gives, and its end-of-task word is
   its last group.
 * Tasks run on different engines and can complete in any order. Groups of different tasks can
-  interleave on group boundaries. The end-of-task word names its task by its node base address.
+  interleave on group boundaries. A good task's end-of-task word names it by its node base
+  address. An error task's word carries the allocator's current addresses, which the next task
+  gets too, so tell it by its flags and entry count.
 * Two engines that complete a group in the same cycle are served round robin. The order between
   their groups is not part of the interface.
 

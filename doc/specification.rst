@@ -346,10 +346,25 @@ round robin from the engine after the last one served, and never interleaves two
 writes whole 128-bit words into the node FIFO. The FIFO is single ported, so it takes a word at
 most every second cycle and gives one at most every second cycle.
 
-The expected demand at leaf size 4 is about 380 words a task of 256 entries, or about 0.25 words
-a cycle for four engines. At leaf size 1 a task sends about 1,530 words in about 9,000 cycles, so
-four engines would need about 0.68 words a cycle. The FIFO limits them to 0.5, and the engines
-then wait for credits.
+A task of ``l`` leaves of at most five primitives each sends ``6l - 1`` words: a two-word group
+for each of its ``l - 1`` inner nodes, a two-word reference group and a two-word node group for
+each leaf, and the end-of-task word. The demand below was measured on the RTL at commit 76ca417,
+with two lanes as built and on a copy with ``LANES = 3`` (``make lanes-bench``). At leaf size 1
+the cycles a task run from the engine's load of the task's header to its end-of-task word on the
+node stream, as the ``fifo`` run prints them with the load probe and ``+verbose=1``:
+
+* Leaf size 4, the workload run (the throughput case): 79 to 88 leaves, 505.4 words a task on
+  average. At 9,382 cycles a task on each engine, four engines send about 0.22 words a cycle with
+  two lanes, and about 0.32 with three lanes at 6,294 cycles.
+* Leaf size 1, the ``fifo`` run's last four tasks, which have the throughput case's boxes, with
+  ``node_ready`` always high: 254 to 256 leaves, 1,523 to 1,535 words a task. An engine takes
+  15,207 to 15,429 cycles a task with two lanes, so four engines send about 0.40 words a cycle,
+  and 13,149 to 13,300 cycles with three lanes, about 0.46 words a cycle. Over the whole run,
+  from the first word to the last, the node stream carries 0.393 words a cycle with two lanes and
+  0.443 with three.
+
+Both demands are below the FIFO's 0.5 words a cycle, so on average the FIFO does not hold the
+engines back. The runs do not measure how often an engine waits for credits in a burst.
 
 Reset
 -----
